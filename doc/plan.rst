@@ -1,0 +1,854 @@
+======================
+Bafa-RLD specification
+======================
+
+Bafa-RLD is one of the 32 column decode slices of a database scan accelerator.
+It decodes one column of a table at a time from chunks in the hybrid run-length and bit-packed encoding, keeps the rows that the predicate unit selects, and sends their values to the aggregation unit.
+The block is one flat level, ``bafa_rld``, built in ASAP7 for a 1.0 GHz clock.
+It holds about 50,000 standard cells and ten SRAM macros, and its supply comes only from the package bumps above it.
+
+Chunks arrive from the fetch engine on the south edge, selected row ranges arrive from the predicate unit on the west edge, and value beats leave on the north edge.
+Port lists, field positions and handshake rules are given in the Bafa-RLD interface specification.
+This document gives the function behind the ports, the units that carry it out, and the floorplan and clocking.
+
+Data flow
+=========
+
+The units form one pipeline from the chunk stream to the value stream:
+
+* ``chunk_in`` takes each beat into an input register and writes the fill buffer one 256-bit word a cycle.
+  A configuration beat becomes a column descriptor in the next buffer slot.
+* ``chunk_buffer`` holds three 4 KB buffers that rotate through fill, walk and unpack.
+* ``run_walker`` steps a pointer from header to header and writes one index entry for every run into ``run_index``.
+* ``select_in`` captures each range at the pins and queues it in a 256-entry range FIFO.
+* ``skip_unit`` steps through the index beside the ranges and issues one unpack command for each overlap of a range and a run.
+* ``unpacker`` reads the chunk, shifts and expands up to ``LANES`` values a cycle, and ``value_out`` sends them as beats.
+
+Fill, walk and unpack work on three different chunks at the same time.
+A chunk is walked whole before it is unpacked, except for a split chunk, which is described below.
+
+Columns
+=======
+
+A configuration beat starts a new column and sets its bit width (0 to 32), its row base and its row count.
+The column end is the row base plus the row count, computed in 33 bits, and is the first row after the column.
+A width above 32, or a column end above 2\ :sup:`32` - 1, is a column error.
+
+The walker and the skip unit keep the column state.
+A column error flags every chunk of the column, and each such chunk gives only its empty last beat with the error flag.
+The state holds until the next configuration beat.
+
+After ``rst_n`` and after a BIST run no column is known.
+Chunk beats are then accepted and discarded until the first configuration beat.
+This keeps the rest of a chunk that was cut by the reset from being decoded as a new chunk.
+
+Run encoding
+============
+
+A chunk holds whole runs back to back.
+Each run starts with a header, an unsigned LEB128 varint of one to five bytes, so its value has at most 35 bits.
+A varint whose fifth byte has bit 7 set makes the chunk malformed.
+Bit 0 of the header selects the kind of run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bit 0
+     - Run
+     - Rows
+     - Bytes after the header
+   * - 0
+     - repeated
+     - header >> 1
+     - ceil(width / 8), the value little-endian, masked to ``width`` bits
+   * - 1
+     - bit-packed
+     - 8 x (header >> 1)
+     - (header >> 1) x width, in groups of eight values
+
+Values of a bit-packed run are packed LSB first.
+With the data starting at chunk byte *d* and a width *w*, value *k* of the run takes chunk bits 8\ *d* + *kw* to 8\ *d* + (*k* + 1)\ *w* - 1, where chunk bit *i* is bit *i* mod 8 of byte floor(*i* / 8).
+At width 0 every value is 0 and no bytes follow the header, for either kind of run.
+
+Rows and the column end
+=======================
+
+Rows are numbered from the row base and continue across the chunks of a column.
+A run covers the rows from its start row up to, but not including, its start row plus its row count.
+
+Run ends are computed in 38 bits.
+A start row is below 2\ :sup:`32` and a row count is below 2\ :sup:`37` (eight times the largest group count, 2\ :sup:`34` - 1), so the end never wraps.
+The end is then compared with the column end:
+
+* An end at or before the column end is indexed as it is, and the next run starts at that end.
+* An end up to 7 rows past the column end is indexed with its row count clamped to the column end, which drops the padding of the last group.
+  The next run starts at the column end.
+* An end more than 7 rows past the column end makes the chunk malformed.
+  The chunk ends before that run, which is not indexed.
+
+A chunk that ends exactly at its length after a whole run is not flagged.
+Its end row is the start row of the next chunk.
+
+Malformed chunks
+================
+
+A malformed chunk ends with its error flag, and the runs before the fault are delivered normally.
+The causes are:
+
+* a header, or the bytes of its run, reaching past the chunk's length
+* a sixth varint byte
+* a bit-packed run of nonzero width with 4,096 groups or more, which cannot fit in a 4 KB chunk
+* a run end more than 7 rows past the column end
+* a chunk cut at 4,096 bytes, a partial beat before the last, or a chunk ended by a configuration beat
+* a column error
+
+Once a chunk of a column is flagged, every later chunk of that column is flagged as well and delivers no values, until the next configuration beat.
+After a fault the row numbers of later runs are unknown, so values from later chunks would belong to the wrong rows.
+
+Selection ranges
+================
+
+A range selects its first row to its last row, both included.
+The ranges of a column come in increasing order and do not overlap.
+
+A range whose first row is at or beyond the column end is the column's closing range.
+Every column gets exactly one closing range, after its other ranges, even when its last row is selected.
+A range at row 2\ :sup:`32` - 1 always closes the column, because no column end lies above that row.
+A range whose last row is below its first row selects nothing, but its first row still counts for the closing test.
+Rows below the row base, or rows before the chunk being unpacked, select nothing.
+A column with no chunks still consumes its ranges up to and including its closing range.
+
+Value stream
+============
+
+Selected values leave in row order, each zero-extended to a 32-bit slot.
+A beat never holds values from two different overlaps of a range with a run.
+Every chunk ends with exactly one empty beat that carries ``m_val_tlast`` and the chunk's error flag.
+
+Beats are never held back to wait for a later range.
+A chunk's end is known only once a range at or beyond the chunk's end row has arrived, so the last beat comes as a separate empty beat after the chunk's value beats.
+Configuration beats produce no output.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (instance)
+     - Job
+     - Memories
+     - Stages
+   * - ``chunk_in`` (``u_chunk_in``)
+     - accepts beats, decodes configuration beats, writes the fill buffer, makes descriptors
+     -
+     - input register, SRAM write
+   * - ``chunk_buffer`` (``u_chunk_buffer``)
+     - rotates three buffers through fill, walk, shared and unpack, with an access mux for each buffer
+     - 6 x ``fakeram7_64x256``
+     - even words in one macro, odd words in the other
+   * - ``run_walker`` (``u_walker``)
+     - walks the headers and writes one index entry for every run and one END entry for every chunk
+     -
+     - read, byte select, decode and add
+   * - ``run_index`` (``u_run_index``)
+     - two index pages used as a 512-entry ring
+     - 2 x ``fakeram_256x128``
+     - one write port, one read port, page flags
+   * - ``select_in`` (``u_select_in``)
+     - captures ranges at the pins and queues them
+     - 2 x ``fakeram7_128x64``
+     - capture register, SRAM write, SRAM read, head register
+   * - ``skip_unit`` (``u_skip``)
+     - matches ranges with runs and issues unpack commands
+     -
+     - compare, offset multiply, command
+   * - ``unpacker`` (``u_unpacker``)
+     - extracts and expands values or replicates a repeated value
+     -
+     - read, window, two shifter stages, two expander stages
+   * - ``value_out`` (``u_value_out``)
+     - output register and two-entry skid buffer
+     -
+     - output register
+   * - ``mbist`` (``u_mbist``)
+     - March C- over the ten macros
+     -
+     -
+   * - ``tap`` (``u_tap``)
+     - IEEE 1149.1 controller with a 4-bit instruction register
+     -
+     -
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_64x256``, ``sram_256x128``, ``sram_128x64``, ``clock_gate``, ``sync_bit`` and ``reset_sync``.
+Each SRAM wrapper contains its BIST mux and read compare.
+The sizing parameter ``LANES`` is set in the package ``bafa_pkg``.
+
+Chunk input and descriptors
+---------------------------
+
+``chunk_in`` registers each beat and writes its 256 bits as one word of the fill buffer.
+Byte *b* of a chunk is byte *b* mod 32 of word floor(*b* / 32).
+When the chunk ends, the buffer gets its descriptor.
+A configuration beat takes a buffer slot of its own with a column descriptor and writes no data, so columns and chunks keep their order through the walker and the skip unit.
+
+.. list-table:: Buffer descriptor ``desc_t``
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``is_column``
+     - 1
+     - 1 for a column descriptor, 0 for a chunk
+   * - ``length``
+     - 13
+     - chunk length in bytes, 0 to 4,096
+   * - ``error``
+     - 1
+     - chunk cut, partial beat before the last, or chunk ended by a configuration beat
+   * - ``width``
+     - 6
+     - column width as received
+   * - ``row_base``
+     - 32
+     - first row of the column
+   * - ``column_end``
+     - 33
+     - row base plus row count
+   * - ``column_error``
+     - 1
+     - width above 32 or column end above 2\ :sup:`32` - 1
+
+The column fields are used only in a column descriptor.
+
+Chunk buffer
+------------
+
+Each buffer is a pair of 64 x 256 macros.
+The even words (0, 2 to 126) are in one macro and the odd words in the other, so any two consecutive words can be read in one cycle.
+Word 127 wraps to word 0 for the second word of a read.
+
+A buffer moves through the states FREE, FILL, FULL, WALK, SHARED (split chunks only), UNPACK and back to FREE, always in this order, under rotating pointers.
+The descriptor stays readable while the buffer is in the walk or the unpack position.
+A buffer is freed only after the walker is done with it.
+
+Run walker
+----------
+
+The walker holds a 24-bit byte position and takes exactly three cycles for every run, the read included:
+
+#. Both macros of the walk buffer are read at the word of the position and at the next word.
+   The 512-bit window then holds at least 33 bytes from the position, and a header with a repeated value takes at most nine.
+#. The nine bytes at the position are selected, right-aligned and registered.
+   The varint continuation masks and the header length are found in the same cycle.
+#. The varint is decoded and the run's length in bytes is added to the position.
+   The length is the header length plus groups x width, or plus ceil(width / 8).
+   The product and both additions go through one carry-save tree with a single carry-propagate adder, and the sum addresses the macros directly.
+
+The position can never wrap.
+A bit-packed run of nonzero width with 4,096 groups or more is flagged by an OR of the high group bits beside the tree, and below that the sum stays under 2\ :sup:`18`.
+Bits 11 to 5 of the sum give the word, and the bits above only detect a position past the chunk.
+
+The row arithmetic stays off this loop.
+The next start row depends only on the row count of the run, so the 38-bit end and its compare with the column end are computed a cycle behind and never feed the address.
+
+The third cycle is the block's tightest path, so it has its own budget.
+We place the walker at mid-height between the chunk buffer columns beside the macros' address pins, and the loop may use SLVT cells.
+
+.. list-table:: Budget of the walker's third cycle (SS, 1,000 ps)
+   :header-rows: 1
+
+   * - Part
+     - Budget (ps)
+   * - clock to output of the byte register
+     - 50
+   * - varint decode with the masks from the second cycle
+     - 150
+   * - partial products and carry-save tree
+     - 250
+   * - carry-propagate add to bit 11
+     - 150
+   * - role and BIST muxes at the address pins
+     - 70
+   * - wire to the address pins
+     - 80
+   * - SRAM address setup (50 ps typical, derated by 10%)
+     - 55
+   * - setup uncertainty and 5% OCV
+     - 80
+   * - spare
+     - 115
+
+Its slack is reported from the first placement on.
+
+Run index
+---------
+
+The run index has two pages of 256 entries.
+The walker and the skip unit treat them as one ring of 512 entries, in which bit 8 of the pointer is the page.
+
+* Every chunk starts at entry 0 of the next page.
+* The walker hands a page to the skip unit when it is full or when it holds the chunk's END entry.
+* The skip unit releases a page when it leaves it, and only then may the walker write it again.
+
+Each page has a ready flag and a free flag.
+The walker writes only a free page and the skip unit reads only a ready one, so a page is never read and written in the same cycle.
+
+.. list-table:: Index entry ``run_entry_t`` (128 bits, most significant first)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``spare``
+     - 17
+     - 0
+   * - ``kind``
+     - 2
+     - ``RUN_REPEAT``, ``RUN_PACKED`` or ``RUN_END``
+   * - ``error``
+     - 1
+     - chunk's error flag, END entry only
+   * - ``start_row``
+     - 32
+     - first row of the run; for the END entry, the chunk's end row
+   * - ``rows``
+     - 32
+     - row count, clamped to the column end
+   * - ``data_offset``
+     - 12
+     - byte offset of the packed data, 0 for other kinds
+   * - ``value``
+     - 32
+     - repeated value, masked to the width
+
+A chunk with no run, whether empty or broken at its first header, still gets its END entry, so the skip unit never reads a stale entry.
+
+Selection input
+---------------
+
+``select_in`` captures ``sel_*`` in flops at the pins and writes each range as one 64-bit entry (first and last row) into a 256-entry FIFO.
+The FIFO is split over two 128 x 64 macros by entry parity.
+``sel_ready`` comes from a flop that is computed a cycle ahead from the FIFO's free space, so the pin never waits on buffer state.
+A show-ahead head register gives the skip unit the oldest range.
+
+Skip unit
+---------
+
+The skip unit takes descriptors in the unpack position.
+
+For a column descriptor it first finishes the old column, if one is open.
+It discards ranges up to and including the first one whose first row is at or beyond the old column end.
+It then takes the new column's width and end, sets its row pointer *p* to 0 and releases the buffer slot.
+A column descriptor produces no command.
+
+For a chunk it reads the chunk's index entries one a cycle:
+
+* Whenever a range is at the head, *p* is raised to the range's first row if it is lower.
+  A range whose last row is below *p* is popped.
+* For a run from row *s* with *n* rows, if *p* is at or past *s* + *n*, the unit steps to the next entry.
+  Otherwise, with a range at the head, it issues a command for rows *p* to min(last, *s* + *n* - 1), moves *p* past them and pops the range if it is used up.
+  With no range at the head it waits.
+* At the END entry, with end row *e*, the unit issues the END command once *p* is at or past *e*, or once the head range starts at or beyond *e*.
+  The chunk is then done, and the head range is kept for the next chunk.
+  Otherwise it waits for a range.
+
+The bit position of a command is data_offset x 8 + (*p* - *s*) x width.
+The unit never holds a value command back for a later range.
+When it leaves a page it releases it, and a page without an END entry is followed at entry 0 of the other page.
+
+.. list-table:: Unpack command ``cmd_t``
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``last``
+     - 1
+     - END command, no values, produces the last beat
+   * - ``error``
+     - 1
+     - chunk's error flag, with ``last``
+   * - ``packed_run``
+     - 1
+     - 1 for bit-packed, 0 for repeated
+   * - ``width``
+     - 6
+     - column width
+   * - ``bit_pos``
+     - 15
+     - chunk bit of the first value
+   * - ``count``
+     - 32
+     - number of values, at least 1 unless ``last``
+   * - ``value``
+     - 32
+     - repeated value
+
+Unpacker
+--------
+
+For each value command the unpacker reads word bit_pos >> 8 and the next word in every cycle into a 512-bit window.
+Two funnel-shifter stages align the window on the bit position, and two expander stages spread ``LANES`` fields of ``width`` bits into 32-bit slots.
+A repeated run replicates its value instead.
+
+.. list-table:: Values per beat
+   :header-rows: 1
+
+   * - Run
+     - Values per beat
+   * - bit-packed, width 1 to 32
+     - min(``LANES``, floor(256 / width))
+   * - bit-packed, width 0
+     - ``LANES``
+   * - repeated
+     - ``LANES``
+
+The last beat of an overlap may hold fewer values.
+Above width 16 the rate is chosen so that the unpacker still needs only one new word a cycle.
+An END command gives one beat with no slots, with the last and error flags.
+The buffer is released after that beat once all earlier reads are done.
+The whole pipeline, SRAM read included, stalls and repeats its read when the output is not ready or when the walker takes the read cycle of a shared buffer.
+
+Value output
+------------
+
+``value_out`` holds an output register and a two-entry skid buffer.
+``m_val_tready`` only loads registers, and ``m_val_tkeep`` is derived from the slot mask.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Area (um\ :sup:`2`)
+     - Power at 1 GHz (mW, estimate)
+   * - ``fakeram7_64x256``
+     - chunk buffers, 64 words of 256 bits
+     - 6
+     - 33.25 x 46.8
+     - 1,556.1
+     - 5
+   * - ``fakeram_256x128``
+     - run index pages
+     - 2
+     - 16.72 x 84.0
+     - 1,404.5
+     - 6
+   * - ``fakeram7_128x64``
+     - selection FIFO halves
+     - 2
+     - 16.72 x 21.6
+     - 361.2
+     - 2
+
+The ten macros take 12,868 um\ :sup:`2` and 46 mW.
+Each is single-port, with every pin on its left edge on M4 and obstructions on M1 to M4 only, so signals cross them on M5 to M7.
+Read data appears after the clock edge that takes ``ce`` high and is valid for that cycle only, and a write cycle returns the old word.
+
+The macros' Liberty is typical only (218 ps read, 50 ps setup and hold).
+Sign-off derates them by 10%, and every figure that rests on them is an estimate.
+``fakeram7_64x256`` and ``fakeram7_128x64`` have no simulation model in the kit, so the testbench carries its own.
+
+Split chunks
+============
+
+A 4 KB chunk can hold up to 4,096 one-byte runs at width 0, and a page holds 256.
+When the walker fills a chunk's first page without reaching the END entry, the buffer moves to the shared state.
+The skip unit and the unpacker then work on the buffer while the walker goes on walking it.
+
+* The walker keeps its read cycle in every three, and the unpacker stalls in that cycle and repeats its read.
+* The walker continues on the other page once the skip unit has released it.
+* The buffer is freed only after the walker has finished the chunk.
+* The next chunk is walked only after this one.
+
+Without the shared state the walker would wait for a free page, the skip unit for the buffer to reach the unpack position, and the buffer for the walker, which would hang the block.
+While the buffer is shared the unpacker runs at two thirds of its rate.
+
+Memory BIST
+===========
+
+The engine runs March C- (ten operations a word) over the macros selected by its mask, with a solid background and a compare in each wrapper.
+The order of the macros in the mask and the fail bits is given with the TAP registers in the interface specification.
+Its controls come from the TAP through synchronizers, and its results go back the same way.
+
+* A run starts on a 0 to 1 change of the synchronized start bit.
+  The history register resets to 1, so a start bit that is already high when ``rst_n`` ends starts nothing.
+* A start is taken only when the datapath is idle, which means no chunk or range held and the output drained.
+  Otherwise it is refused and the status shows it.
+* The mask and the ``invert_expect`` bit are copied into ``clk`` registers at the start.
+  ``invert_expect`` forces a miscompare, to show that the fail path works.
+* While the engine runs, the datapath is held in reset and no port accepts a transfer.
+* A fall of the start level while the engine runs aborts it, which is what Test-Logic-Reset does.
+* After a run, finished or aborted, all buffers are free and the datapath starts as after ``rst_n``.
+
+Resets
+======
+
+Each clock domain has its own reset, and either can be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``clk`` logic
+     - TAP
+     - BIST
+   * - ``rst_n`` falls
+     - ready and valid ports low at once, all buffers freed, FIFOs emptied, the chunk in flight dropped
+     - untouched
+     - aborted, status cleared
+   * - ``rst_n`` rises
+     - released at the second ``clk`` edge, then discards chunk beats until a configuration beat
+     - untouched
+     - not restarted by a start bit still high
+   * - ``trst_n`` falls
+     - untouched
+     - Test-Logic-Reset, MBIST_CTRL cleared
+     - aborted if running, then the datapath restarts as after ``rst_n``
+   * - ``trst_n`` rises
+     - untouched
+     - in Test-Logic-Reset with IDCODE selected
+     - idle
+
+``rst_n`` enters ``reset_sync``, which asserts asynchronously and releases through two non-scan ``DFFASRHQNx1`` cells.
+Its output gates ``s_chunk_tready``, ``sel_ready`` and ``m_val_tvalid`` low right at the ports and resets the rest of the ``clk`` logic synchronously, because ASAP7 scan flops have no asynchronous reset.
+It is also ORed into every clock gate's enable, so gated registers see it and no skid entry keeps a stale beat.
+The units take one active-high synchronous reset, ``datapath_rst``, which is the synchronized reset or an active BIST run.
+
+``trst_n`` resets the TAP asynchronously.
+
+Clocking and modes
+==================
+
+``clk`` (1.0 ns) clocks every datapath register, the SRAMs and the BIST engine.
+``tck`` (20 ns) clocks only the TAP and is asynchronous to ``clk``.
+
+Pipeline stages are gated by ``clock_gate`` cells (ASAP7 ``ICGx1``), one for each group of registers that loads together, and ``scan_en`` drives their test enable.
+The SRAM clock pins hang on the register tree rather than on a tree of their own, so the macros see the same insertion delay as the registers that launch their addresses.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` period
+     - ``scan_en``
+     - BIST select in the wrappers
+   * - ``func``
+     - 1.0 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 1
+     - not held
+   * - ``mbist``
+     - 1.0 ns
+     - 0
+     - 1
+
+Full scan covers every ``clk`` register in eight chains stitched by placement.
+The TAP registers and the cells with an asynchronous reset stay out of the chains.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+
+   * - Signals
+     - Direction
+     - Scheme
+   * - MBIST_CTRL start bit
+     - ``tck`` to ``clk``
+     - ``sync_bit``, two stages
+   * - MBIST_CTRL mask and ``invert_expect``
+     - ``tck`` to ``clk``
+     - held stable while start is high, copied at the start, path bounded to 1.0 ns
+   * - running, done, refused
+     - ``clk`` to ``tck``
+     - ``sync_bit``, two stages
+   * - fail bits
+     - ``clk`` to ``tck``
+     - stable once done is set, read only after done, path bounded to 1.0 ns
+
+The mask bits change at the same Update-DR as the start bit.
+The start bit needs at least two ``clk`` edges to reach the engine, so a 1.0 ns bound on the mask's path lets the copy see settled bits.
+
+Performance
+===========
+
+Throughput
+----------
+
+A bit-packed run of 1,024 selected values at width 16 leaves in ceil(1,024 / ``LANES``) cycles, 64 at 16 lanes.
+At that width the unpacker consumes 256 bits, one word, a cycle, and the input fills a word a cycle, so the peak workload runs at full input rate.
+A 4 KB chunk is filled in 128 cycles and unpacked in about 128, while its walk takes three cycles for every run.
+
+Walker rate
+-----------
+
+The walker takes 3 cycles a run, so a chunk of *N* runs is walked in 3\ *N* cycles plus a fixed number for the descriptor and the END entry.
+
+Latency
+-------
+
+From the edge that accepts a range to the edge that presents the beat with its first value, the latency is at most 14 cycles.
+This holds without contention, which means that the range's chunk is indexed, the value path is idle, ``m_val_tready`` is high and the range's first row lies in the run at the skip unit's cursor.
+The entry at the cursor was read before the range arrived.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Unit
+   * - 0
+     - range accepted into the capture register
+     - ``select_in``
+   * - 1
+     - FIFO write
+     - ``select_in``
+   * - 2
+     - FIFO read
+     - ``select_in``
+   * - 3
+     - head register loaded
+     - ``select_in``
+   * - 4
+     - compare with the entry at the cursor, *p* raised
+     - ``skip_unit``
+   * - 5
+     - offset multiply, value count
+     - ``skip_unit``
+   * - 6
+     - command register
+     - ``skip_unit``
+   * - 7
+     - chunk buffer read
+     - ``unpacker``
+   * - 8
+     - window register
+     - ``unpacker``
+   * - 9, 10
+     - funnel-shifter stages
+     - ``unpacker``
+   * - 11, 12
+     - expander stages
+     - ``unpacker``
+   * - 13
+     - output register, beat presented
+     - ``value_out``
+
+That leaves one cycle spare.
+
+Skip rate
+---------
+
+The cursor steps over runs that end before the range at one index entry a cycle, so each run stepped over adds one cycle to the latency.
+A lookup that does not depend on the distance would need a flop copy of every start row (2 x 256 x 32 bits and 256 comparators), about a third of the planned cells, which the size does not allow.
+
+Figures
+-------
+
+The testbench prints these figures and the limits hold them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measurement
+     - Target
+   * - ``lanes``
+     - the lane count
+     - 12 to 16
+   * - ``packed_run_cycles``
+     - cycles from the first to the last value beat of a 1,024-value bit-packed run at width 16, both counted, all rows selected, ``m_val_tready`` high
+     - ceil(1,024 / ``LANES``)
+   * - ``walk_cycles_per_run``
+     - difference of the steady ``m_val_tlast`` spacing between streams of 250-run and 100-run chunks (one-group bit-packed runs at width 1, six chunks or more), divided by 150
+     - 3.0
+   * - ``select_latency_cycles``
+     - largest latency without contention
+     - 14
+
+A chunk is walked whole before it is unpacked, so the walker shows only in the chunk rate.
+Taking the difference of two chunk sizes cancels the fixed cycles of every chunk.
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the registers.
+We keep every port register within 30 ps of that mean and within a few microns of its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+     - Plan
+   * - ``sel_*`` inputs
+     - 650 ps
+     - 350 ps
+     - capture flops at the pins
+   * - ``sel_ready``
+     - 650 ps
+     - 350 ps
+     - a flop computed a cycle ahead drives the pin through the reset gate
+   * - ``s_chunk_*`` inputs, ``s_chunk_tready``
+     - 400 ps
+     - 600 ps
+     - registered both ways
+   * - ``m_val_*`` outputs, ``m_val_tready``
+     - 450 ps
+     - 550 ps
+     - registered both ways, skid buffer
+   * - ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - 10 ns
+     - 10 ns
+     - ``tdo`` launched on the rising edge of ``tck``
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 5 ns
+     - 5 ns
+     -
+
+After 30 ps of setup uncertainty the selection link has 320 ps inside.
+For ``sel_ready`` that covers the flop's clock to output, the reset AND gate and the pin's wire into a 5 fF load, and for ``sel_*`` it covers the wire from the pin and the capture flop's setup.
+Neither side has logic in that budget, because the predicate unit drives ranges from its compare stage and consumes ready in the same cycle.
+
+``tdo`` is launched on the rising edge because a falling-edge launch would leave no time inside the 50% budget.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimated cells
+     - Synthesized cells
+   * - ``unpacker`` (16 lanes)
+     - 22,000
+     - to be set from the first synthesis
+   * - chunk buffer wrappers and muxes
+     - 8,000
+     - to be set from the first synthesis
+   * - ``skip_unit``, ``run_walker``, run index wrappers
+     - 8,000
+     - to be set from the first synthesis
+   * - ``chunk_in``, ``select_in``, ``value_out``
+     - 6,500
+     - to be set from the first synthesis
+   * - ``mbist``, ``tap``, clock and reset
+     - 4,000
+     - to be set from the first synthesis
+   * - total
+     - about 49,000
+     - to be set from the first synthesis
+
+The lane count moves the size most.
+We plan 16 lanes and take the count from 12 to 16 that brings the first synthesis nearest 50,000 cells.
+``LANES``: to be set from the first synthesis.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 1.5:1 rectangle with its long edges north and south, fixed at RTL freeze.
+Utilization is the area of standard cells, taps and macros over the core area, and starts at 48% because the unpacker is bound by wiring.
+
+.. list-table:: Starting outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - macros
+     - 12,868 um\ :sup:`2`
+   * - standard cells (about 49,000, estimate)
+     - 5,900 um\ :sup:`2`
+   * - taps and end caps (one 0.108 x 0.27 um cell every 25 um of each row)
+     - about 200 um\ :sup:`2`
+   * - core area at 48%
+     - 18,968 / 0.48 = 39,516 um\ :sup:`2`
+   * - core margin on each side
+     - 2.16 um (8 rows)
+   * - die, from (1.5\ *H* - 4.32)(*H* - 4.32) = 39,516
+     - 249.0 x 166.0 um
+   * - core
+     - 244.68 x 161.68 um, 39,560 um\ :sup:`2`, 47.95%
+   * - frozen outline
+     - to be set from the first synthesis
+
+The aspect ratio is held on the die, so the core is slightly wider than 1.5:1.
+The floorplan rounds the core to whole rows (0.27 um) and sites (0.054 um).
+
+Placement
+---------
+
+The floorplan follows the data flow from south to north, with the selection link and the test logic on the west.
+
+* The chunk buffers form two abutted stacks of three macros, 140.4 um tall.
+  The even-word macros stand in a west-centre column (x about 52 to 85 um, orientation FN, pins facing east).
+  The odd-word macros stand against the east core edge (orientation N, pins facing west).
+  The two macros of a buffer are at the same height, so the unpacker between the columns gets 256 bits from each side.
+* Between the columns, about 128 um wide, ``chunk_in`` sits near the south edge, the walker at mid-height beside the address pins, the unpacker over the middle and ``value_out`` along the north edge.
+* West of the west column a 50 um strip holds the two index pages in its south part as a facing pair, with their pins towards a shared channel and the skip unit beside it.
+  The two selection macros and the ``select_in`` capture registers sit at mid-height beside the ``sel_*`` pins, and the TAP, BIST engine and reset synchronizer above them.
+* Standard-cell straps stay a few microns back from the macros' pin bands, whose pins use every M4 track.
+* Signals cross the west column on M5 to M7.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - south
+     - ``s_chunk_*``
+     - 292
+   * - north
+     - ``m_val_*``
+     - 580
+   * - west
+     - ``sel_*``, test access port, scan, ``clk``, ``rst_n``
+     - 90
+
+The north pins spread over the 128 um between the macro columns, so their port registers stay close to them.
+That is 0.22 um a pin, or about four and a half M5 tracks (0.048 um pitch).
+
+Power grid and bumps
+--------------------
+
+Supply comes only from the package bump array over the block, with no feed from the edges.
+Bumps lie on a 45 um grid in a checkerboard, starting half a pitch in from the die's lower-left corner, with VDD where the row and column indices add up to an even number.
+We take a 20 um landing per bump.
+A bump feeds the block only where its landing lies wholly inside the die, and it feeds the straps of its own rail inside its landing.
+
+Column *i* is kept while 22.5 + 45\ *i* + 10 <= *W*, and row *j* while 22.5 + 45\ *j* + 10 <= *H*.
+The starting die (249.0 x 166.0 um) keeps five columns and three rows, which gives 15 bumps, 8 on VDD and 7 on VSS.
+A fourth row would need a die height of 167.5 um, 1.5 um more.
+The IR analysis uses only the bumps that the frozen outline keeps.
+
+* M9 (vertical) and M8 (horizontal) carry power only, as wide interleaved VDD and VSS straps, so that both rails pass under every landing.
+  A sheet estimate needs about 2 um per rail every 10 um or denser on both, because M9 is thin.
+* Straps on M7, M6 and M5 join them to the M2 and M1 rails.
+  Over the unpacker these lower straps are as sparse as the drop allows, because the crossbar needs those tracks.
+* Signals route on M1 to M7.
+
+IR drop budget
+--------------
+
+The limit is 3% of 0.7 V (21 mV) per rail at 1.25 times the power of the peak workload.
+Static drop scales with current, so we hold the drop at the workload's own power to 21 / 1.25 = 16.8 mV, which is 2.4%.
+The peak workload is bit-packed chunks at width 16 with random values, every row selected and input at full rate.
+
+The SRAM estimates (46 mW for the ten macros) are added on top of the power that the macros' Liberty already charges, about 2.8 mW each.
+The SRAM share is therefore overstated by up to about 28 mW.
+We keep that margin rather than subtract a figure that depends on activity.
+The peak power and the current per bump are to be set from the first power run.
