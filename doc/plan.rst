@@ -121,13 +121,9 @@ A column with no chunks still consumes its ranges up to and including its closin
 Value stream
 ============
 
-Selected values leave in row order, each zero-extended to a 32-bit slot.
-A beat never holds values from two different overlaps of a range with a run.
-Every chunk ends with exactly one empty beat that carries ``m_val_tlast`` and the chunk's error flag.
-
+Selected values leave in row order, with the beat rules given in the interface specification, section Value stream.
 Beats are never held back to wait for a later range.
-A chunk's end is known only once a range at or beyond the chunk's end row has arrived, so the last beat comes as a separate empty beat after the chunk's value beats.
-Configuration beats produce no output.
+A chunk's end is known only once a range at or beyond the chunk's end row has arrived, so the chunk's last beat is a separate empty beat that follows its value beats.
 
 Units and pipeline
 ==================
@@ -188,7 +184,6 @@ Chunk input and descriptors
 ---------------------------
 
 ``chunk_in`` registers each beat and writes its 256 bits as one word of the fill buffer.
-Byte *b* of a chunk is byte *b* mod 32 of word floor(*b* / 32).
 When the chunk ends, the buffer gets its descriptor.
 A configuration beat takes a buffer slot of its own with a column descriptor and writes no data, so columns and chunks keep their order through the walker and the skip unit.
 
@@ -236,19 +231,19 @@ A buffer is freed only after the walker is done with it.
 Run walker
 ----------
 
-The walker holds a 24-bit byte position and takes exactly three cycles for every run, the read included:
+The walker holds a 13-bit byte position and takes exactly three cycles for every run, the read included:
 
 #. Both macros of the walk buffer are read at the word of the position and at the next word.
-   The 512-bit window then holds at least 33 bytes from the position, and a header with a repeated value takes at most nine.
-#. The nine bytes at the position are selected, right-aligned and registered.
-   The varint continuation masks and the header length are found in the same cycle.
-#. The varint is decoded and the run's length in bytes is added to the position.
-   The length is the header length plus groups x width, or plus ceil(width / 8).
-   The product and both additions go through one carry-save tree with a single carry-propagate adder, and the sum addresses the macros directly.
+   The 16 bytes from the 8-byte boundary below the position are registered.
+   They hold every byte of a header and its repeated value, which take at most nine.
+#. The bytes at the position are selected and the varint is decoded with its continuation masks.
+   The position plus the header length and the repeated value's bytes, the low 12 bits of the group count, the row count and the fault flags are registered.
+#. The group count times the width and the registered sum go through one carry-save tree with a single 18-bit carry-propagate adder.
+   Bits 11 to 5 of the sum address the macros directly.
 
 The position can never wrap.
-A bit-packed run of nonzero width with 4,096 groups or more is flagged by an OR of the high group bits beside the tree, and below that the sum stays under 2\ :sup:`18`.
-Bits 11 to 5 of the sum give the word, and the bits above only detect a position past the chunk.
+A bit-packed run of nonzero width with 4,096 groups or more is flagged in the second cycle, and below that the sum stays under 2\ :sup:`18`.
+The bits above bit 12 only show a position past the chunk.
 
 The row arithmetic stays off this loop.
 The next start row depends only on the row count of the run, so the 38-bit end and its compare with the column end are computed a cycle behind and never feed the address.
@@ -261,16 +256,18 @@ We place the walker at mid-height between the chunk buffer columns beside the ma
 
    * - Part
      - Budget (ps)
-   * - clock to output of the byte register
+   * - clock to output of the second cycle's registers
      - 50
-   * - varint decode with the masks from the second cycle
+   * - partial products
+     - 40
+   * - carry-save tree, three levels
      - 150
-   * - partial products and carry-save tree
-     - 250
    * - carry-propagate add to bit 11
-     - 150
-   * - role and BIST muxes at the address pins
-     - 70
+     - 170
+   * - row of the even-word macro (word + 1 when the word is odd)
+     - 100
+   * - buffer select, fill and unpack muxes, BIST mux
+     - 90
    * - wire to the address pins
      - 80
    * - SRAM address setup (50 ps typical, derated by 10%)
@@ -278,7 +275,7 @@ We place the walker at mid-height between the chunk buffer columns beside the ma
    * - setup uncertainty and 5% OCV
      - 80
    * - spare
-     - 115
+     - 185
 
 Its slack is reported from the first placement on.
 
@@ -393,22 +390,10 @@ For each value command the unpacker reads word bit_pos >> 8 and the next word in
 Two funnel-shifter stages align the window on the bit position, and two expander stages spread ``LANES`` fields of ``width`` bits into 32-bit slots.
 A repeated run replicates its value instead.
 
-.. list-table:: Values per beat
-   :header-rows: 1
-
-   * - Run
-     - Values per beat
-   * - bit-packed, width 1 to 32
-     - min(``LANES``, floor(256 / width))
-   * - bit-packed, width 0
-     - ``LANES``
-   * - repeated
-     - ``LANES``
-
-The last beat of an overlap may hold fewer values.
+The number of values in a beat is given in the interface specification, section Value stream.
 Above width 16 the rate is chosen so that the unpacker still needs only one new word a cycle.
 An END command gives one beat with no slots, with the last and error flags.
-The buffer is released after that beat once all earlier reads are done.
+The buffer is released when the END command enters the read stage, because every read of the chunk is complete by then.
 The whole pipeline, SRAM read included, stalls and repeats its read when the output is not ready or when the walker takes the read cycle of a shared buffer.
 
 Value output
