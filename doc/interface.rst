@@ -406,7 +406,9 @@ Requests that meet
    * - ``m_val_tready`` low
      - beats are held, and the chunk and selection inputs stop once the buffers and the FIFO are full
    * - BIST start while the datapath holds a chunk, a range or a beat
-     - refused, with ``refused`` set, and the traffic goes on intact
+     - refused, with ``refused`` set. ``s_chunk_tready`` and ``sel_ready`` are low during the few cycles of the idle check, and the traffic then goes on intact
+   * - transfer offered during the idle check of an accepted start
+     - not accepted, because the ready ports are low from the start edge to the end of the run
    * - BIST start while a run is going on
      - not possible, because a new 0 to 1 change of ``start`` needs a fall first, which aborts the run
    * - MBIST_CTRL written during a run

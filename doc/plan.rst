@@ -309,7 +309,7 @@ The walker writes only a free page and the skip unit reads only a ready one, so 
      - chunk's error flag, END entry only
    * - ``start_row``
      - 32
-     - first row of the run; for the END entry, the chunk's end row
+     - first row of the run, or the chunk's end row in the END entry
    * - ``rows``
      - 32
      - row count, clamped to the column end
@@ -328,7 +328,8 @@ Selection input
 ``select_in`` captures ``sel_*`` in flops at the pins and writes each range as one 64-bit entry (first and last row) into a 256-entry FIFO.
 The FIFO is split over two 128 x 64 macros by entry parity.
 ``sel_ready`` comes from a flop that is computed a cycle ahead from the FIFO's free space, so the pin never waits on buffer state.
-A show-ahead head register gives the skip unit the oldest range.
+Three head registers in front of the FIFO give the skip unit the oldest range without waiting for a read.
+A range that finds the FIFO empty is written straight into them.
 
 Skip unit
 ---------
@@ -337,7 +338,7 @@ The skip unit takes descriptors in the unpack position.
 
 For a column descriptor it first finishes the old column, if one is open.
 It discards ranges up to and including the first one whose first row is at or beyond the old column end.
-It then takes the new column's width and end, sets its row pointer *p* to 0 and releases the buffer slot.
+It then takes the new column's width and end, sets its row pointer *p* to the row base and releases the buffer slot.
 A column descriptor produces no command.
 
 For a chunk it reads the chunk's index entries one a cycle:
@@ -583,7 +584,8 @@ Latency
 
 From the edge that accepts a range to the edge that presents the beat with its first value, the latency is at most 14 cycles.
 This holds without contention, which means that the range's chunk is indexed, the value path is idle, ``m_val_tready`` is high and the range's first row lies in the run at the skip unit's cursor.
-The entry at the cursor was read before the range arrived.
+The skip unit reads index entries ahead of its cursor, so the entry at the cursor is already in a register when the range arrives.
+A range that finds the FIFO empty goes past the FIFO macros straight into the head register.
 
 .. list-table:: Latency budget
    :header-rows: 1
@@ -595,45 +597,43 @@ The entry at the cursor was read before the range arrived.
      - range accepted into the capture register
      - ``select_in``
    * - 1
-     - FIFO write
-     - ``select_in``
-   * - 2
-     - FIFO read
-     - ``select_in``
-   * - 3
      - head register loaded
      - ``select_in``
+   * - 2
+     - compare with the entry at the cursor, first command stage
+     - ``skip_unit``
+   * - 3
+     - offset multiply
+     - ``skip_unit``
    * - 4
-     - compare with the entry at the cursor, *p* raised
+     - bit position, command queue
      - ``skip_unit``
    * - 5
-     - offset multiply, value count
-     - ``skip_unit``
+     - command taken by the sequencer
+     - ``unpacker``
    * - 6
-     - command register
-     - ``skip_unit``
-   * - 7
      - chunk buffer read
      - ``unpacker``
-   * - 8
+   * - 7
      - window register
      - ``unpacker``
-   * - 9, 10
+   * - 8, 9
      - funnel-shifter stages
      - ``unpacker``
-   * - 11, 12
-     - expander stages
+   * - 10, 11
+     - expander stages (field select, slot mask)
      - ``unpacker``
-   * - 13
+   * - 12
      - output register, beat presented
      - ``value_out``
 
-That leaves one cycle spare.
+That leaves two cycles spare.
+A range that has to pass through the FIFO macros, because earlier ranges are queued, reaches the head register two cycles later (write, read), which still meets the target.
 
 Skip rate
 ---------
 
-The cursor steps over runs that end before the range at one index entry a cycle, so each run stepped over adds one cycle to the latency.
+The cursor steps over runs that end before the range at one index entry a cycle, across a page boundary too when the next page is ready, so each run stepped over adds one cycle to the latency.
 A lookup that does not depend on the distance would need a flop copy of every start row (2 x 256 x 32 bits and 256 comparators), about a third of the planned cells, which the size does not allow.
 
 Figures
