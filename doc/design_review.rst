@@ -1,0 +1,145 @@
+========================
+Bafa-RLD design review
+========================
+
+The architecture was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
+The specification then had a second review of the same kind.
+Each finding below is shown by a failing case, and the plan was changed for every one except DR-12.
+Bench runs are named by their ``+test`` argument.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - A 4 KB chunk of 2,048 two-byte runs at width 1 fills index page A, then page B, and needs A again.
+       A is freed only by the skip unit, which waits for the buffer to reach the unpack position, which waits for the walker, so the block hangs.
+     - serious
+     - The pages form a 512-entry ring.
+       Once a chunk's first page is full, its buffer is shared between the walker and the unpacker, and the walker keeps one read cycle in three.
+     - ``test=split`` (2,048 runs at width 1, 4,096 runs at width 0, a 600-run chunk, all values checked)
+   * - DR-2
+     - The cursor steps one run a cycle, so a range whose first row lies 199 runs past it takes about 212 cycles against the 14-cycle target.
+     - serious
+     - The target applies without contention, with the first row in the run at the cursor.
+       Stepping costs one cycle a run and is specified.
+       A lookup free of distance needs 16,384 flops and 256 comparators, which the size does not allow.
+     - ``test=latency`` (the latency figure, and ranges 1, 16 and 64 runs past the cursor taking exactly that many more cycles)
+   * - DR-3
+     - A chunk is walked whole before it is unpacked, so its beats leave about a cycle apart and the walker figure reads about 1.0 whatever the walker does.
+     - moderate
+     - The figure is the difference in steady chunk spacing between streams of 250-run and 100-run chunks, divided by 150.
+     - ``test=walk``
+   * - DR-4
+     - 64 beats in consecutive cycles span 63 cycles, so a run with one bubble read 64 and passed.
+     - moderate
+     - The figure counts both the first and the last beat.
+     - ``test=workload``
+   * - DR-5
+     - With 12 lanes at width 17, floor(256 / 17) gives 15 values a cycle, but only 12 lanes exist.
+     - moderate
+     - The rate is min(``LANES``, floor(256 / width)).
+     - ``test=random`` (widths 17, 20 and 32 against the model's beat count)
+   * - DR-6
+     - A row base of 0xFFFF_F000 with a row count of 0x1000 ends the column at 2\ :sup:`32`, which no 32-bit range can close.
+       A repeated run of 2\ :sup:`32` + 8 values stores the next start row as 8, and the rows after it are lost without a flag.
+     - serious
+     - A column end above 2\ :sup:`32` - 1 is a column error, and a range at row 2\ :sup:`32` - 1 always closes.
+       Run ends are wide enough never to wrap (38 bits since R2-5), and a run more than 7 rows past the column end flags its chunk.
+     - ``test=columns`` (a column ending at 2\ :sup:`32` - 1), ``test=malformed`` (a column ending past it, a repeated count of 2\ :sup:`32` + 8)
+   * - DR-7
+     - A BIST start while a value packet is open drops ``m_val_tvalid`` without a handshake and loses the last beat.
+       After ``rst_n`` during BIST the start bit is still high and BIST runs again.
+       ``trst_n`` changes the configuration under a running engine.
+     - serious
+     - BIST starts on a 0 to 1 change of the synchronized start bit, whose history resets to 1.
+       It starts only from an idle datapath and is otherwise refused with a status bit.
+       Test-Logic-Reset clears MBIST_CTRL, and the configuration is copied at the start.
+     - ``test=bist`` (start with traffic in flight, ``rst_n`` during a run, ``trst_n`` during a run then traffic)
+   * - DR-8
+     - With a two-stage synchronizer and a synchronous reset, the ready ports stay high for up to three edges after ``rst_n`` falls, so transfers are accepted and then dropped.
+       A skid entry whose clock gate stays shut keeps its valid bit through reset and sends a stale beat afterwards.
+     - serious
+     - The reset synchronizer asserts asynchronously, its output gates the ready and valid ports directly, and it is ORed into every clock gate's enable.
+     - ``test=reset`` (reset in mid-traffic, also with ``m_val_tready`` low, no handshake after ``rst_n`` falls)
+   * - DR-9
+     - The header 81 80 80 01 at width 16 gives a run of 2\ :sup:`20` groups, whose length wraps the byte position back to four bytes on, without a flag.
+     - moderate
+     - A bit-packed run of nonzero width with 4,096 groups or more flags its chunk, from the high group bits beside the adder.
+     - ``test=malformed`` (81 80 80 01 at width 16, 81 80 40 at width 32)
+   * - DR-10
+     - An empty chunk, or one broken at its first header, writes no index entry, so the skip unit reads a stale entry to find the chunk's end.
+     - moderate
+     - Every chunk writes an END entry with its end row and error flag, even when it has no run.
+     - ``test=malformed`` (a one-beat chunk with ``s_chunk_tkeep`` all zero, a first varint with a sixth byte)
+   * - DR-11
+     - With the walker at the south edge its third cycle (decode, product, carry, muxes, 186 um of wire and SRAM setup) comes to about 1.1 ns at SS.
+       The skip unit's loop from the index pins comes to 0.86 to 1.07 ns.
+     - moderate
+     - The walker sits at mid-height beside the address pins, the varint decode moves into the second cycle, and the loop may use SLVT cells.
+       The skip unit sits beside the index channel and reads entries ahead, so its loop does not pass through the macro.
+     - trial placement, slack of both loops
+   * - DR-12
+     - The macros' Liberty already charges about 2.8 mW each at 1 GHz, and the SRAM estimates come on top, so the IR analysis sees about 74 mW of SRAM power against 46.
+     - moderate
+     - None.
+       The Liberty share depends on activity, so we keep the conservative sum as margin.
+     - first IR run, SRAM share and margin
+   * - DR-13
+     - At 242 x 161.5 um the fourth bump row lies at y = 157.5 um and its 20 um landings reach 6 um past the north edge.
+       A slightly smaller outline loses the row.
+     - moderate
+     - A bump feeds the block only where its landing lies wholly inside the die.
+       The frozen outline is checked for the bumps it keeps, and the IR analysis uses those alone.
+     - IR run, bumps used on each rail
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A chunk's last value beat is ready, but whether it carries ``m_val_tlast`` depends on whether the next range, not yet sent, falls in the chunk.
+       Holding the beat for that range stalls the value stream on the predicate unit.
+     - serious
+     - Value beats are never held.
+       ``m_val_tlast`` goes on a separate empty beat, which may follow the values by any number of cycles.
+     - ``test=columns``, ``test=latency``
+   * - R2-2
+     - A column whose last row is selected gets no further range, so the next column's first range, which lies at or beyond the old column end, is taken as the old column's closing range and its rows are lost.
+     - serious
+     - Every column gets exactly one closing range, even when its last row is selected.
+       At the next column's start the skip unit discards the old column's remaining ranges up to and including its closing range.
+     - ``test=columns``
+   * - R2-3
+     - After a malformed chunk the row numbers of the column are lost, and later chunks of the column return values for the wrong rows without a flag.
+     - serious
+     - The column keeps an error state and flags every later chunk, which then gives only its flagged last beat, until the next configuration beat.
+     - ``test=malformed``
+   * - R2-4
+     - After ``rst_n`` in the middle of a chunk, the rest of that chunk's beats are decoded as a new chunk from an arbitrary byte.
+     - serious
+     - After reset, chunk beats are accepted and discarded until a configuration beat, and the predicate unit restarts its selection with that column.
+     - ``test=reset``
+   * - R2-5
+     - A bit-packed header of 2\ :sup:`31` + 1 at width 0 gives 2\ :sup:`33` rows.
+       In 33 bits the run end wraps to the run's start row, so the oversized run passes the column-end check unflagged.
+     - serious
+     - Run ends are computed in 38 bits, which no run can wrap.
+       After a run that passes the column end within the last group's padding, the next start row is the column end.
+     - ``test=malformed`` (the header 2\ :sup:`31` + 1 at width 0)
