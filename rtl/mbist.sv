@@ -207,7 +207,8 @@ module mbist (
             end
           end
 
-          // Done rises a cycle after the fail bits, so they are stable wherever done is seen.
+          // FINISH, and any unused code. Done rises a cycle after the fail bits, so they are stable
+          // wherever done is seen.
           default: begin
             state <= IDLE;
             bist_hold <= 1'b0;
