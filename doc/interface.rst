@@ -375,7 +375,7 @@ It asserts asynchronously and releases at the second ``clk`` edge after ``rst_n`
 
 * From the moment ``rst_n`` falls, ``s_chunk_tready``, ``sel_ready`` and ``m_val_tvalid`` are low, through gates at the ports, so no transfer completes on any ``clk`` interface.
   A value beat that was waiting for ``m_val_tready`` is dropped without a handshake.
-* The ready ports rise at the first edge after the release, so a chunk beat or a range presented in the first cycle after ``rst_n`` rises is accepted two or three edges later.
+* The ready ports rise at the first edge after the release, so a chunk beat or a range presented in the first cycle after ``rst_n`` rises is accepted at the fourth edge after it (the fifth where ``rst_n`` rises close to an edge).
 * After the release, chunk beats are discarded until the first configuration beat.
 * ``trst_n`` acts on the TAP alone, unless it aborts a BIST run.
 

@@ -9,7 +9,6 @@ It holds about 50,000 standard cells and ten SRAM macros, and its supply comes o
 
 Chunks arrive from the fetch engine on the south edge, selected row ranges arrive from the predicate unit on the west edge, and value beats leave on the north edge.
 Port lists, field positions and handshake rules are given in the Bafa-RLD interface specification.
-This document gives the function behind the ports, the units that carry it out, and the floorplan and clocking.
 
 Data flow
 =========
@@ -21,7 +20,7 @@ The units form one pipeline from the chunk stream to the value stream:
 * ``chunk_buffer`` holds three 4 KB buffers that rotate through fill, walk and unpack.
 * ``run_walker`` steps a pointer from header to header and writes one index entry for every run into ``run_index``.
 * ``select_in`` captures each range at the pins and queues it in a 256-entry range FIFO.
-* ``skip_unit`` steps through the index beside the ranges and issues one unpack command for each overlap of a range and a run.
+* ``skip_unit`` steps through the index beside the ranges and sends one unpack command for each overlap of a range and a run.
 * ``unpacker`` reads the chunk, shifts and expands up to ``LANES`` values a cycle, and ``value_out`` sends them as beats.
 
 Fill, walk and unpack work on three different chunks at the same time.
@@ -156,7 +155,7 @@ Units and pipeline
      - 2 x ``fakeram7_128x64``
      - capture register, SRAM write, SRAM read, head register
    * - ``skip_unit`` (``u_skip``)
-     - matches ranges with runs and issues unpack commands
+     - matches ranges with runs and sends unpack commands
      -
      - compare, offset multiply, command
    * - ``unpacker`` (``u_unpacker``)
@@ -224,7 +223,7 @@ Each buffer is a pair of 64 x 256 macros.
 The even words (0, 2 to 126) are in one macro and the odd words in the other, so any two consecutive words can be read in one cycle.
 Word 127 wraps to word 0 for the second word of a read.
 
-A buffer moves through the states FREE, FILL, FULL, WALK, SHARED (split chunks only), UNPACK and back to FREE, always in this order, under rotating pointers.
+A buffer is filled while free, then walked, shared (split chunks only) and unpacked, always in this order under three rotating pointers, and it is free again when the unpacker or the skip unit releases it.
 The descriptor stays readable while the buffer is in the walk or the unpack position.
 A buffer is freed only after the walker is done with it.
 
@@ -346,9 +345,9 @@ For a chunk it reads the chunk's index entries one a cycle:
 * Whenever a range is at the head, *p* is raised to the range's first row if it is lower.
   A range whose last row is below *p* is popped.
 * For a run from row *s* with *n* rows, if *p* is at or past *s* + *n*, the unit steps to the next entry.
-  Otherwise, with a range at the head, it issues a command for rows *p* to min(last, *s* + *n* - 1), moves *p* past them and pops the range if it is used up.
+  Otherwise, with a range at the head, it sends a command for rows *p* to min(last, *s* + *n* - 1), moves *p* past them and pops the range if it is used up.
   With no range at the head it waits.
-* At the END entry, with end row *e*, the unit issues the END command once *p* is at or past *e*, or once the head range starts at or beyond *e*.
+* At the END entry, with end row *e*, the unit sends the END command once *p* is at or past *e*, or once the head range starts at or beyond *e*.
   The chunk is then done, and the head range is kept for the next chunk.
   Otherwise it waits for a range.
 
@@ -461,8 +460,9 @@ Memory BIST
 ===========
 
 The engine runs March C- (ten operations a word) over the macros selected by its mask, with a solid background and a compare in each wrapper.
-The order of the macros in the mask and the fail bits is given with the TAP registers in the interface specification.
+Macros of one size are tested together, the six buffer macros first, then the two index pages and the two FIFO macros.
 Its controls come from the TAP through synchronizers, and its results go back the same way.
+The order of the macros in the mask and the fail bits is given with the TAP registers in the interface specification.
 
 * A run starts on a 0 to 1 change of the synchronized start bit.
   The history register resets to 1, so a start bit that is already high when ``rst_n`` ends starts nothing.
@@ -470,7 +470,8 @@ Its controls come from the TAP through synchronizers, and its results go back th
   Otherwise it is refused and the status shows it.
 * The mask and the ``invert_expect`` bit are copied into ``clk`` registers at the start.
   ``invert_expect`` forces a miscompare, to show that the fail path works.
-* While the engine runs, the datapath is held in reset and no port accepts a transfer.
+* From the start edge on, ``s_chunk_tready`` and ``sel_ready`` are held low, so no transfer arrives while the idle check is made.
+  A refused start opens them again after the check, and an accepted one keeps them low and holds the datapath in reset until the run ends.
 * A fall of the start level while the engine runs aborts it, which is what Test-Logic-Reset does.
 * After a run, finished or aborted, all buffers are free and the datapath starts as after ``rst_n``.
 
@@ -559,7 +560,7 @@ The TAP registers and the cells with an asynchronous reset stay out of the chain
      - ``sync_bit``, two stages
    * - fail bits
      - ``clk`` to ``tck``
-     - stable once done is set, read only after done, path bounded to 1.0 ns
+     - ``sync_bit``, two stages, and stable once done is set
 
 The mask bits change at the same Update-DR as the start bit.
 The start bit needs at least two ``clk`` edges to reach the engine, so a 1.0 ns bound on the mask's path lets the copy see settled bits.
