@@ -16,7 +16,7 @@ The block has two clocks, and neither needs a known phase or frequency relation 
 * ``tck`` runs at up to 50 MHz and is asynchronous to ``clk``.
   Only the test access port uses it.
 
-The port budgets assume the external delays of the requirements (chunk input 400 ps, value output 450 ps, selection link 650 ps each way, test pins half a ``tck`` period).
+The neighbours must meet the external delays of the port budgets in the Bafa-RLD specification.
 They count from the mean arrival of ``clk`` at the block's registers, so the chip's ``clk`` tree must balance the block's clock pin with the registers of the three neighbours.
 
 Resets

@@ -572,7 +572,8 @@ Throughput
 ----------
 
 A bit-packed run of 1,024 selected values at width 16 leaves in ceil(1,024 / ``LANES``) cycles, 64 at 16 lanes.
-At that width the unpacker consumes 256 bits, one word, a cycle, and the input fills a word a cycle, so the peak workload runs at full input rate.
+At that width the unpacker consumes 256 bits, one word, a cycle, and the input fills a word a cycle.
+The unpacker therefore keeps pace with the input at full rate, apart from a cycle at the end of each chunk and a partial last beat in each run.
 A 4 KB chunk is filled in 128 cycles and unpacked in about 128, while its walk takes three cycles for every run.
 
 Walker rate
