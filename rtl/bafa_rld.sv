@@ -44,6 +44,8 @@ module bafa_rld
   logic rst_sync_n;
   logic datapath_rst;
   logic ports_open;
+  logic chunk_tvalid_open;
+  logic sel_valid_open;
 
   // BIST
   logic bist_active;
@@ -146,6 +148,10 @@ module bafa_rld
   assign sel_ready = selection_ready & ports_open;
   assign m_val_tvalid = value_tvalid & rst_sync_n;
 
+  // A sender sees ready low while the ports are closed, so its valid must not reach the units either.
+  assign chunk_tvalid_open = s_chunk_tvalid & ports_open;
+  assign sel_valid_open = sel_valid & ports_open;
+
   assign scan_out = 8'd0;
 
   // CHUNK INPUT
@@ -153,7 +159,7 @@ module bafa_rld
     .clk            (clk),
     .rst            (datapath_rst),
     .scan_en        (scan_en),
-    .s_chunk_tvalid (s_chunk_tvalid),
+    .s_chunk_tvalid (chunk_tvalid_open),
     .s_chunk_tready (chunk_tready),
     .s_chunk_tdata  (s_chunk_tdata),
     .s_chunk_tkeep  (s_chunk_tkeep),
@@ -262,7 +268,7 @@ module bafa_rld
     .clk           (clk),
     .rst           (datapath_rst),
     .scan_en       (scan_en),
-    .sel_valid     (sel_valid),
+    .sel_valid     (sel_valid_open),
     .sel_ready     (selection_ready),
     .sel_row_first (sel_row_first),
     .sel_row_last  (sel_row_last),
