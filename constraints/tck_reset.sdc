@@ -1,0 +1,29 @@
+set tck_ref [at_mean_arrival tck]
+set tck_half [expr {0.5 * $tck_period}]
+
+# TEST ACCESS PORT
+set_input_delay {*}$tck_ref -max $tck_half [get_ports {tms tdi trst_n}]
+set_input_delay {*}$tck_ref -min 0 [get_ports {tms tdi trst_n}]
+set_output_delay {*}$tck_ref -max $tck_half [get_ports tdo]
+set_output_delay {*}$tck_ref -min 0 [get_ports tdo]
+
+# RESET
+# rst_n takes clk only so that its removal paths exist to be cut. Its delay is set by the bound below.
+set_input_delay {*}$clk_ref 0 [get_ports rst_n]
+
+# rst_n is asynchronous and only reaches the two reset synchronizer stages, which take it on their
+# set and clear pins. Its assertion is bounded instead of timed to an edge, and the release is
+# resolved by the synchronizer, so removal is not checked.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# CLOCK CROSSINGS
+# tck and clk are asynchronous. MBIST_CTRL crosses as levels through two-stage synchronizers, with its
+# configuration bits held while start is high, and the BIST status comes back the same way. Each
+# crossing is bounded to one clk period so that the held bits settle before start is seen.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+
+# The synchronizers resolve the crossings, so hold between the clocks has no meaning.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
