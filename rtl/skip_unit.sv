@@ -45,8 +45,8 @@ module skip_unit
     logic is_end;
     logic packed_run;
     logic error;
-    logic [32:0] end_row;       // first row after a run, or the chunk's end row
-    logic [14:0] start_low;
+    logic [31:0] start;         // first row of a run, or the chunk's end row
+    logic [31:0] rows;          // 0 for the END entry
     logic [31:0] payload;       // data offset of a packed run, value of a repeated one
   } slot_t;
 
@@ -54,10 +54,20 @@ module skip_unit
     logic last;
     logic error;
     logic packed_run;
-    logic [31:0] count;
+    logic [32:0] row_from;
+    logic [32:0] row_to;        // first row after the command
     logic [31:0] payload;
     logic [14:0] offset;        // rows from the run start, low bits
-  } stage_t;
+  } stage_a_t;
+
+  typedef struct packed {
+    logic last;
+    logic error;
+    logic packed_run;
+    logic [31:0] count;
+    logic [31:0] payload;
+    logic [14:0] product;
+  } stage_b_t;
 
   state_e state;
   state_e state_next;
@@ -75,26 +85,34 @@ module skip_unit
   logic row_clk;
 
   slot_t arriving;
-  logic [32:0] arriving_rows;
   slot_t cur;
   slot_t next;
+  slot_t third;
   logic cur_valid;
   logic next_valid;
+  logic third_valid;
   logic read_pending;
   logic [8:0] cur_ptr;          // index entry held in cur
   logic [8:0] read_ptr;
   logic [8:0] restart_ptr;
-  logic keep;
   logic cur_load;
   logic next_load;
+  logic third_load;
+  logic [1:0] held;
+  logic [1:0] held_next;
   logic read_issue;
   logic cur_clk;
   logic next_clk;
+  logic third_clk;
 
   logic [32:0] first_row;
   logic [32:0] last_row;
   logic [32:0] row_eff;
+  logic [32:0] run_end;
   logic [32:0] row_after;
+  logic [34:0] row_gap;
+  logic [34:0] first_gap;
+  logic [34:0] last_gap;
   logic passed;
   logic range_empty;
   logic closing;
@@ -107,9 +125,9 @@ module skip_unit
   logic flush;
   logic drop;
 
-  stage_t stage_a;
-  stage_t stage_a_next;
-  stage_t stage_b;
+  stage_a_t stage_a;
+  stage_a_t stage_a_next;
+  stage_b_t stage_b;
   logic [14:0] product;
   logic a_valid;
   logic b_valid;
@@ -192,16 +210,22 @@ module skip_unit
   end
 
   // RANGE AGAINST ROW AND ENTRY
-  // Every compare is taken from registers in parallel, with the larger of the row pointer and the first
-  // row expanded into two compares, to keep the loop through the index port short.
+  // The run end is never summed ahead of a compare. Each compare is the sign of a three-operand difference,
+  // so the index read reaches the cursor register without an adder and the loop through the index port
+  // holds one carry chain. The larger of the row pointer and the first row is split into two compares.
   assign first_row = {1'b0, rng_first};
   assign last_row = {1'b0, rng_last};
+  assign row_gap = {2'b00, row} - {3'b000, cur.start} - {3'b000, cur.rows};
+  assign first_gap = {3'b000, rng_first} - {3'b000, cur.start} - {3'b000, cur.rows};
+  assign last_gap = {3'b000, rng_last} - {3'b000, cur.start} - {3'b000, cur.rows};
+  assign run_end = {1'b0, cur.start} + {1'b0, cur.rows};
+
   assign row_eff = (rng_valid & (first_row > row)) ? first_row : row;
-  assign passed = (row >= cur.end_row) | (rng_valid & (first_row >= cur.end_row));
+  assign passed = ~row_gap[34] | (rng_valid & ~first_gap[34]);
   assign range_empty = rng_valid & ((last_row < row) | (rng_last < rng_first));
   assign closing = (first_row >= column_end) | (&rng_first);
-  assign last_inside = last_row < cur.end_row;
-  assign row_after = last_inside ? last_row + 33'd1 : cur.end_row;
+  assign last_inside = last_gap[34];
+  assign row_after = last_inside ? last_row + 33'd1 : run_end;
 
   assign run_here = in_chunk & cur_valid & ~cur.is_end;
   assign step = run_here & passed;
@@ -243,21 +267,25 @@ module skip_unit
   end
 
   // INDEX ENTRIES
-  // The next entries are read ahead into cur and next while cur is compared, so a step never waits for the
-  // macro. A read is issued when the entries left after this cycle leave room for it.
-  assign arriving_rows = (idx_rd_entry.kind == RUN_END) ? 33'd0 : {1'b0, idx_rd_entry.rows};
+  // Entries are read ahead into three slots while cur is compared. A read is issued from registered
+  // occupancy alone, when the slots could take it even if cur never moved, so the compare does not reach
+  // the index macros. Reads past an END entry stay within ready pages and are dropped at the flush.
   assign arriving.is_end = idx_rd_entry.kind == RUN_END;
   assign arriving.packed_run = idx_rd_entry.kind == RUN_PACKED;
   assign arriving.error = idx_rd_entry.error;
-  assign arriving.end_row = {1'b0, idx_rd_entry.start_row} + arriving_rows;
-  assign arriving.start_low = idx_rd_entry.start_row[14:0];
+  assign arriving.start = idx_rd_entry.start_row;
+  assign arriving.rows = (idx_rd_entry.kind == RUN_END) ? 32'd0 : idx_rd_entry.rows;
   assign arriving.payload = (idx_rd_entry.kind == RUN_PACKED) ? {20'd0, idx_rd_entry.data_offset} : idx_rd_entry.value;
 
-  assign keep = cur_valid & ~step;
-  assign cur_load = ~keep & (next_valid | read_pending);
-  assign next_load = read_pending & (keep | next_valid);
-  assign read_issue = ~flush & idx_page_ready[read_ptr[8]] & ~((keep & next_valid) | (keep & read_pending) | (next_valid & read_pending));
+  assign read_issue = idx_page_ready[read_ptr[8]] & ~third_valid & ~(next_valid & read_pending);
   assign restart_ptr = {~cur_ptr[8], 8'd0};
+
+  assign cur_load = (step & (next_valid | read_pending)) | (~cur_valid & read_pending);
+  assign next_load = (step & (third_valid | (next_valid & read_pending))) | (~step & cur_valid & ~next_valid & read_pending);
+  assign third_load = read_pending & ((step & third_valid) | (~step & next_valid & ~third_valid));
+
+  assign held = {1'b0, cur_valid} + {1'b0, next_valid} + {1'b0, third_valid};
+  assign held_next = held - step + read_pending;
 
   clock_gate u_cur_gate (
     .clk         (clk),
@@ -273,30 +301,44 @@ module skip_unit
     .gated_clk   (next_clk)
   );
 
+  clock_gate u_third_gate (
+    .clk         (clk),
+    .enable      (third_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (third_clk)
+  );
+
   always_ff @(posedge cur_clk) begin
     cur <= next_valid ? next : arriving;
   end
 
   always_ff @(posedge next_clk) begin
-    next <= arriving;
+    next <= third_valid ? third : arriving;
+  end
+
+  always_ff @(posedge third_clk) begin
+    third <= arriving;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_valid <= 1'b0;
       next_valid <= 1'b0;
+      third_valid <= 1'b0;
       read_pending <= 1'b0;
       cur_ptr <= 9'd0;
       read_ptr <= 9'd0;
     end else if (flush) begin
       cur_valid <= 1'b0;
       next_valid <= 1'b0;
+      third_valid <= 1'b0;
       read_pending <= 1'b0;
       cur_ptr <= restart_ptr;
       read_ptr <= restart_ptr;
     end else begin
-      cur_valid <= keep | next_valid | read_pending;
-      next_valid <= (read_pending & (keep | next_valid)) | (next_valid & keep);
+      cur_valid <= held_next != 2'd0;
+      next_valid <= held_next[1];
+      third_valid <= held_next == 2'd3;
       read_pending <= read_issue;
       cur_ptr <= cur_ptr + step;
       read_ptr <= read_ptr + read_issue;
@@ -322,9 +364,10 @@ module skip_unit
   assign stage_a_next.last = end_go;
   assign stage_a_next.error = end_go & cur.error;
   assign stage_a_next.packed_run = ~end_go & cur.packed_run;
-  assign stage_a_next.count = end_go ? 32'd0 : 32'(row_after - row_eff);
+  assign stage_a_next.row_from = row_eff;
+  assign stage_a_next.row_to = row_after;
   assign stage_a_next.payload = cur.payload;
-  assign stage_a_next.offset = row_eff[14:0] - cur.start_low;
+  assign stage_a_next.offset = row_eff[14:0] - cur.start[14:0];
 
   clock_gate u_a_gate (
     .clk         (clk),
@@ -351,9 +394,9 @@ module skip_unit
     stage_b.last <= stage_a.last;
     stage_b.error <= stage_a.error;
     stage_b.packed_run <= stage_a.packed_run;
-    stage_b.count <= stage_a.count;
+    stage_b.count <= stage_a.last ? 32'd0 : 32'(stage_a.row_to - stage_a.row_from);
     stage_b.payload <= stage_a.payload;
-    stage_b.offset <= product;
+    stage_b.product <= product;
   end
 
   always_ff @(posedge clk) begin
@@ -372,7 +415,7 @@ module skip_unit
   assign command.error = stage_b.error;
   assign command.packed_run = stage_b.packed_run;
   assign command.width = width;
-  assign command.bit_pos = stage_b.packed_run ? {stage_b.payload[11:0], 3'b000} + stage_b.offset : 15'd0;
+  assign command.bit_pos = stage_b.packed_run ? {stage_b.payload[11:0], 3'b000} + stage_b.product : 15'd0;
   assign command.count = stage_b.count;
   assign command.value = (stage_b.packed_run | stage_b.last) ? 32'd0 : stage_b.payload;
 
