@@ -84,14 +84,30 @@ module chunk_buffer
   logic [255:0] unpack_even_data;
   logic [255:0] unpack_odd_data;
 
+  buffer_state_e fill_state;
+  buffer_state_e walk_state;
+  buffer_state_e unpack_state;
+
   function automatic logic [1:0] next_buffer(input logic [1:0] ptr);
     return (ptr == 2'd2) ? 2'd0 : ptr + 2'd1;
   endfunction
 
+  function automatic buffer_state_e state_at(input logic [1:0] ptr);
+    case (ptr)
+      2'd1: return state[1];
+      2'd2: return state[2];
+      default: return state[0];
+    endcase
+  endfunction
+
   // BUFFER ROTATION
-  assign fill_ready = (state[fill_ptr] == BUFFER_FREE);
-  assign walk_valid = (state[walk_ptr] == BUFFER_FULL) | (state[walk_ptr] == BUFFER_SHARED);
-  assign unpack_valid = (state[unpack_ptr] == BUFFER_SHARED) | (state[unpack_ptr] == BUFFER_UNPACK);
+  assign fill_state = state_at(fill_ptr);
+  assign walk_state = state_at(walk_ptr);
+  assign unpack_state = state_at(unpack_ptr);
+
+  assign fill_ready = (fill_state == BUFFER_FREE);
+  assign walk_valid = (walk_state == BUFFER_FULL) | (walk_state == BUFFER_SHARED);
+  assign unpack_valid = (unpack_state == BUFFER_SHARED) | (unpack_state == BUFFER_UNPACK);
   assign idle = (state[0] == BUFFER_FREE) & (state[1] == BUFFER_FREE) & (state[2] == BUFFER_FREE);
 
   always_ff @(posedge clk) begin
@@ -113,7 +129,7 @@ module chunk_buffer
       end else if (walk_share && walk_valid) begin
         state[walk_ptr] <= BUFFER_SHARED;
       end
-      if (unpack_release && unpack_valid && state[unpack_ptr] == BUFFER_UNPACK) begin
+      if (unpack_release && unpack_state == BUFFER_UNPACK) begin
         state[unpack_ptr] <= BUFFER_FREE;
         unpack_ptr <= next_buffer(unpack_ptr);
       end
