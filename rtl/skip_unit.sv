@@ -211,8 +211,8 @@ module skip_unit
 
   // RANGE AGAINST ROW AND ENTRY
   // The run end is never summed ahead of a compare. Each compare is the sign of a three-operand difference,
-  // so the index read reaches the cursor register without an adder and the loop through the index port
-  // holds one carry chain. The larger of the row pointer and the first row is split into two compares.
+  // so the index read reaches the slots without an adder. The larger of the row pointer and the first row
+  // is split into two compares, which all start from registers.
   assign first_row = {1'b0, rng_first};
   assign last_row = {1'b0, rng_last};
   assign row_gap = {2'b00, row} - {3'b000, cur.start} - {3'b000, cur.rows};
@@ -239,6 +239,8 @@ module skip_unit
   assign rng_ready = drop | (overlap & stage_free & last_inside) | (state == DISCARD);
 
   // ROW POINTER
+  // A new column starts the pointer at its row base rather than at 0, so a range that begins below the
+  // base selects nothing there and no command reaches back before the first run.
   assign row_load = column_load | (in_chunk & (rng_valid | issue));
 
   always_comb begin
@@ -348,7 +350,7 @@ module skip_unit
   assign idx_rd_en = read_issue;
   assign idx_rd_ptr = read_ptr;
 
-  // A page is left at its END entry, or by stepping off its last entry onto the next page.
+  // PAGE RELEASE
   always_comb begin
     idx_page_release = 2'b00;
     if (flush | (step & (&cur_ptr[7:0]))) begin
@@ -380,7 +382,6 @@ module skip_unit
     stage_a <= stage_a_next;
   end
 
-  // The product is registered on its own, and the byte offset is added in the next stage.
   assign product = 15'(stage_a.offset * width);
 
   clock_gate u_b_gate (
