@@ -1,0 +1,66 @@
+BUILD_DIR := build
+SYNTH_DIR := $(BUILD_DIR)/synth
+FLOW_DIR := $(BUILD_DIR)/flow
+
+include tools/tools.mk
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+SETTINGS := flow/platform.tcl flow/settings.tcl flow/load.tcl
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan pdn scan place stitch detail check check-selftest picture clean-flow FORCE
+all: detail check
+
+# CONTENT STAMPS
+# A stage runs again only when the digest of its inputs changes; the digest file keeps its date otherwise.
+define inputs_digest
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/inputs.sum: design.json $(RTL_FILES) tools/synth.tcl $(SDC_FILES) flow/platform.tcl FORCE
+	$(inputs_digest)
+
+$(FLOW_DIR)/floorplan.sum: $(SYNTH_DIR)/bafa_rld.v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_digest)
+
+$(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(SETTINGS) FORCE
+	$(inputs_digest)
+
+$(FLOW_DIR)/scan_swap.sum: $(FLOW_DIR)/pdn.odb flow/scan_swap.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_digest)
+
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/scan_swap.odb flow/place.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_digest)
+
+$(FLOW_DIR)/scan_stitch.sum: $(FLOW_DIR)/place.odb flow/scan_stitch.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_digest)
+
+$(FLOW_DIR)/detail.sum: $(FLOW_DIR)/scan_stitch.odb flow/detail.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_digest)
+
+# STAGES
+synth: $(SYNTH_DIR)/bafa_rld.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+scan: $(FLOW_DIR)/scan_swap.odb
+place: $(FLOW_DIR)/place.odb
+stitch: $(FLOW_DIR)/scan_stitch.odb
+detail: $(FLOW_DIR)/detail.odb
+picture: $(FLOW_DIR)/detail.png
+
+# CHECKS
+check: $(FLOW_DIR)/detail.odb
+	$(PYTHON) flow/check_layout.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/detail.def \
+	  --settings flow/settings.tcl
+
+# The layout check must fail on a layout with one pin moved to the wrong edge.
+check-selftest: $(FLOW_DIR)/detail.odb
+	$(PYTHON) flow/check_layout.py --self-test --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/detail.def \
+	  --settings flow/settings.tcl
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

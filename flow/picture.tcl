@@ -1,0 +1,18 @@
+source flow/platform.tcl
+set flow_dir $::env(FLOW_DIR)
+set stage $::env(STAGE)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $flow_dir/$stage.def
+
+# Wires hide the floorplan at this size, so the picture shows cells, macros and pins, with the M9
+# straps that the bumps land on.
+save_image -width 1600 \
+  -display_option {Layers/* false} \
+  -display_option {Layers/M9 true} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  $flow_dir/$stage.png

@@ -1,0 +1,50 @@
+# KIT
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set lib_dir [file join $platform_dir lib NLDM]
+set lef_dir [file join $platform_dir lef]
+
+proc only_file {pattern} {
+  set found [glob -nocomplain $pattern]
+  if {[llength $found] != 1} {
+    error "expected one file for $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# CELLS
+# LVT comes first, so that flops and clock buffers are LVT unless timing asks for SLVT.
+set vt_flavours {LVT RVT SLVT}
+set cell_groups {AO INVBUF OA SIMPLE SEQ}
+set slow_libs {}
+set fast_libs {}
+set typical_libs {}
+foreach vt $vt_flavours {
+  foreach group $cell_groups {
+    lappend slow_libs [only_file $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+    lappend typical_libs [only_file $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
+  }
+}
+
+set tech_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+set cell_lefs {}
+foreach tag {L R SL} {
+  lappend cell_lefs [file join $lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
+}
+
+# MACROS
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_128x64}
+set macro_libs {}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_libs [file join $lib_dir $master.lib]
+  lappend macro_lefs [file join $lef_dir $master.lef]
+}
+
+# CELL USE
+# The flow's scan swap needs a scan twin with the same output for every flop, which DFFHQx4 and
+# DFFLQx4 lack. Scan flops are placed by the swap, not by synthesis. Fractional-drive cells stay
+# out to ease pin access, as the kit advises.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
+
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L

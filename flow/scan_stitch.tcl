@@ -1,0 +1,139 @@
+set previous_stage place
+source flow/load.tcl
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_net {name} {
+  set port [$::block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+# SCAN FLOPS
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops [concat [center $inst] [list $inst]]
+  }
+}
+set flop_count [llength $scan_flops]
+
+# CHAINS BY LOCATION
+# The flops are cut into eight bands of equal count from south to north, chain k in band k. Each
+# chain runs east along the lower half of its band and back west along the upper half, so that it
+# starts and ends near the west edge, where the floorplan puts its scan pins in the same order.
+set by_height [lsort -integer -index 1 $scan_flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $flop_count / $scan_chains}]
+  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
+  set band [lrange $by_height $first $last]
+  set half [expr {[llength $band] / 2}]
+  set outward [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
+  set homeward [lsort -integer -decreasing -index 0 [lrange $band $half end]]
+  lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]" [lmap item [concat $outward $homeward] {lindex $item 2}]
+}
+
+# A chain that ends on the first stage of a synchronizer would shift into a crossing.
+foreach {input output order} $chains {
+  set tail [[lindex $order end] getName]
+  if {[string match *first_stage* $tail] || [string match *u_reset_sync.u_first* $tail]} {
+    error "chain would end on the synchronizer stage $tail"
+  }
+}
+
+# STITCH
+# SDFH has only QN, so each stage inverts. The shift pattern accounts for that.
+set report [open $flow_dir/scan_stitch.rpt w]
+foreach {input output order} $chains {
+  set net [port_net $input]
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # The RTL ties the scan output low; the tie cell goes and the last stage drives the port.
+  set output_port [$block findBTerm $output]
+  set tied [$output_port getNet]
+  if {$tied ne "NULL"} {
+    foreach pin [$tied getITerms] {
+      set driver [$pin getInst]
+      $pin disconnect
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    $output_port disconnect
+    odb::dbNet_destroy $tied
+  }
+  $output_port connect $net
+  puts $report [format "%-12s %-12s %5d flops, %s to %s" $input $output [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+
+# SCAN ENABLE TREE
+# Buffers are put by recursive bisection of the flops by location, into groups of at most
+# scan_enable_fanout loads, level by level up to the port. Each cut falls where both sides fill
+# whole groups, so the groups come out near the limit.
+proc groups {items limit} {
+  set count [llength $items]
+  set parts [expr {($count + $limit - 1) / $limit}]
+  if {$parts <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $items]
+  set cut [expr {round(double($count) * ($parts / 2) / $parts)}]
+  return [concat [groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] [groups [lrange $sorted $cut end] $limit]]
+}
+
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set loads [lmap item $scan_flops {list [lindex $item 0] [lindex $item 1] [[lindex $item 2] findITerm SE]}]
+set level 0
+set buffers 0
+while {[llength $loads] > $scan_enable_fanout} {
+  set upper {}
+  set index 0
+  foreach group [groups $loads $scan_enable_fanout] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${level}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_en_${level}_$index]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      [lindex $item 2] connect $net
+    }
+    lappend upper [list $x $y [$buffer findITerm A]]
+    incr index
+    incr buffers
+  }
+  set loads $upper
+  incr level
+}
+set enable [port_net scan_en]
+foreach item $loads {
+  [lindex $item 2] connect $enable
+}
+global_connect
+
+puts $report "scan flops: $flop_count in $scan_chains chains"
+puts $report "scan enable: $buffers buffers on $level levels"
+close $report
+
+write_db $flow_dir/scan_stitch.odb
+write_def $flow_dir/scan_stitch.def

@@ -1,0 +1,28 @@
+set flow_dir $::env(FLOW_DIR)
+
+# FLOORPLAN
+set target_utilization 0.48
+set die_aspect 1.5
+set core_margin 1.35         ;# five rows, so the core corner stays on the site grid
+set west_strip_width 50.0    ;# index pages, selection FIFO, TAP and BIST west of the even-word column
+set macro_halo 2.16          ;# eight rows of keep-out around every macro
+set macro_gap 2.16           ;# between the west strip's macros and the even-word column
+set tap_distance 25.0
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# ROUTING
+set signal_layers M1-M7
+
+# POWER GRID
+set bump_pitch 45.0
+set bump_landing 20.0
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_chains 8
+set scan_enable_fanout 24
