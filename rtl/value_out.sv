@@ -1,5 +1,7 @@
 // Output register and skid buffer of the value stream.
-module value_out (
+module value_out
+  import bafa_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -55,11 +57,14 @@ module value_out (
   end
 
   // SKID BUFFER
-  logic [1:0]   skid_clk;
-  logic [511:0] skid_data [2];
-  logic [15:0]  skid_slots [2];
-  logic [1:0]   skid_last;
-  logic [1:0]   skid_user;
+  // Slots beyond LANES are never valid, so they are tied to zero at the port instead of stored.
+  localparam int LANE_BITS = 32 * LANES;
+
+  logic [1:0]           skid_clk;
+  logic [LANE_BITS-1:0] skid_data [2];
+  logic [LANES-1:0]     skid_slots [2];
+  logic [1:0]           skid_last;
+  logic [1:0]           skid_user;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
     clock_gate u_skid_gate (
@@ -69,12 +74,22 @@ module value_out (
       .gated_clk   (skid_clk[entry])
     );
 
+    logic [LANE_BITS-1:0] data;
+    logic [LANES-1:0]     slots;
+    logic                 last;
+    logic                 user;
+
     always_ff @(posedge skid_clk[entry]) begin
-      skid_data[entry] <= beat_data;
-      skid_slots[entry] <= beat_slots;
-      skid_last[entry] <= beat_last;
-      skid_user[entry] <= beat_last && beat_error;
+      data <= beat_data[LANE_BITS-1:0];
+      slots <= beat_slots[LANES-1:0];
+      last <= beat_last;
+      user <= beat_last && beat_error;
     end
+
+    assign skid_data[entry] = data;
+    assign skid_slots[entry] = slots;
+    assign skid_last[entry] = last;
+    assign skid_user[entry] = user;
   end
 
   always_ff @(posedge clk) begin
@@ -90,8 +105,9 @@ module value_out (
   end
 
   // OUTPUT REGISTER
-  logic        out_clk;
-  logic [15:0] out_slots;
+  logic                 out_clk;
+  logic [LANE_BITS-1:0] out_data;
+  logic [LANES-1:0]     out_slots;
 
   clock_gate u_out_gate (
     .clk         (clk),
@@ -100,15 +116,27 @@ module value_out (
     .gated_clk   (out_clk)
   );
 
+  // The selects look only at the skid, so m_val_tready reaches the clock gate and no data mux.
   always_ff @(posedge out_clk) begin
-    if (out_from_skid) begin
-      m_val_tdata <= skid_data[skid_head];
+    if (!skid_empty) begin
+      out_data <= skid_data[skid_head];
+    end else begin
+      out_data <= beat_data[LANE_BITS-1:0];
+    end
+  end
+
+  // Keep, last and user are reset so that they are known before the first beat.
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      out_slots <= '0;
+      m_val_tlast <= 1'b0;
+      m_val_tuser <= 1'b0;
+    end else if (!skid_empty) begin
       out_slots <= skid_slots[skid_head];
       m_val_tlast <= skid_last[skid_head];
       m_val_tuser <= skid_user[skid_head];
     end else begin
-      m_val_tdata <= beat_data;
-      out_slots <= beat_slots;
+      out_slots <= beat_slots[LANES-1:0];
       m_val_tlast <= beat_last;
       m_val_tuser <= beat_last && beat_error;
     end
@@ -122,8 +150,11 @@ module value_out (
     end
   end
 
+  assign m_val_tdata = 512'(out_data);
+
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
+    m_val_tkeep = '0;
+    for (int j = 0; j < LANES; j++) begin
       m_val_tkeep[4*j +: 4] = {4{out_slots[j]}};
     end
   end
