@@ -9,6 +9,7 @@ from pathlib import Path
 TARGET_UTILIZATION = 48.0
 UTILIZATION_TOLERANCE = 1.0
 SCAN_CHAINS = 8
+SLVT_SHARE = 32.0
 TOP_SIGNAL_LAYER = "M7"
 LOWEST_SIGNAL_LAYER = "M1"
 
@@ -252,6 +253,15 @@ def check_chains(layout, faults):
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
 
 
+def check_thresholds(layout, faults):
+    cells = [part["master"] for part in layout["components"].values()
+             if re.search(r"_ASAP7_75t_(L|R|SL)$", part["master"]) and not part["master"].startswith("TAPCELL")]
+    share = 100 * sum(master.endswith("_SL") for master in cells) / len(cells)
+    print(f"SLVT {share:.1f}% of {len(cells)} cells")
+    if share > SLVT_SHARE:
+        faults.append(f"SLVT is {share:.1f}% of the cells, over {SLVT_SHARE}%")
+
+
 def check_layers(settings, flow_folder, faults):
     text = Path(settings).read_text()
     match = re.search(r"^set signal_layers (\S+)-(\S+)", text, re.MULTILINE)
@@ -275,6 +285,7 @@ def run_checks(floorplan, placed, settings, halo):
     check_pins(layout, faults)
     check_orientation(layout, sizes, faults)
     check_chains(layout, faults)
+    check_thresholds(layout, faults)
     check_layers(settings, Path(settings).parent, faults)
     return faults
 

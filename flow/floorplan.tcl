@@ -84,13 +84,14 @@ proc place_at {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
-# Chunk buffers: two abutted stacks of three, buffer 0 at the south. The even-word macros stand at
-# the east edge of the west strip with their pins facing east (MY, which DEF calls FN). The odd-word
-# macros stand against the core's east edge with their pins facing west. A buffer's two macros sit
-# at the same height, so the unpacker between the columns takes 256 bits from each side.
+# Chunk buffers: two abutted stacks of three, flush with the south edge so that no short rows are
+# left under them, buffer 0 at the bottom. The even-word macros stand at the east edge of the west
+# strip with their pins facing east (MY, which DEF calls FN). The odd-word macros stand against the
+# core's east edge with their pins facing west. A buffer's two macros sit at the same height, so the
+# unpacker between the columns takes 256 bits from each side.
 set chunk_width [microns [[$db findMaster fakeram7_64x256] getWidth]]
 set chunk_height [microns [[$db findMaster fakeram7_64x256] getHeight]]
-set stack_bottom [snap [expr {$core_bottom + ($core_height - 3 * $chunk_height) / 2}] $row_height]
+set stack_bottom $core_bottom
 set even_column_left [snap [expr {$core_left + $west_strip_width}] $site_width]
 set odd_column_left [expr {$core_right - $chunk_width}]
 foreach inst [instances_of fakeram7_64x256] {

@@ -8,8 +8,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The bumps land on M9, so M9 and M8 carry wide interleaved straps (1.6 um per rail every 8 um) that
-# pass both rails under every landing. M7 to M5 only step down to the rails, and stay sparse since
+# The bumps land on M9, so M9 and M8 carry wide interleaved straps that pass both rails under every
+# landing. 1.6 um per rail every 8 um is the sheet estimate's 2 um every 10 um, at the strap width
+# that the kit's deck was seen to pass. M7 to M5 only step down to the rails, and stay sparse since
 # the unpacker's crossbar routes on them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -38,6 +39,8 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # BUMPS
 # Bumps stand on a 45 um checkerboard from half a pitch in at the lower-left corner, VDD where row and

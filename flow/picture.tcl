@@ -8,11 +8,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $flow_dir/$stage.def
 
-# Wires hide the floorplan at this size, so the picture shows cells, macros and pins, with the M9
-# straps that the bumps land on.
+# Wires and straps hide the floorplan at this size, so the picture shows cells, macros and pins.
 save_image -width 1600 \
   -display_option {Layers/* false} \
-  -display_option {Layers/M9 true} \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   $flow_dir/$stage.png
