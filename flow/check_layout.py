@@ -296,7 +296,7 @@ def self_test(floorplan, placed, settings, halo):
         broken = Path(folder) / "moved_pin.def"
         text = Path(placed).read_text()
         pattern = r"(- s_chunk_tvalid \+ NET s_chunk_tvalid[^;]*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )\S+"
-        moved, count = re.subn(pattern, r"\g<1>42 60000\g<4>N", text, count=1, flags=re.DOTALL)
+        moved, count = re.subn(pattern, r"\g<1>12 60000\g<4>N", text, count=1, flags=re.DOTALL)
         if count != 1:
             print("self-test could not move the pin s_chunk_tvalid")
             return 1
