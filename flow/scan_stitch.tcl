@@ -59,22 +59,29 @@ foreach {input output order} $chains {
   set net [port_net $input]
   foreach inst $order {
     [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
+    set output_pin [$inst findITerm QN]
+    if {[$output_pin getNet] eq "NULL"} {
+      $output_pin connect [odb::dbNet_create $block "[$inst getName]_scan"]
+    }
+    set net [$output_pin getNet]
   }
 
-  # The RTL ties the scan output low; the tie cell goes and the last stage drives the port.
+  # The RTL ties the scan output low. The port leaves the tie net, and a tie cell left driving
+  # nothing goes with its net.
   set output_port [$block findBTerm $output]
   set tied [$output_port getNet]
   if {$tied ne "NULL"} {
-    foreach pin [$tied getITerms] {
-      set driver [$pin getInst]
-      $pin disconnect
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-      }
-    }
     $output_port disconnect
-    odb::dbNet_destroy $tied
+    set pins [$tied getITerms]
+    if {[llength [$tied getBTerms]] == 0 && [llength $pins] <= 1} {
+      foreach pin $pins {
+        set driver [$pin getInst]
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      odb::dbNet_destroy $tied
+    }
   }
   $output_port connect $net
   puts $report [format "%-12s %-12s %5d flops, %s to %s" $input $output [llength $order] \
