@@ -84,8 +84,13 @@ proc place_at {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
-# Chunk buffers: two abutted stacks of three, flush with the south edge so that no short rows are
-# left under them, buffer 0 at the bottom. The even-word macros stand at the east edge of the west
+# Stacked macros stand four rows apart. Abutted, the pins at a macro's lower and upper edges
+# (rd_out[0], we_in, ce_in, clk) could only be reached across the neighbour's obstruction, which
+# left M4 spacing faults and shorts after detailed routing.
+set stack_gap 1.08
+
+# Chunk buffers: two stacks of three, flush with the south edge so that no short rows are left
+# under them, buffer 0 at the bottom. The even-word macros stand at the east edge of the west
 # strip with their pins facing east (MY, which DEF calls FN). The odd-word macros stand against the
 # core's east edge with their pins facing west. A buffer's two macros sit at the same height, so the
 # unpacker between the columns takes 256 bits from each side.
@@ -98,7 +103,7 @@ foreach inst [instances_of fakeram7_64x256] {
   if {![regexp {g_buffer\\?\[(\d)\\?\].*g_half\\?\[(\d)\\?\]} [$inst getName] -> buffer half]} {
     error "cannot tell the buffer and word half of [$inst getName]"
   }
-  set y [expr {$stack_bottom + $buffer * $chunk_height}]
+  set y [expr {$stack_bottom + $buffer * ($chunk_height + $stack_gap)}]
   if {$half == 0} {
     place_at $inst $even_column_left $y MY
   } else {
@@ -120,10 +125,10 @@ place_at [lindex $pages 1] $east_page_left $core_bottom R0
 set fifo_height [microns [[$db findMaster fakeram7_128x64] getHeight]]
 set fifo_left $east_page_left
 set fifo_bottom [snap [expr {$core_bottom + $page_height + 2 * $macro_halo}] $row_height]
-set fifo_top [expr {$fifo_bottom + 2 * $fifo_height}]
+set fifo_top [expr {$fifo_bottom + 2 * $fifo_height + $stack_gap}]
 set fifo_index 0
 foreach inst [instances_of fakeram7_128x64] {
-  place_at $inst $fifo_left [expr {$fifo_bottom + $fifo_index * $fifo_height}] R0
+  place_at $inst $fifo_left [expr {$fifo_bottom + $fifo_index * ($fifo_height + $stack_gap)}] R0
   incr fifo_index
 }
 
