@@ -13,8 +13,16 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# CHECKS
+# Cells reach the rails only once they stand in rows, so the grid is checked again here.
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_supply_pins
+check_constraints $flow_dir/detail_constraints.rpt
+
 write_db $flow_dir/detail.odb
 write_def $flow_dir/detail.def
+write_verilog -remove_cells [list $tap_master] $flow_dir/detail.v
 
 # TIMING AT SS
 # Clocks are ideal until the tree is built, so these figures leave out skew and insertion delay.

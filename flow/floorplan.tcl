@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/settings.tcl
+source flow/checks.tcl
 
 # DESIGN
 read_lef $tech_lef
@@ -11,7 +12,8 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 read_verilog $::env(SYNTH_NETLIST)
 link_design bafa_rld
-read_sdc constraints/func.sdc
+read_constraints constraints/func.sdc
+check_constraints $flow_dir/floorplan_constraints.rpt
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -141,6 +143,7 @@ foreach inst [$block getInsts] {
     odb::dbBox_create $inst $halo $halo $halo $halo
   }
 }
+check_macros
 
 # PINS
 # Chunk beats enter from the south and value beats leave to the north, both between the chunk

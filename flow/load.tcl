@@ -1,11 +1,12 @@
 source flow/platform.tcl
 source flow/settings.tcl
+source flow/checks.tcl
 
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
 read_db $flow_dir/$previous_stage.odb
-read_sdc constraints/func.sdc
+read_constraints constraints/func.sdc
 source [file join $platform_dir setRC.tcl]
 
 set db [ord::get_db]

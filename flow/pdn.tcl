@@ -41,6 +41,7 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supply_pins
 
 # BUMPS
 # Bumps stand on a 45 um checkerboard from half a pitch in at the lower-left corner, VDD where row and

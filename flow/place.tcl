@@ -8,6 +8,12 @@ set_dont_use $dont_use_cells
 # Timing-driven, with room kept for routes, since the unpacker's crossbar is bound by wires.
 global_placement -timing_driven -routability_driven -density $place_density
 
+# CHECKS
+# The swapped flops' scan inputs and enables stay open until the chains are stitched, so the
+# endpoints are checked in the next stage.
+check_macros
+check_supply_pins
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

@@ -138,6 +138,10 @@ foreach item $loads {
 }
 global_connect
 
+# CHECKS
+check_supply_pins
+check_constraints $flow_dir/scan_stitch_constraints.rpt
+
 puts $report "scan flops: $flop_count in $scan_chains chains"
 puts $report "scan enable: $buffers buffers on $level levels"
 close $report

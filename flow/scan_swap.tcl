@@ -41,6 +41,7 @@ foreach cell $clk_flops {
   incr swapped
 }
 global_connect
+check_supply_pins
 
 set report [open $flow_dir/scan_swap.rpt w]
 puts $report "clk flops swapped to scan twins: $swapped"
