@@ -1,0 +1,68 @@
+source flow/platform.tcl
+source flow/settings.tcl
+
+# CORNERS
+# From the clock tree on, setup is repaired at SS and hold at SS and FF, so both are loaded.
+# Each FF view is taken from the same release as its SS view.
+set fast_libs {}
+foreach lib $slow_libs {
+  lappend fast_libs [only_file [string map {_SS_ _FF_} $lib]]
+}
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner fast $lib
+}
+read_db $flow_dir/$previous_stage.odb
+
+# CONSTRAINTS
+# Behind a built tree the SDC takes its port budgets from the mean clock arrival. scan_en is left
+# free here, unlike in the func mode, so that the shift paths from QN to SI get hold repair.
+set ::clock_tree_built $clock_tree_built
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+source [file join $platform_dir setRC.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# HOOKS
+# Options and commands that only the layout tool knows stand in its own hook files, named by
+# LAYOUT_HOOKS, so that these scripts also run in plain OpenROAD.
+proc source_hook {name} {
+  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    uplevel #0 [list source [file join $::env(LAYOUT_HOOKS) $name.tcl]]
+  }
+}
+
+# STAGE REPORT
+# Area, the slack of each side at each corner, the tree and the electrical limits, after every stage
+# from the clock tree on.
+proc stage_report {stage} {
+  set report $::flow_dir/${stage}_timing.rpt
+  report_design_area > $report
+  foreach corner {slow fast} {
+    set out [open $report a]
+    puts $out "\nCORNER $corner"
+    close $out
+    report_checks -corner $corner -path_delay max -group_path_count 5 -format end >> $report
+    report_checks -corner $corner -path_delay min -group_path_count 5 -format end >> $report
+    report_clock_skew -corner $corner >> $report
+    report_clock_latency -corner $corner >> $report
+  }
+  report_tns >> $report
+  report_wns >> $report
+  report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
+  report_tns -min >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
+}
