@@ -1,0 +1,55 @@
+set previous_stage cts
+set clock_tree_built 1
+source flow/load_corners.tcl
+
+# LAYERS
+# Signals may use M1 to M7, but M1 holds the cells' pins, so routes start on M2 as the kit's own
+# flow does. Clock trunks keep to M4 and above. M8 and M9 carry the supply alone.
+set_routing_layers -signal $signal_layers -clock M4-M7
+set_global_routing_layer_adjustment M1 1.0
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# Overflow stops the stage here, with the congestion report naming the gcells that overflow.
+global_route -congestion_report_file $flow_dir/route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Each repair is legalized and its nets routed again before the next one.
+set hold_margin 10           ;# ps
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/route_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/route_congestion.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+stage_report global_route
+
+# ANTENNAS
+# The kit's LEF states no antenna rule, so this must find nothing. A count above zero stops the stage.
+set antenna_faults [check_antennas -report_file $flow_dir/route_antennas.rpt]
+if {$antenna_faults > 0} {
+  error "$antenna_faults antenna violations after global routing"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $flow_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 1
+
+write_db $flow_dir/route.odb
+write_def $flow_dir/route.def
+
+# TIMING ON EXTRACTED WIRES
+# Extraction comes after the database is written, because it drops the router's patches.
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef $flow_dir/route.spef
+read_spef $flow_dir/route.spef
+stage_report route
