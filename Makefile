@@ -64,3 +64,45 @@ check-selftest: $(FLOW_DIR)/detail.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ROUTED STAGES
+# Clock tree, routing, the ECO round and fill, each from the database of the stage before, with both
+# corners loaded.
+ROUTED_SETTINGS := flow/platform.tcl flow/settings.tcl flow/load_corners.tcl $(LAYOUT_HOOK_FILES)
+
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/detail.odb flow/cts.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_digest)
+
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb flow/route.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_digest)
+
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb flow/eco.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_digest)
+
+$(FLOW_DIR)/fill.sum: $(FLOW_DIR)/eco.odb flow/fill.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_digest)
+
+.PHONY: cts route eco fill gds signoff signoff-slack
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
+fill: $(FLOW_DIR)/fill.odb
+gds: $(FLOW_DIR)/bafa_rld.gds
+
+# GDS
+# KLayout merges the kit's cell layouts into the filled DEF.
+KLAYOUT := klayout
+$(FLOW_DIR)/bafa_rld.gds: $(FLOW_DIR)/fill.odb flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(FLOW_DIR)/fill.def -rd top=bafa_rld -rd out=$@ \
+	  > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+
+# SIGN-OFF
+# The full run takes long and much memory, so it runs on a fixed number of cores, one at a time.
+SIGNOFF := signoff
+SIGNOFF_JOBS ?= 4
+signoff: $(FLOW_DIR)/bafa_rld.gds check
+	$(SIGNOFF) run signoff/bafa_rld.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full
+
+# Timing and electrical limits alone, for a quick look between layouts.
+signoff-slack: $(FLOW_DIR)/bafa_rld.gds
+	$(SIGNOFF) run signoff/bafa_rld.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD_DIR)/signoff/slack
