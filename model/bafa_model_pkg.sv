@@ -236,9 +236,11 @@ package bafa_model_pkg;
     random_source source;
     chunk_beat_t  beats [$];
     range_t       ranges [$];
+    int           keep_noise_percent;   // last beats with stray tkeep bits above the first zero
 
     function new(random_source source);
       this.source = source;
+      keep_noise_percent = 0;
     endfunction
 
     function logic [255:0] noise();
@@ -278,8 +280,22 @@ package bafa_model_pkg;
         end
         beat.last = closed && beat_index == beat_count - 1;
         beat.user = 1'b0;
+        if (beat.last && beat.keep != '1 && source.percent(keep_noise_percent)) begin
+          int kept = bytes.size() - 32 * beat_index;
+          beat.keep = beat.keep | (source.word() & ~((32'h2 << kept) - 1));
+        end
         beats.push_back(beat);
       end
+    endfunction
+
+    // A last beat that adds no byte, as after a packet of exactly 4,096 bytes.
+    function void empty_last_beat();
+      chunk_beat_t beat;
+      beat.data = noise();
+      beat.keep = source.word() & 32'hFFFF_FFFE;
+      beat.last = 1'b1;
+      beat.user = 1'b0;
+      beats.push_back(beat);
     endfunction
 
     // A chunk whose beat `partial_beat` (not its last) keeps only `kept` low bytes.
