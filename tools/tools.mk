@@ -27,3 +27,36 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	FLOW_DIR=$(FLOW_DIR) STAGE=$* QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/$*_picture.log 2>&1
+
+# EQUIVALENCE
+# eqcheck proves the legalized netlist equal to the RTL with scan_en held at 0 and scan_out taken
+# off both. It refuses inputs in its working folder and paths through a link, so it runs in the
+# real folder with its inputs one folder below.
+EQUIV_DIR := $(BUILD_DIR)/equiv
+EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram7_128x64,$(EQUIV_LIB_DIR)/$(macro).lib)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+$(EQUIV_DIR)/in/ref.v: $(SYNTH_DIR)/inputs.sum
+	@mkdir -p $(dir $@)
+	$(SYNTHESIS) ref --top bafa_rld $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/ref_findings.txt -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
+
+# The copy keeps scan_out as inner wires.
+$(EQUIV_DIR)/in/net.v: $(FLOW_DIR)/detail.odb
+	@mkdir -p $(dir $@)
+	sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(.*\) scan_out;$$/\1wire \2 scan_out;/' $(FLOW_DIR)/detail.v > $@
+
+$(EQUIV_DIR)/job.yaml: tools/equiv.yaml tools/tools.mk
+	@mkdir -p $(dir $@)
+	sed "s|@LIBERTY@|[$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]|" $< > $@
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
+	  || (tail -5 run.log; exit 1)
+	@grep -h Verdict $(EQUIV_DIR)/run.log
