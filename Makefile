@@ -106,3 +106,42 @@ signoff: $(FLOW_DIR)/bafa_rld.gds check
 # Timing and electrical limits alone, for a quick look between layouts.
 signoff-slack: $(FLOW_DIR)/bafa_rld.gds
 	$(SIGNOFF) run signoff/bafa_rld.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD_DIR)/signoff/slack
+
+# CI
+# Every step runs even when one before it fails, and the summary gives each step's result and time.
+# The layout stages run in a build folder of their own and go on to detailed placement, so that the
+# floorplan and scan check sees cells in legal sites.
+CI_DIR := $(BUILD_DIR)/ci
+CI_THREADS := 8
+CI_STEPS := function flow equiv early layout
+
+# The stages source the flow checks, so a change to them runs the stages again.
+$(addprefix $(FLOW_DIR)/,floorplan.sum pdn.sum scan_swap.sum place.sum scan_stitch.sum detail.sum): flow/checks.tcl
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/summary.txt
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-10s %-5s %5d s\n' $$step $$result $$(($$(date +%s) - start)) >> $(CI_DIR)/summary.txt; \
+	done; \
+	echo; cat $(CI_DIR)/summary.txt; \
+	exit $$failed
+
+ci-function:
+	$(SIGNOFF) run signoff/bafa_rld.toml -j $(CI_THREADS) --only lock,design,bench --out $(CI_DIR)/function
+
+ci-flow:
+	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) THREADS=$(CI_THREADS) detail
+
+ci-equiv:
+	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) THREADS=$(CI_THREADS) equiv
+
+ci-early:
+	$(SIGNOFF) run signoff/bafa_rld.toml -j $(CI_THREADS) --early $(CI_DIR)/flow/detail.def --out $(CI_DIR)/early
+
+ci-layout:
+	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) check
