@@ -322,6 +322,14 @@ package bafa_model_pkg;
     bit           error;
     longint       start_row;
     longint       end_row;
+
+    function new();
+      number = 0;
+      input_error = 1'b0;
+      error = 1'b0;
+      start_row = 0;
+      end_row = 0;
+    endfunction
   endclass
 
   class column_record;
@@ -332,6 +340,14 @@ package bafa_model_pkg;
     chunk_record  chunks [$];
     int           range_numbers [$];   // ranges that select rows, closing range excluded
     bit           closed;
+
+    function new();
+      width = 0;
+      row_base = 0;
+      column_end = 0;
+      column_error = 1'b0;
+      closed = 1'b0;
+    endfunction
   endclass
 
   // REFERENCE MODEL
@@ -346,6 +362,10 @@ package bafa_model_pkg;
 
     function new(int lanes);
       this.lanes = lanes;
+      chunk_count = 0;
+      value_count = 0;
+      error_count = 0;
+      problem = "";
     endfunction
 
     // Beats as the chunk input takes them, starting after a reset: chunk beats wait for a configuration beat.
