@@ -112,12 +112,10 @@ foreach {pin source} $sram_clocks {
 close $report
 
 # REPAIR BEHIND THE TREE
-# The SDC is read again now that the tree stands, so that the port budgets count from the mean
-# clock arrival. Setup is repaired at SS, and hold at both corners with a margin for the
-# difference between the estimate here and extraction after routing.
+# The constraints are read again now that the tree stands. Setup is repaired at SS, and hold at
+# both corners with a margin for the difference between the estimate here and extraction.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+read_flow_constraints
 estimate_parasitics -placement
 repair_design
 set hold_margin 10           ;# ps

@@ -18,11 +18,18 @@ foreach lib [concat $fast_libs $macro_libs] {
 read_db $flow_dir/$previous_stage.odb
 
 # CONSTRAINTS
-# Behind a built tree the SDC takes its port budgets from the mean clock arrival. scan_en is left
-# free here, unlike in the func mode, so that the shift paths from QN to SI get hold repair.
+# The flow times the modes together. scan_en and the BIST select are left free, unlike in the func
+# mode, so that the shift paths from QN to SI and the BIST bus into the SRAMs are repaired too.
+# Behind a built tree the SDC takes its port budgets from the mean clock arrival, so it is read
+# again once the tree stands.
+proc read_flow_constraints {} {
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins -of_objects [get_nets bist_active] -filter "direction == output"]
+}
+
 set ::clock_tree_built $clock_tree_built
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+read_flow_constraints
 source [file join $platform_dir setRC.tcl]
 
 set db [ord::get_db]
