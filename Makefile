@@ -132,7 +132,7 @@ ci:
 	exit $$failed
 
 ci-function:
-	$(SIGNOFF) run signoff/bafa_rld.toml -j $(CI_THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(SIGNOFF) run signoff/bafa_rld.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-flow:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) THREADS=$(CI_THREADS) detail
