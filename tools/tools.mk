@@ -28,6 +28,9 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	FLOW_DIR=$(FLOW_DIR) STAGE=$* QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/$*_picture.log 2>&1
 
+# OWN CHECKS
+include tools/checks.mk
+
 # EQUIVALENCE
 # eqcheck proves the legalized netlist equal to the RTL with scan_en held at 0 and scan_out taken
 # off both. It refuses inputs in its working folder and paths through a link, so it runs in the
