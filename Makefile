@@ -145,3 +145,173 @@ ci-early:
 
 ci-layout:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) check
+
+# OWN CHECKS
+# Scan shift, four-state outputs and memory BIST on the netlist of the filled layout, and the
+# figures that sign-off does not measure. Each *-selftest target damages a copy made at run time,
+# and passes only when the check fails on it.
+OWN_DIR := $(BUILD_DIR)/own
+OWN_CHECKS := scan-sim xcheck bist-sim figures
+KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELLS := $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)
+MACRO_MODELS := $(sort $(wildcard tb/models/*.sv))
+BIST_INVERT_MACRO ?= 3
+BIST_STUCK_MACRO ?= 8
+BIST_STUCK_BIT ?= 17
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
+
+# Every check runs even when one before it fails, and the summary gives each result.
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/summary.txt
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-10s %s\n' $$check $$result >> $(OWN_DIR)/summary.txt; \
+	done; \
+	echo; cat $(OWN_DIR)/summary.txt; \
+	exit $$failed
+
+own-checks-selftest: $(addsuffix -selftest,$(OWN_CHECKS))
+
+# CELL MODELS
+# The kit models only its RVT cells. The LVT and SLVT cells have the same functions, so their
+# models are the RVT ones renamed. The UDPs stay defined once, by the RVT files read first.
+GATE_MODELS := $(KIT_CELLS) $(foreach vt,L SL,$(patsubst $(KIT_CELL_DIR)/%,$(OWN_DIR)/cells/$(vt)/%,$(KIT_CELLS)))
+GATE_MODEL_LIST := $(OWN_DIR)/cells/models.f
+
+$(OWN_DIR)/cells/L/%.v: $(KIT_CELL_DIR)/%.v
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(OWN_DIR)/cells/SL/%.v: $(KIT_CELL_DIR)/%.v
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+$(GATE_MODEL_LIST): $(GATE_MODELS)
+	@test -n "$(KIT_CELLS)" || (echo "no cell models in $(KIT_CELL_DIR)"; exit 1)
+	@mkdir -p $(dir $@)
+	printf '%s\n' $^ > $@
+
+# FINAL NETLIST
+$(OWN_DIR)/final.v: $(FLOW_DIR)/fill.odb checks/final_netlist.tcl
+	@mkdir -p $(dir $@)
+	$(call own_layout_run,checks/final_netlist.tcl,$(OWN_DIR)/final_netlist.log,NETLIST=$@) \
+	  || (tail -20 $(OWN_DIR)/final_netlist.log; exit 1)
+
+# SCAN SHIFT
+# The chains are traced in the netlist and held to the stitch report, and the shift testbench
+# takes each length from the report and each inversion from the trace.
+SCAN_TRACE = $(PYTHON) checks/scan_chains.py --report $(FLOW_DIR)/scan_stitch.rpt --models $(KIT_CELLS)
+SCAN_SOURCES = $(MACRO_MODELS) tests/scan_shift_tb.sv
+
+$(OWN_DIR)/scan_chains.args: $(OWN_DIR)/final.v checks/scan_chains.py $(GATE_MODEL_LIST)
+	$(SCAN_TRACE) --netlist $< --plusargs $@ > $(OWN_DIR)/scan_chains.log || (cat $(OWN_DIR)/scan_chains.log; exit 1)
+
+$(OWN_DIR)/scan_sim.log: $(OWN_DIR)/scan_chains.args $(SCAN_SOURCES) $(GATE_MODEL_LIST)
+	$(call own_simulation,scan_shift_tb,-f $(GATE_MODEL_LIST) $(SCAN_SOURCES) $(OWN_DIR)/final.v -f $<,$@.run) \
+	  || (tail -20 $@.run; exit 1)
+	@grep -q '^SCAN PASS$$' $@.run || (tail -20 $@.run; exit 1)
+	@mv $@.run $@
+
+scan-sim: $(OWN_DIR)/scan_sim.log
+	@grep -h '^chain' $(OWN_DIR)/scan_chains.log $<
+
+# The first clock gate gets both enables tied low, so its flops never shift.
+scan-sim-selftest: $(OWN_DIR)/scan_chains.args $(SCAN_SOURCES) $(GATE_MODEL_LIST)
+	@mkdir -p $(OWN_DIR)/selftest
+	$(PYTHON) checks/damage_netlist.py --close-gate $(OWN_DIR)/final.v $(OWN_DIR)/selftest/closed_gate.v
+	! $(SCAN_TRACE) --netlist $(OWN_DIR)/selftest/closed_gate.v --plusargs $(OWN_DIR)/selftest/scan_chains.args \
+	  > $(OWN_DIR)/selftest/scan_chains.log
+	grep 'does not take scan_en' $(OWN_DIR)/selftest/scan_chains.log
+	! $(call own_simulation,scan_shift_tb,-f $(GATE_MODEL_LIST) $(SCAN_SOURCES) \
+	  $(OWN_DIR)/selftest/closed_gate.v -f $<,$(OWN_DIR)/selftest/scan_sim.log)
+	grep '^SCAN FAIL chain' $(OWN_DIR)/selftest/scan_sim.log
+
+# FOUR-STATE OUTPUTS
+XCHECK_SOURCES = $(MACRO_MODELS) tests/xcheck_tb.sv tests/tap_tasks.svh
+
+$(OWN_DIR)/xcheck_rtl.log: $(RTL_FILES) $(XCHECK_SOURCES) $(GATE_MODEL_LIST)
+	@mkdir -p $(dir $@)
+	$(call own_simulation,xcheck_tb,$(KIT_CELLS) $(RTL_FILES) $(filter-out %.svh,$(XCHECK_SOURCES)),$@.run) \
+	  || (tail -20 $@.run; exit 1)
+	@grep -q '^XCHECK PASS$$' $@.run || (tail -20 $@.run; exit 1)
+	@mv $@.run $@
+
+$(OWN_DIR)/xcheck_netlist.log: $(OWN_DIR)/final.v $(GATE_MODEL_LIST) $(XCHECK_SOURCES)
+	$(call own_simulation,xcheck_tb,-f $(GATE_MODEL_LIST) $< $(filter-out %.svh,$(XCHECK_SOURCES)),$@.run) \
+	  || (tail -20 $@.run; exit 1)
+	@grep -q '^XCHECK PASS$$' $@.run || (tail -20 $@.run; exit 1)
+	@mv $@.run $@
+
+xcheck: $(OWN_DIR)/xcheck_rtl.log $(OWN_DIR)/xcheck_netlist.log
+	@grep -H 'cycles after reset' $^
+
+# The buffer that drives m_val_tlast loses its input.
+xcheck-selftest: $(OWN_DIR)/final.v $(GATE_MODEL_LIST) $(XCHECK_SOURCES)
+	@mkdir -p $(OWN_DIR)/selftest
+	$(PYTHON) checks/damage_netlist.py --float-output m_val_tlast $< $(OWN_DIR)/selftest/floating_tlast.v
+	! $(call own_simulation,xcheck_tb,-f $(GATE_MODEL_LIST) $(OWN_DIR)/selftest/floating_tlast.v \
+	  $(filter-out %.svh,$(XCHECK_SOURCES)),$(OWN_DIR)/selftest/xcheck.log)
+	grep '^XCHECK FAIL m_val_tlast unknown' $(OWN_DIR)/selftest/xcheck.log
+
+# MEMORY BIST
+# The project's macro models are renamed with a _core suffix at run time, under test-only models
+# that can hold one read bit stuck.
+CORE_MODELS := $(patsubst tb/models/%.sv,$(OWN_DIR)/models/%_core.sv,$(MACRO_MODELS))
+BIST_SOURCES = $(CORE_MODELS) tests/stuck_bit_models.sv tests/bist_sim_tb.sv
+
+$(OWN_DIR)/models/%_core.sv: tb/models/%.sv
+	@mkdir -p $(dir $@)
+	sed 's/^module $* (/module $*_core (/' $< > $@
+
+# The macro numbers are part of the log names, so that another choice runs again.
+BIST_LOGS := $(OWN_DIR)/bist_pass_invert$(BIST_INVERT_MACRO).log \
+  $(OWN_DIR)/bist_stuck$(BIST_STUCK_MACRO)_bit$(BIST_STUCK_BIT).log
+
+$(word 1,$(BIST_LOGS)): $(OWN_DIR)/final.v $(BIST_SOURCES) tests/tap_tasks.svh $(GATE_MODEL_LIST)
+	$(call own_simulation,bist_sim_tb,-f $(GATE_MODEL_LIST) $(BIST_SOURCES) $< +invert_macro=$(BIST_INVERT_MACRO),$@.run) \
+	  || (tail -20 $@.run; exit 1)
+	@grep -q '^BIST PASS$$' $@.run || (tail -20 $@.run; exit 1)
+	@mv $@.run $@
+
+$(word 2,$(BIST_LOGS)): $(OWN_DIR)/final.v $(BIST_SOURCES) tests/tap_tasks.svh $(GATE_MODEL_LIST)
+	$(call own_simulation,bist_sim_tb,-f $(GATE_MODEL_LIST) $(BIST_SOURCES) $< +stuck_macro=$(BIST_STUCK_MACRO) \
+	  +stuck_bit=$(BIST_STUCK_BIT) +expect_fail_macro=$(BIST_STUCK_MACRO),$@.run) || (tail -20 $@.run; exit 1)
+	@grep -q '^BIST PASS$$' $@.run || (tail -20 $@.run; exit 1)
+	@mv $@.run $@
+
+bist-sim: $(BIST_LOGS)
+	@grep -h 'MBIST_STATUS\|stuck at' $^
+
+# A stuck bit that the testbench is not told of must fail the run.
+bist-sim-selftest: $(OWN_DIR)/final.v $(BIST_SOURCES) tests/tap_tasks.svh $(GATE_MODEL_LIST)
+	@mkdir -p $(OWN_DIR)/selftest
+	! $(call own_simulation,bist_sim_tb,-f $(GATE_MODEL_LIST) $(BIST_SOURCES) $< +stuck_macro=$(BIST_STUCK_MACRO) \
+	  +stuck_bit=$(BIST_STUCK_BIT),$(OWN_DIR)/selftest/bist.log)
+	grep '^BIST FAIL all ten macros' $(OWN_DIR)/selftest/bist.log
+
+# FIGURES
+# The floorplan and the final layout are read in sessions of their own.
+FIGURES_INPUTS := $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/fill.odb checks/figures.tcl
+
+figures: $(FIGURES_INPUTS)
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/figures.txt
+	@status=0; \
+	for stage in floorplan final; do \
+	  $(call own_layout_run,checks/figures.tcl,$(OWN_DIR)/figures_$$stage.log,FIGURES_STAGE=$$stage) \
+	    || { status=1; tail -5 $(OWN_DIR)/figures_$$stage.log; }; \
+	  grep -h '^FIGURE\|^MISS' $(OWN_DIR)/figures_$$stage.log | tee -a $(OWN_DIR)/figures.txt; \
+	done; \
+	exit $$status
+
+# The bump list loses its VSS lines.
+DAMAGED_BUMPS := $(OWN_DIR)/selftest/bumps_without_vss.csv
+
+figures-selftest: $(FIGURES_INPUTS)
+	@mkdir -p $(OWN_DIR)/selftest
+	grep -v '^VSS,' $(FLOW_DIR)/bumps.csv > $(DAMAGED_BUMPS)
+	! $(call own_layout_run,checks/figures.tcl,$(OWN_DIR)/selftest/figures.log,FIGURES_STAGE=final BUMPS=$(DAMAGED_BUMPS))
+	grep '^MISS no bump feeds VSS' $(OWN_DIR)/selftest/figures.log
