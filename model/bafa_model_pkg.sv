@@ -150,8 +150,8 @@ package bafa_model_pkg;
       packed_values(values);
     endfunction
 
-    // Hybrid encoding of a value list: a stretch of at least `threshold` equal values becomes a
-    // repeated run, the rest goes into bit-packed runs of whole groups.
+    // Hybrid encoding of a value list. A stretch of at least `threshold` equal values becomes a
+    // repeated run, and the rest goes into bit-packed runs of whole groups.
     function void value_list(int unsigned values [$], int threshold);
       int index = 0;
       while (index < values.size()) begin
@@ -264,7 +264,7 @@ package bafa_model_pkg;
       beats.push_back(beat);
     endfunction
 
-    // A chunk of any length, longer than 4 KB included; `closed` = 0 leaves the packet without tlast.
+    // A chunk of any length, longer than 4 KB included. With `closed` low the packet has no tlast.
     function void chunk(byte unsigned bytes [$], bit closed = 1'b1);
       int beat_count = bytes.size() == 0 ? 1 : (bytes.size() + 31) / 32;
       for (int beat_index = 0; beat_index < beat_count; beat_index++) begin
@@ -368,7 +368,7 @@ package bafa_model_pkg;
       problem = "";
     endfunction
 
-    // Beats as the chunk input takes them, starting after a reset: chunk beats wait for a configuration beat.
+    // Beats as the chunk input takes them after a reset, when chunk beats wait for a configuration beat.
     function void parse(chunk_beat_t beats [$]);
       typedef enum int {NO_COLUMN, BETWEEN, IN_CHUNK, DISCARD} parse_state_e;
       parse_state_e state = NO_COLUMN;
@@ -547,7 +547,7 @@ package bafa_model_pkg;
       return lanes < 256 / width ? lanes : 256 / width;
     endfunction
 
-    // Expected value beats for a whole scenario: the beats and ranges as the block will take them.
+    // Expected value beats for a whole scenario, from the beats and ranges as the block will take them.
     // Only with `open_end` may the last column go without a closing range, and then it has no chunk.
     function void predict(chunk_beat_t beats [$], range_t ranges [$], bit open_end = 1'b0);
       int next_range = 0;
