@@ -22,14 +22,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bafa_rld_tb",
-    "files": ["model/bafa_model_pkg.sv", "tb/bafa_rld_tb.sv"],
+    "files": [
+      "model/bafa_model_pkg.sv",
+      "tb/bafa_rld_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
     "plusargs": [
@@ -42,14 +63,30 @@
       "+test=malformed",
       "+test=reset",
       "+test=bist",
-      "+test=columns"
+      "+test=columns",
+      "+test=stall +seed=3"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/bafa_model_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_packed_run_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packed_run_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

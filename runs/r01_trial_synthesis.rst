@@ -1,0 +1,54 @@
+===================================
+R01: trial synthesis and lane count
+===================================
+
+The whole block was synthesized at full size with ``LANES`` = 16, from the RTL as it stood when every
+unit had landed, and then again after the unpacker's data registers lost their reset muxes (commit
+``ca5c5fc``).
+The specification plans about 50,000 cells and lets the lane count move from 12 to 16 after this trial.
+
+Results
+=======
+
+Synthesis at SS with LVT, RVT and SLVT cells, ideal clocks, before any repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``LANES``
+     - cells
+     - registers
+     - area (um2, macros included)
+   * - first full synthesis
+     - 16
+     - 30,032
+     - 6,674
+     - 16,921.7
+   * - after ``ca5c5fc`` (commit ``c52e7c5``)
+     - 16
+     - 27,789
+     - 6,891
+     - 16,773.6
+   * - after ``ca5c5fc`` (commit ``c52e7c5``)
+     - 12
+     - 26,221
+     -
+     - 16,478.2
+
+The macros take 12,867.9 um2 of the area.
+The unpacker came out at 9,797 cells at 16 lanes, against the 22,000 of the plan's size table, and
+the funnel shifter shrinks by only about 900 cells from 16 to 12 lanes.
+
+Decision
+========
+
+``LANES`` stays at 16, the largest count allowed, since every count from 12 to 16 lies far below
+50,000 cells and 16 comes nearest.
+No logic is added to reach the planned count.
+The size table in the specification keeps the plan's estimates beside these figures.
+
+Unchecked
+=========
+
+The 12-lane netlist was only synthesized, not placed or simulated at the top level.
