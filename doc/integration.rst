@@ -48,7 +48,7 @@ The chain must then either check hold on that path or retime ``tdo`` on the fall
 ``tdo`` has no high-impedance state, so it cannot share a wire with another ``tdo``.
 
 A BIST start is taken only while the datapath is idle, and a column's closing range counts as held until the next configuration beat.
-After traffic, a test program therefore sends a configuration beat (an empty column and its closing range will do) before it sets the start bit, or MBIST_STATUS reports the start refused.
+After traffic, a test program therefore sends a configuration beat for an empty column, with no range, before it sets the start bit, or MBIST_STATUS reports the start refused.
 
 Chunk source
 ============
