@@ -54,7 +54,7 @@ First review
      - serious
      - A column end above 2\ :sup:`32` - 1 is a column error, and a range at row 2\ :sup:`32` - 1 always closes.
        Run ends are wide enough never to wrap (38 bits since R2-5), and a run more than 7 rows past the column end flags its chunk.
-     - ``test=columns`` (a column ending at 2\ :sup:`32` - 1), ``test=malformed`` (a column ending past it, a repeated count of 2\ :sup:`32` + 8)
+     - ``test=malformed`` (a column ending at 2\ :sup:`32` - 1, one ending past it, a repeated count of 2\ :sup:`32` + 8)
    * - DR-7
      - A BIST start while a value packet is open drops ``m_val_tvalid`` without a handshake and loses the last beat.
        After ``rst_n`` during BIST the start bit is still high and BIST runs again.
