@@ -9,6 +9,7 @@ SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB|ASSIGN)")
 INVERTER = re.compile(r"^INV")
+OUTPUT_GATE = re.compile(r"^AND2")
 REPORT_LINE = re.compile(r"^scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+) flops")
 
 
@@ -114,6 +115,7 @@ def main():
     # only) each invert, and any other cell breaks the chain.
     chains = {}
     on_chain = set()
+    output_gates = []
     for chain in range(SCAN_CHAINS):
         net = f"scan_out[{chain}]"
         length, inverted, seen = 0, 0, set()
@@ -143,6 +145,10 @@ def main():
             elif INVERTER.match(master):
                 inverted ^= 1
                 net = instances[name][1].get("A")
+            elif OUTPUT_GATE.match(master) and not length:
+                # The port may be gated by scan_en; the enable side is checked below.
+                output_gates.append((chain, name, instances[name][1].get("B")))
+                net = instances[name][1].get("A")
             else:
                 faults.append(f"chain {chain} passes {master} {name} at pin {pin}")
                 break
@@ -153,31 +159,35 @@ def main():
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
 
     # SCAN ENABLE
-    # Every scan flop and every clock gate takes scan_en through buffers alone, so that shift
-    # selects SI and opens every gate.
+    # Every scan flop and every clock gate takes scan_en through buffers and inverter pairs alone,
+    # so that shift selects SI and opens every gate.
     from_enable = {}
 
-    def reaches_enable(net):
-        path = []
-        while net not in from_enable:
-            path.append(net)
-            source = driver.get(net)
-            if source is None:
-                result = False
-                break
-            name, pin = source
-            if name == "PORT":
-                result = pin == "scan_en"
-                break
-            if not BUFFER.match(master_of(name)):
-                result = False
-                break
-            net = instances[name][1].get("A")
+    def enable_parity(net):
+        """Inversions (0 or 1) from the scan_en port to this net, or None where another cell lies between."""
+        if net in from_enable:
+            return from_enable[net]
+        from_enable[net] = None
+        source = driver.get(net)
+        if source is None:
+            return None
+        name, pin = source
+        if name == "PORT":
+            result = 0 if pin == "scan_en" else None
+        elif INVERTER.match(master_of(name)) or BUFFER.match(master_of(name)):
+            before = enable_parity(instances[name][1].get("A"))
+            result = None if before is None else before ^ bool(INVERTER.match(master_of(name)))
         else:
-            result = from_enable[net]
-        for step in path:
-            from_enable[step] = result
+            result = None
+        from_enable[net] = result
         return result
+
+    def reaches_enable(net):
+        return enable_parity(net) == 0
+
+    for chain, name, enable in output_gates:
+        if not reaches_enable(enable):
+            faults.append(f"chain {chain} ends on {name}, whose B pin does not take scan_en")
 
     gates = 0
     for name, (master, pins) in sorted(instances.items()):

@@ -28,6 +28,8 @@ UNSCANNED_FLOPS = r"DFFASRHQN"
 PLAIN_FLOPS = r"^(DFF|DFFH|DFFL)"
 SCAN_FLOPS = r"^SDF"
 PASS_THROUGH = r"^(BUF|HB|INV)"
+# A scan output may be gated by scan_en itself, so that it stays low outside shift.
+OUTPUT_GATE = r"^AND2"
 
 
 def lef_sizes(folder):
@@ -227,7 +229,9 @@ def check_chains(layout, faults):
             instance, pin = found[0]
             if instance == "PIN" or instance in scan:
                 return instance
-            if not re.match(PASS_THROUGH, parts[instance]["master"]):
+            gated = (re.match(OUTPUT_GATE, parts[instance]["master"])
+                     and net_of_pin.get((instance, "B")) == net_of_pin.get(("PIN", "scan_en")))
+            if not re.match(PASS_THROUGH, parts[instance]["master"]) and not gated:
                 return None
             net = net_of_pin.get((instance, "A"))
         return None

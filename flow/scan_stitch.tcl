@@ -55,6 +55,8 @@ foreach {input output order} $chains {
 # STITCH
 # SDFH has only QN, so each stage inverts. The shift pattern accounts for that.
 set report [open $flow_dir/scan_stitch.rpt w]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set chain_index 0
 foreach {input output order} $chains {
   set net [port_net $input]
   foreach inst $order {
@@ -83,7 +85,18 @@ foreach {input output order} $chains {
       odb::dbNet_destroy $tied
     }
   }
-  $output_port connect $net
+  # The chain's last flop is a data register that reset need not clear, so the port is gated with
+  # scan_en and stays low outside shift instead of showing an unknown value.
+  set last_flop [lindex $order end]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain_index]
+  $gate setLocation {*}[center $last_flop]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [port_net scan_en]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain_index]
+  [$gate findITerm Y] connect $gated
+  $output_port connect $gated
+  incr chain_index
   puts $report [format "%-12s %-12s %5d flops, %s to %s" $input $output [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
