@@ -11,8 +11,43 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
-# Overflow stops the stage here, with the congestion report naming the gcells that overflow.
-global_route -congestion_report_file $flow_dir/route_congestion.rpt -verbose
+# The router's final congestion table goes to the overflow report, and any overflow stops the
+# stage, with the congestion report naming the gcells. The router accepts overflow of the adjusted
+# capacity where free tracks remain, so the table is read here instead. A table that is missing
+# or can't be read stops the stage too.
+set overflow_report $flow_dir/route_overflow.rpt
+file delete $overflow_report
+proc checked_global_route {step args} {
+  utl::redirectStringBegin
+  set failed [catch {global_route {*}$args} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {$failed} {
+    error "global routing failed at $step: $message"
+  }
+  set start [string first "Final congestion report:" $text]
+  set table {}
+  if {$start >= 0} {
+    foreach line [lrange [split [string range $text $start end] "\n"] 1 end] {
+      lappend table $line
+      if {[string match Total* $line]} {
+        break
+      }
+    }
+  }
+  set pattern {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)$}
+  if {![regexp $pattern [string trim [lindex $table end]] -> horizontal vertical overflow]} {
+    error "global routing at $step printed no congestion table that could be read"
+  }
+  set out [open $::overflow_report a]
+  puts $out "$step\n[join $table "\n"]\n"
+  close $out
+  if {$overflow > 0} {
+    error "global routing at $step overflows by $overflow tracks; see $::flow_dir/route_congestion.rpt"
+  }
+}
+
+checked_global_route "first route" -congestion_report_file $flow_dir/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 # Each repair is legalized and its nets routed again before the next one.
@@ -30,6 +65,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/route_congestion.rpt
 check_placement -verbose
 
+# The incremental routes print no table, so the repaired design is routed once more in full. The
+# table comes only with -verbose.
+checked_global_route "after repair" -congestion_report_file $flow_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 stage_report global_route
 
