@@ -12,6 +12,13 @@ top_name = globals()["top"]
 out_file = globals()["out"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
+
+# KLayout ends with status 0 when sys.exit is given a message, so the message is printed apart.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 # READ THE DEF
 # The technology file maps LEF and DEF layers to the kit's GDS layers. Its LEF list counts from the
 # DEF's folder, so a DEF streamed from anywhere else silently loses its vias. Every LEF is named
@@ -30,7 +37,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"{def_file} has no cell {top_name}")
+    fail(f"{def_file} has no cell {top_name}")
 
 # MERGE THE CELLS
 # The DEF reader draws each LEF macro as its abstract. Those shells are emptied and the kit's GDS
@@ -54,7 +61,7 @@ for path in cell_gds:
 empty = sorted(name for name in used if layout.cell(name).is_empty() and not macro_pattern.match(name)
                and not name.upper().startswith("VIA"))
 if empty:
-    sys.exit(f"cells with no layout: {', '.join(empty[:10])}")
+    fail(f"cells with no layout: {', '.join(empty[:10])}")
 
 # WRITE
 # Only the top cell's tree is written, which leaves out the library cells that nothing places.
