@@ -50,7 +50,12 @@ scan: $(FLOW_DIR)/scan_swap.odb
 place: $(FLOW_DIR)/place.odb
 stitch: $(FLOW_DIR)/scan_stitch.odb
 detail: $(FLOW_DIR)/detail.odb
-picture: $(FLOW_DIR)/detail.png
+picture: $(FLOW_DIR)/detail.png $(FLOW_DIR)/fill_units.png
+
+# UNIT MAP
+# The placed cells coloured by the unit that they belong to, for the README and the run records.
+$(FLOW_DIR)/%_units.png: $(FLOW_DIR)/%.odb flow/unit_map.py
+	$(PYTHON) flow/unit_map.py --def $(FLOW_DIR)/$*.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --png $@
 
 # CHECKS
 check: $(FLOW_DIR)/detail.odb

@@ -1,0 +1,88 @@
+"""Draw a placed DEF as a map of the block's units, one colour a unit, as an ImageMagick vector file."""
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+
+UNITS = [
+    ("u_unpacker", "#e6194b", "unpacker"),
+    ("u_value_out", "#f58231", "value_out"),
+    ("u_walker", "#3cb44b", "run_walker"),
+    ("u_chunk_in", "#ffe119", "chunk_in"),
+    ("u_chunk_buffer", "#4363d8", "chunk_buffer"),
+    ("u_skip", "#911eb4", "skip_unit"),
+    ("u_run_index", "#46f0f0", "run_index"),
+    ("u_select_in", "#f032e6", "select_in"),
+    ("u_mbist", "#bcf60c", "mbist"),
+    ("u_tap", "#fabebe", "tap"),
+]
+OTHER = "#9a9a9a"
+MACRO = "#505050"
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--png", required=True)
+    parser.add_argument("--width", type=int, default=900)
+    args = parser.parse_args()
+
+    sizes = lef_sizes(glob.glob(os.path.join(args.lef_dir, "*.lef")))
+    text = open(args.def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        sys.exit("unit map: the DEF has no COMPONENTS section")
+    scale = args.width / (die[2] - die[0])
+    height = round((die[3] - die[1]) * scale)
+    legend = 18 * ((len(UNITS) + 4) // 5) + 8
+    drawing = [f"viewbox 0 0 {args.width} {height + legend}", "font-family 'DejaVu Sans'", "font-size 12", "fill white", f"rectangle 0 0 {args.width} {height + legend}"]
+    cells = macros = 0
+    for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", section[1], re.M):
+        if master not in sizes:
+            sys.exit(f"unit map: no LEF size for {master}")
+        if re.match(r"(TAPCELL|FILLER|DECAP)", master):
+            continue
+        width, tall = sizes[master]
+        left = (float(x) / units - die[0]) * scale
+        top = height - (float(y) / units - die[1] + tall) * scale
+        name = name.replace("\\", "")
+        if master.startswith("fakeram"):
+            colour = MACRO
+            macros += 1
+        else:
+            colour = next((colour for prefix, colour, _ in UNITS if name.startswith(prefix)), OTHER)
+            cells += 1
+        drawing += [f"fill {colour}", f"rectangle {left:.1f} {top:.1f} {left + max(width * scale, 1):.1f} {top + max(tall * scale, 1):.1f}"]
+    drawing += ["fill none", "stroke black", f"rectangle 0 0 {args.width - 1} {height - 1}", "stroke none"]
+    for index, (_, colour, label) in enumerate(UNITS + [(None, OTHER, "other"), (None, MACRO, "SRAM")]):
+        x = 8 + (index % 5) * (args.width // 5)
+        y = height + 8 + 18 * (index // 5)
+        drawing += [f"fill {colour}", f"rectangle {x} {y} {x + 12} {y + 12}", "fill black", f"text {x + 16} {y + 11} '{label}'"]
+    vector = args.png + ".mvg"
+    with open(vector, "w") as out:
+        out.write("\n".join(drawing) + "\n")
+    subprocess.run(["convert", f"mvg:{vector}", args.png], check=True)
+    print(f"unit map: {cells} cells and {macros} macros drawn into {args.png}")
+
+
+if __name__ == "__main__":
+    main()
