@@ -720,26 +720,28 @@ Size
      - Synthesized cells
    * - ``unpacker`` (16 lanes)
      - 22,000
-     - to be set from the first synthesis
+     - 9,818
    * - chunk buffer wrappers and muxes
      - 8,000
-     - to be set from the first synthesis
+     - 5,378
    * - ``skip_unit``, ``run_walker``, run index wrappers
      - 8,000
-     - to be set from the first synthesis
+     - 6,306 (3,015 + 2,472 + 819)
    * - ``chunk_in``, ``select_in``, ``value_out``
      - 6,500
-     - to be set from the first synthesis
+     - 6,791 (1,727 + 1,305 + 3,759)
    * - ``mbist``, ``tap``, clock and reset
      - 4,000
-     - to be set from the first synthesis
+     - 634 (271 + 291 + 72 at the top)
    * - total
      - about 49,000
-     - to be set from the first synthesis
+     - 28,927 (27,789 flat)
 
 The lane count moves the size most.
-We plan 16 lanes and take the count from 12 to 16 that brings the first synthesis nearest 50,000 cells.
-``LANES``: to be set from the first synthesis.
+We planned 16 lanes and take the count from 12 to 16 that brings the first synthesis nearest 50,000 cells.
+The synthesized counts come from a run that keeps each unit's hierarchy (run R01 gives the flat runs).
+Every count from 12 to 16 stays far below the estimate, because the unpacker needs under half of its planned cells, so ``LANES`` is 16.
+At 12 lanes the flat netlist has 26,221 cells.
 
 Floorplan
 =========

@@ -40,6 +40,11 @@ The macros take 12,867.9 um2 of the area.
 The unpacker came out at 9,797 cells at 16 lanes, against the 22,000 of the plan's size table, and
 the funnel shifter shrinks by only about 900 cells from 16 to 12 lanes.
 
+A third run at commit ``fa69d15`` kept each unit's hierarchy to count its cells: unpacker 9,818,
+chunk buffer 5,378, value output 3,759, skip unit 3,015, walker 2,472, chunk input 1,727,
+selection input 1,305, run index 819, TAP 291, BIST engine 271 and 72 at the top, 28,927 in all.
+The specification's size table takes these counts.
+
 Decision
 ========
 
