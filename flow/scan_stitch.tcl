@@ -56,6 +56,7 @@ foreach {input output order} $chains {
 # SDFH has only QN, so each stage inverts. The shift pattern accounts for that.
 set report [open $flow_dir/scan_stitch.rpt w]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set chain_index 0
 foreach {input output order} $chains {
   set net [port_net $input]
@@ -95,7 +96,16 @@ foreach {input output order} $chains {
   [$gate findITerm B] connect [port_net scan_en]
   set gated [odb::dbNet_create $block scan_out_gated_$chain_index]
   [$gate findITerm Y] connect $gated
-  $output_port connect $gated
+
+  # The port buffering of the detail stage skips an output that the flow's constraints hold
+  # constant, so the port gets its buffer here.
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain_index]
+  $buffer setLocation {*}[center $last_flop]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  set buffered [odb::dbNet_create $block scan_out_buffered_$chain_index]
+  [$buffer findITerm Y] connect $buffered
+  $output_port connect $buffered
   incr chain_index
   puts $report [format "%-12s %-12s %5d flops, %s to %s" $input $output [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
