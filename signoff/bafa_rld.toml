@@ -72,14 +72,19 @@ modes = ["func", "mbist"]
 reason = "the clk reset asserts asynchronously and is released through the reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["trst_n"]
-reason = "the TAP reset is asynchronous at its registers"
+reason = "trst_n clears the TAP registers directly, as IEEE 1149.1 defines; the TAP stays in Test-Logic-Reset while tms is high, and the integration notes require tms high while trst_n rises, so its release needs no synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.*"]
-reason = "MBIST_CTRL reaches clk as levels through two-stage synchronizers, its configuration stable while start is high"
+from = ["u_tap.control[0]"]
+reason = "the BIST start bit reaches clk as a level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.control"]
+reason = "the BIST mask and invert bits change only while start is low and are copied into clk registers when the synchronized start rises"
 
 [[crossing]]
 scheme = "synchroniser"
