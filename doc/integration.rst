@@ -47,6 +47,9 @@ The chain must then either check hold on that path or retime ``tdo`` on the fall
 
 ``tdo`` has no high-impedance state, so it cannot share a wire with another ``tdo``.
 
+``trst_n`` clears the TAP registers directly, with no synchronizer.
+The test controller must hold ``tms`` at 1 while ``trst_n`` rises, so that the controller stays in Test-Logic-Reset whatever edge of ``tck`` comes near the release.
+
 A BIST start is taken only while the datapath is idle, and a column's closing range counts as held until the next configuration beat.
 After traffic, a test program therefore sends a configuration beat for an empty column, with no range, before it sets the start bit, or MBIST_STATUS reports the start refused.
 
