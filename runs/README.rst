@@ -1,0 +1,86 @@
+====
+Runs
+====
+
+Each run that decided something has a record here.
+Slack is at SS for setup and FF for hold; before the clock tree the clocks are ideal.
+Area is that of cells, taps and macros, with the utilization of the core where it was measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - R01 trial synthesis
+     - ``c52e7c5``
+     - synthesis
+     - -46.2 (before repair)
+     - -286.1
+     -
+     -
+     -
+     - 16,773.6
+   * - R02 placement
+     - ``fb35194``
+     - detailed placement
+     - -4.2
+     - -4.2
+     - +10.1
+     -
+     -
+     - 18,029 (50%)
+   * - R03a SRAM clocks on the nearest leaf
+     -
+     - clock tree
+     - +28
+     - 0
+     - +10
+     -
+     -
+     - 18,338 (51%)
+   * - R03b stacked macros abutted
+     -
+     - detailed route
+     - +58.8
+     - 0
+     - +10.6
+     - 0
+     - 9 router markers
+     - 18,324
+   * - R03c gap on the chunk stacks only
+     -
+     - detailed route
+     - +65.9
+     - 0
+     - +10.5
+     - 0
+     - 1 router marker
+     -
+   * - R03d BIST bus held in the flow
+     -
+     - fill, sign-off slack
+     - -189 (``mbist``)
+     -
+     - -26 (``shift``, ``mbist``)
+     - 0
+     - 0
+     - 18,506 (52%)
+   * - R04 first full sign-off
+     - ``7c40839``
+     - GDS, full sign-off
+     - +57.8
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 18,488 (51.7%)
+
+Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
+R04 ``r04_first_signoff.rst``.
