@@ -37,24 +37,18 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Utilization counts cells, taps and macros over the core. The taps depend on the core, so the size
-# is solved four times over. Taps stand every two distances along a row, staggered by one distance
-# from row to row, with one at each end. The die is 1.5 times as wide as it is high, and the core
-# is inset by the margin on every side.
+# The outline was frozen at RTL freeze from the synthesized area at 48% utilization, with the die
+# 1.5 times as wide as it is high and the core inset by the margin on every side. Utilization
+# counts cells, taps and macros over the core; taps stand every two distances along a row,
+# staggered by one distance from row to row, with one at each end.
 set site_width [microns [[[$db findMaster $tap_master] getSite] getWidth]]
 set row_height [microns [[[$db findMaster $tap_master] getSite] getHeight]]
 set tap_width [microns [[$db findMaster $tap_master] getWidth]]
-set tap_area 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_needed [expr {($cell_area + $macro_area + $tap_area) / $target_utilization}]
-  set die_height [expr {(($die_aspect + 1) * $core_margin
-    + sqrt(pow(($die_aspect - 1) * $core_margin, 2) + $die_aspect * $core_needed)) / $die_aspect}]
-  set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
-  set core_width [expr {floor(($die_aspect * $die_height - 2 * $core_margin) / $site_width) * $site_width}]
-  set rows [expr {round($core_height / $row_height)}]
-  set taps_per_row [expr {2 + int($core_width / (2 * $tap_distance))}]
-  set tap_area [expr {$rows * $taps_per_row * $tap_width * $row_height}]
-}
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+set rows [expr {round($core_height / $row_height)}]
+set taps_per_row [expr {2 + int($core_width / (2 * $tap_distance))}]
+set tap_area [expr {$rows * $taps_per_row * $tap_width * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin

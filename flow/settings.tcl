@@ -1,9 +1,10 @@
 set flow_dir $::env(FLOW_DIR)
 
 # FLOORPLAN
-set target_utilization 0.48
-set die_aspect 1.5
 set core_margin 1.35         ;# five rows, so the core corner stays on the site grid
+# Frozen at RTL freeze: a die of 235.170 x 156.600 um
+set frozen_core_width 232.470
+set frozen_core_height 153.900
 set west_strip_width 50.0    ;# index pages, selection FIFO, TAP and BIST west of the even-word column
 set macro_halo 2.16          ;# eight rows of keep-out around every macro
 set macro_gap 2.16           ;# between the west strip's macros and the even-word column
