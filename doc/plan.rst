@@ -752,28 +752,40 @@ Outline
 The outline is a 1.5:1 rectangle with its long edges north and south, fixed at RTL freeze.
 Utilization is the area of standard cells, taps and macros over the core area, and starts at 48% because the unpacker is bound by wiring.
 
-.. list-table:: Starting outline
+.. list-table:: Outline, planned and frozen
    :header-rows: 1
 
    * - Item
-     - Value
+     - Plan estimate
+     - Frozen, from the first synthesis
    * - macros
      - 12,868 um\ :sup:`2`
-   * - standard cells (about 49,000, estimate)
-     - 5,900 um\ :sup:`2`
-   * - taps and end caps (one 0.108 x 0.27 um cell every 25 um of each row)
+     - 12,867.9 um\ :sup:`2`
+   * - standard cells
+     - 5,900 um\ :sup:`2` (about 49,000 cells)
+     - 4,229.3 um\ :sup:`2` (27,789 cells)
+   * - taps (one 0.108 x 0.27 um cell every 25 um of each row, staggered)
      - about 200 um\ :sup:`2`
+     - 103.8 um\ :sup:`2`
    * - core area at 48%
      - 18,968 / 0.48 = 39,516 um\ :sup:`2`
+     - 17,201.0 / 0.48 = 35,835 um\ :sup:`2`
    * - core margin on each side
      - 2.16 um (8 rows)
-   * - die, from (1.5\ *H* - 4.32)(*H* - 4.32) = 39,516
-     - 249.0 x 166.0 um
+     - 1.35 um (5 rows)
+   * - die height *H*, from (1.5\ *H* - 2\ *m*)(*H* - 2\ *m*) = core area
+     - 166.0 um
+     - 156.8 um, rounded down to whole rows and sites
    * - core
-     - 244.68 x 161.68 um, 39,560 um\ :sup:`2`, 47.95%
-   * - frozen outline
-     - to be set from the first synthesis
+     - 244.68 x 161.68 um, 47.95%
+     - 232.470 x 153.900 um, 35,777.1 um\ :sup:`2`, 48.08%
+   * - die
+     - 249.0 x 166.0 um
+     - 235.170 x 156.600 um, 36,827.6 um\ :sup:`2`, 1.5017:1
 
+The outline was frozen at RTL freeze, declared on the RTL as of commit ``ca5c5fc``, with the outline fixed in commit ``3b74fe6``.
+Later RTL changes need a reason from a report, a review or a failing test.
+The die is a 1.5:1 rectangle with its long edges north and south.
 The aspect ratio is held on the die, so the core is slightly wider than 1.5:1.
 The floorplan rounds the core to whole rows (0.27 um) and sites (0.054 um).
 
@@ -820,8 +832,8 @@ We take a 20 um landing per bump.
 A bump feeds the block only where its landing lies wholly inside the die, and it feeds the straps of its own rail inside its landing.
 
 Column *i* is kept while 22.5 + 45\ *i* + 10 <= *W*, and row *j* while 22.5 + 45\ *j* + 10 <= *H*.
-The starting die (249.0 x 166.0 um) keeps five columns and three rows, which gives 15 bumps, 8 on VDD and 7 on VSS.
-A fourth row would need a die height of 167.5 um, 1.5 um more.
+The frozen die (235.170 x 156.600 um) keeps five columns and three rows, which gives 15 bumps, 8 on VDD and 7 on VSS.
+A fourth row would need a die height of 167.5 um.
 The IR analysis uses only the bumps that the frozen outline keeps.
 
 * M9 (vertical) and M8 (horizontal) carry power only, as wide interleaved VDD and VSS straps, so that both rails pass under every landing.
