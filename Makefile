@@ -45,12 +45,48 @@ $(FLOW_DIR)/detail.sum: $(FLOW_DIR)/scan_stitch.odb flow/detail.tcl $(SETTINGS) 
 # STAGES
 synth: $(SYNTH_DIR)/bafa_rld.v
 floorplan: $(FLOW_DIR)/floorplan.odb
-pdn: $(FLOW_DIR)/pdn.odb
+pdn: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/bumps.csv
 scan: $(FLOW_DIR)/scan_swap.odb
 place: $(FLOW_DIR)/place.odb
 stitch: $(FLOW_DIR)/scan_stitch.odb
 detail: $(FLOW_DIR)/detail.odb
 picture: $(FLOW_DIR)/detail.png $(FLOW_DIR)/fill_units.png
+
+# BUMP FEED POINTS
+# The drop analysis feeds each rail at points on the M9 straps under its bumps, taken from the grid
+# stage. Sign-off includes a committed copy, which must equal the one made here.
+BUMP_SOURCES := signoff/bafa_rld.bumps.toml
+
+$(FLOW_DIR)/bumps.csv $(FLOW_DIR)/bafa_rld.bumps.toml &: $(FLOW_DIR)/pdn.odb flow/bump_sources.py flow/settings.tcl
+	$(PYTHON) flow/bump_sources.py --def $(FLOW_DIR)/pdn.def --settings flow/settings.tcl \
+	  --csv $(FLOW_DIR)/bumps.csv --toml $(FLOW_DIR)/bafa_rld.bumps.toml
+
+.PHONY: bumps bumps-check bumps-selftest
+bumps: $(FLOW_DIR)/bafa_rld.bumps.toml
+	cp $< $(BUMP_SOURCES)
+
+bumps-check: $(FLOW_DIR)/bafa_rld.bumps.toml
+	@if diff -u $(BUMP_SOURCES) $< > $(FLOW_DIR)/bumps.diff; then \
+	  echo "BUMPS PASS $(BUMP_SOURCES) equals the feed points of $(FLOW_DIR)/pdn.def"; \
+	else \
+	  head -20 $(FLOW_DIR)/bumps.diff; \
+	  echo "BUMPS FAIL $(BUMP_SOURCES) differs from the feed points of $(FLOW_DIR)/pdn.def: run make bumps"; \
+	  exit 1; \
+	fi
+
+# The script must fail on a grid without M9 straps, and the comparison on a copy that lost a line
+# of feed points.
+BUMP_TEST_DIR := $(BUILD_DIR)/bumps_selftest
+
+bumps-selftest: $(FLOW_DIR)/bafa_rld.bumps.toml
+	@mkdir -p $(BUMP_TEST_DIR)
+	sed 's/ M9 / M7 /' $(FLOW_DIR)/pdn.def > $(BUMP_TEST_DIR)/no_m9.def
+	! $(PYTHON) flow/bump_sources.py --def $(BUMP_TEST_DIR)/no_m9.def --settings flow/settings.tcl \
+	  --csv $(BUMP_TEST_DIR)/bumps.csv --toml $(BUMP_TEST_DIR)/bumps.toml > $(BUMP_TEST_DIR)/no_m9.log
+	grep '^BUMPS FAIL .* has no M9 strap' $(BUMP_TEST_DIR)/no_m9.log
+	sed '0,/"M9"/{/"M9"/d}' $(BUMP_SOURCES) > $(BUMP_TEST_DIR)/short.toml
+	! $(MAKE) --no-print-directory bumps-check BUMP_SOURCES=$(BUMP_TEST_DIR)/short.toml > $(BUMP_TEST_DIR)/short.log 2>&1
+	grep '^BUMPS FAIL' $(BUMP_TEST_DIR)/short.log
 
 # UNIT MAP
 # The placed cells coloured by the unit that they belong to, for the README and the run records.
@@ -58,7 +94,7 @@ $(FLOW_DIR)/%_units.png: $(FLOW_DIR)/%.odb flow/unit_map.py
 	$(PYTHON) flow/unit_map.py --def $(FLOW_DIR)/$*.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --png $@
 
 # CHECKS
-check: $(FLOW_DIR)/detail.odb
+check: $(FLOW_DIR)/detail.odb bumps-check
 	$(PYTHON) flow/check_layout.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/detail.def \
 	  --settings flow/settings.tcl
 
@@ -92,7 +128,7 @@ cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 fill: $(FLOW_DIR)/fill.odb
-gds: $(FLOW_DIR)/bafa_rld.gds
+gds: $(FLOW_DIR)/bafa_rld.gds $(FLOW_DIR)/bumps.csv
 
 # GDS
 # KLayout merges the kit's cell layouts into the filled DEF.

@@ -43,49 +43,5 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 check_supply_pins
 
-# BUMPS
-# Bumps stand on a 45 um checkerboard from half a pitch in at the lower-left corner, VDD where row and
-# column add up to an even number. A bump feeds the block only where its whole landing lies on the
-# die, and then through the M9 straps of its own rail under the landing. Each such strap gives one
-# feed point, at the bump's height, for the sign-off drop analysis.
-set die_width [microns [[$block getDieArea] xMax]]
-set die_height [microns [[$block getDieArea] yMax]]
-set reach [expr {$bump_landing / 2}]
-set straps {VDD {} VSS {}}
-foreach rail {VDD VSS} {
-  foreach swire [[$block findNet $rail] getSWires] {
-    foreach shape [$swire getWires] {
-      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M9"} {
-        dict lappend straps $rail [list [microns [$shape xMin]] [microns [$shape xMax]]]
-      }
-    }
-  }
-}
-
-set bumps [open $flow_dir/bumps.csv w]
-puts $bumps "rail,row,column,layer,x_um,y_um"
-set fed {VDD 0 VSS 0}
-for {set row 0} {($row + 0.5) * $bump_pitch + $reach <= $die_height} {incr row} {
-  for {set column 0} {($column + 0.5) * $bump_pitch + $reach <= $die_width} {incr column} {
-    set x [expr {($column + 0.5) * $bump_pitch}]
-    set y [expr {($row + 0.5) * $bump_pitch}]
-    set rail [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
-    set points 0
-    foreach strap [dict get $straps $rail] {
-      lassign $strap left right
-      if {$left >= $x - $reach && $right <= $x + $reach} {
-        puts $bumps [format "%s,%d,%d,M9,%.3f,%.3f" $rail $row $column [expr {($left + $right) / 2}] $y]
-        incr points
-      }
-    }
-    if {$points == 0} {
-      error "the $rail bump at row $row, column $column has no $rail strap under its landing"
-    }
-    dict incr fed $rail
-  }
-}
-close $bumps
-puts "bumps feeding the block: VDD [dict get $fed VDD], VSS [dict get $fed VSS]"
-
 write_db $flow_dir/pdn.odb
 write_def $flow_dir/pdn.def

@@ -1,4 +1,4 @@
-include = "signoff/bafa_rld.limits.toml"
+include = ["signoff/bafa_rld.limits.toml", "signoff/bafa_rld.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -7,29 +7,10 @@ def = "build/flow/fill.def"
 gds = "build/flow/bafa_rld.gds"
 
 # POWER
-# Each bump feeds its rail through the M9 straps under its 20 um landing, one line a bump, in
-# rows from the south. Only bumps whose landing lies wholly on the die are listed.
+# The bumps' feed points on the M9 straps stand in the included bafa_rld.bumps.toml, which the
+# flow writes from the grid.
 [power]
 workload = "test=workload"
-sources.VDD = [
-  ["M9", 15.350, 22.500], ["M9", 23.350, 22.500], ["M9", 31.350, 22.500],
-  ["M9", 103.350, 22.500], ["M9", 111.350, 22.500], ["M9", 119.350, 22.500],
-  ["M9", 199.350, 22.500], ["M9", 207.350, 22.500],
-  ["M9", 63.350, 67.500], ["M9", 71.350, 67.500],
-  ["M9", 151.350, 67.500], ["M9", 159.350, 67.500],
-  ["M9", 15.350, 112.500], ["M9", 23.350, 112.500], ["M9", 31.350, 112.500],
-  ["M9", 103.350, 112.500], ["M9", 111.350, 112.500], ["M9", 119.350, 112.500],
-  ["M9", 199.350, 112.500], ["M9", 207.350, 112.500],
-]
-sources.VSS = [
-  ["M9", 59.350, 22.500], ["M9", 67.350, 22.500], ["M9", 75.350, 22.500],
-  ["M9", 155.350, 22.500], ["M9", 163.350, 22.500],
-  ["M9", 19.350, 67.500], ["M9", 27.350, 67.500],
-  ["M9", 107.350, 67.500], ["M9", 115.350, 67.500],
-  ["M9", 195.350, 67.500], ["M9", 203.350, 67.500], ["M9", 211.350, 67.500],
-  ["M9", 59.350, 112.500], ["M9", 67.350, 112.500], ["M9", 75.350, 112.500],
-  ["M9", 155.350, 112.500], ["M9", 163.350, 112.500],
-]
 
 # MODES
 [[mode]]
