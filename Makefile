@@ -141,8 +141,12 @@ $(FLOW_DIR)/bafa_rld.gds: $(FLOW_DIR)/fill.odb flow/gds.py
 # The full run takes long and much memory, so it runs on a fixed number of cores, one at a time.
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 4
+# The own checks run after it, and either failing fails the target.
 signoff: $(FLOW_DIR)/bafa_rld.gds check
-	$(SIGNOFF) run signoff/bafa_rld.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full
+	@status=0; \
+	$(SIGNOFF) run signoff/bafa_rld.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Timing and electrical limits alone, for a quick look between layouts.
 signoff-slack: $(FLOW_DIR)/bafa_rld.gds
