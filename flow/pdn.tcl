@@ -9,17 +9,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The bumps land on M9, so M9 and M8 carry wide interleaved straps that pass both rails under every
-# landing. 1.6 um per rail every 8 um is the sheet estimate's 2 um every 10 um, at the strap width
-# that the kit's deck was seen to pass. M7 to M5 only step down to the rails, and stay sparse since
-# the unpacker's crossbar routes on them.
+# landing. No signal routes there, so their width is set by the drop alone, at 1.8 um per rail every
+# 6 um within the kit's 2 um limit. M7 to M5 only step down to the rails, and stay sparse since the
+# unpacker's crossbar routes on them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 8.0 -offset 2.0
+
+# A VDD strap every 6 um stands under the centre of each bump in an even column, and a VSS strap
+# under each in an odd one, since the bump pitch is seven and a half strap pitches. Every 20 um
+# landing then covers three or four straps of its own rail.
+set top_strap_pitch 6.0
+set core_left [microns [[$block getCoreArea] xMin]]
+set top_strap_offset [expr {fmod($bump_pitch / 2 - $core_left, $top_strap_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 1.8 -pitch $top_strap_pitch -offset $top_strap_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.8 -pitch $top_strap_pitch -offset $top_strap_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -31,10 +38,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The SRAM supply pins are M4 bands across each macro, joined from the M5 straps above. The halo keeps
-# the core straps clear of the pin edge, whose M4 tracks are all taken by signal pins.
+# the core straps clear of the pin edge, whose M4 tracks are all taken by signal pins. The drop
+# analysis charges each selection FIFO macro 4.8 mW on 361 um2, so the straps are 0.504 um wide,
+# which gives each join to a band or to an M6 strap eight or nine cuts instead of two.
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 5.4 -offset 4.32
+add_pdn_stripe -grid sram -layer M5 -width 0.504 -pitch 5.4 -offset 4.32
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
