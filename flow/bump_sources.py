@@ -9,8 +9,8 @@ RAILS = ("VDD", "VSS")
 BUMP_LAYER = "M9"
 
 # A bump's landing joins every strap of its rail that lies under it along the whole landing. The drop
-# analysis takes feed points, so each such strap gets one point every 4 um along the landing, each
-# point a square of the strap's width.
+# analysis takes feed points, so each such strap gets one point every 4 um along the landing. Sign-off
+# feeds a point over a square of the strap's width, which must stay inside the landing too.
 POINT_STEP = 4.0
 
 
