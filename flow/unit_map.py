@@ -14,9 +14,9 @@ UNITS = [
     ("u_chunk_in", "#ffe119", "chunk_in"),
     ("u_chunk_buffer", "#4363d8", "chunk_buffer"),
     ("u_skip", "#911eb4", "skip_unit"),
-    ("u_run_index", "#46f0f0", "run_index"),
+    ("u_run_index", "#00b3b3", "run_index"),
     ("u_select_in", "#f032e6", "select_in"),
-    ("u_mbist", "#bcf60c", "mbist"),
+    ("u_mbist", "#808000", "mbist"),
     ("u_tap", "#fabebe", "tap"),
 ]
 OTHER = "#9a9a9a"
