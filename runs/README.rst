@@ -82,5 +82,15 @@ Area is that of cells, taps and macros, with the utilization of the core where i
      - 0
      - 18,488 (51.7%)
 
+   * - R05 full sign-off, grid widened
+     - ``b125498``
+     - GDS, full sign-off (PASS)
+     - +67.1
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 18,473 (51.6%)
+
 Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
-R04 ``r04_first_signoff.rst``.
+R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``.
