@@ -540,8 +540,15 @@ The SRAM clock pins hang on the register tree rather than on a tree of their own
      - 0
      - 1
 
-Full scan covers every ``clk`` register in eight chains stitched by placement.
-The TAP registers and the cells with an asynchronous reset stay out of the chains.
+Full scan covers every ``clk`` register in eight chains stitched by placement, 6,804 flops in chains of 850 and 851.
+Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, and every clock gate opens on ``scan_en``.
+These registers stay out of the chains:
+
+* the TAP registers, because ``tck`` is asynchronous to ``clk`` and the TAP must keep working while the chains shift
+* the reset synchronizer's two cells and the synchronizers with an asynchronous reset (BIST start and status), because ASAP7 has no scan flop with an asynchronous reset
+
+No chain ends on a synchronizer's first stage.
+Each scan output is gated with ``scan_en`` and buffered at its port, so it stays low outside shift.
 
 .. list-table:: Clock crossings
    :header-rows: 1
