@@ -76,7 +76,7 @@ bumps-check: $(FLOW_DIR)/bafa_rld.bumps.toml
 
 # The script must fail on a grid without M9 straps, and the comparison on a copy that lost a line
 # of feed points.
-BUMP_TEST_DIR := $(BUILD_DIR)/bumps_selftest
+BUMP_TEST_DIR := $(FLOW_DIR)/bumps_selftest
 
 bumps-selftest: $(FLOW_DIR)/bafa_rld.bumps.toml
 	@mkdir -p $(BUMP_TEST_DIR)
