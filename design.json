@@ -4,6 +4,7 @@
     "rtl/bafa_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_bit.sv",
+    "rtl/revision_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_64x256.sv",
     "rtl/sram_256x128.sv",

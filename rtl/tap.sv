@@ -40,7 +40,8 @@ module tap (
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] MBIST_CTRL = 4'b1000;
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1BAF_A001;
+  localparam logic [3:0] REVISION = 4'h1;          // set by tie cells, changed in metal only
+  localparam logic [27:0] IDCODE_BASE = 28'hBAF_A001;     // part number, manufacturer, fixed 1
 
   tap_state_e state;
   tap_state_e state_next;
@@ -52,6 +53,7 @@ module tap (
   logic [11:0] control;
   logic [12:0] status_clk;
   logic [12:0] status;
+  logic [3:0] revision;
 
   // STATUS SYNCHRONIZERS
   assign status_clk = {mbist_fail, mbist_refused, mbist_done, mbist_running};
@@ -62,6 +64,13 @@ module tap (
       .rst_n (trst_n),
       .d     (status_clk[bit_index]),
       .q     (status[bit_index])
+    );
+  end
+
+  // REVISION FIELD
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_revision
+    revision_bit #(.VALUE(REVISION[bit_index])) u_revision (
+      .value (revision[bit_index])
     );
   end
 
@@ -109,7 +118,7 @@ module tap (
     dr_shift_next = dr_shift;
     if (state == CAPTURE_DR) begin
       case (instruction)
-        IDCODE: dr_shift_next = IDCODE_VALUE;
+        IDCODE: dr_shift_next = {revision, IDCODE_BASE};
         MBIST_CTRL: dr_shift_next = {20'd0, control};
         MBIST_STATUS: dr_shift_next = {19'd0, status};
         default: dr_shift_next = 32'd0;
