@@ -30,6 +30,11 @@ link_design
 # The clock gates are instantiated on purpose, so none is dissolved even where its enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
+# The revision field's tie cells, the unused ones too, and their nets stay as drawn, so that a
+# metal-only change can move each bit from one tie to the other.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ TIE*" *]
+set_dont_touch [get_nets u_tap/revision*]
+
 # The BIST select keeps its name, since the mode constraints hold it by case analysis.
 set_dont_touch [get_nets bist_active]
 
