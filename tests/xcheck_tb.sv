@@ -7,6 +7,7 @@ module xcheck_tb;
   localparam int  RESET_CYCLES = 10;
   localparam int  EXPECTED_VALUES = 19;        // rows 2 to 20 of the chunk below
   localparam int  TRAFFIC_CYCLES = 2000;       // the chunk leaves in about 100
+  localparam logic [31:0] IDCODE_VALUE = 32'h1BAF_A001;
 
   // PORTS
   logic         clk = 1'b0;
@@ -178,7 +179,9 @@ module xcheck_tb;
   initial begin
     int seed;
     bit failed;
+    bit idcode_failed;
     seed = 1;
+    idcode_failed = 1'b1;
     failed = 1'b0;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -210,6 +213,12 @@ module xcheck_tb;
         tap_scan(1'b0, 32, 64'b0, captured);
         idcode = captured[31:0];
         $display("IDCODE %h", idcode);
+        // A lost or moved tie cell of the version field shows here.
+        idcode_failed = (idcode !== IDCODE_VALUE);
+        if (idcode_failed) begin
+          $display("XCHECK FAIL IDCODE %h, expected %h (version field %h, expected %h)", idcode, IDCODE_VALUE,
+                   idcode[31:28], IDCODE_VALUE[31:28]);
+        end
       end
       begin
         for (int cycle = 0; cycle < TRAFFIC_CYCLES && last_beats == 0; cycle++) begin
@@ -222,7 +231,7 @@ module xcheck_tb;
     repeat (50) @(posedge clk);
 
     // VERDICT
-    failed = report_unknowns();
+    failed = report_unknowns() | idcode_failed;
     if (values != EXPECTED_VALUES || last_beats != 1) begin
       $display("XCHECK FAIL %0d values and %0d last beats, expected %0d and 1", values, last_beats, EXPECTED_VALUES);
       failed = 1'b1;
