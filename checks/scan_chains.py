@@ -10,6 +10,10 @@ CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB|ASSIGN)")
 INVERTER = re.compile(r"^INV")
 OUTPUT_GATE = re.compile(r"^AND2")
+# A spare flop stays off the chains and the clock tree, with these pins on tie cells.
+SPARE_FLOP = re.compile(r"^spare_\d\d_\d+$")
+SPARE_FLOP_PINS = ("CLK", "D", "SI", "SE")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
 REPORT_LINE = re.compile(r"^scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+) flops")
 
 
@@ -153,7 +157,22 @@ def main():
                 faults.append(f"chain {chain} passes {master} {name} at pin {pin}")
                 break
 
-    scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
+    # SPARE FLOPS
+    spares = set()
+    for name, (master, pins) in sorted(instances.items()):
+        if not SPARE_FLOP.match(name) or not (SCAN_FLOP.match(master) or master.startswith("DFF")):
+            continue
+        loose = [pin for pin in SPARE_FLOP_PINS
+                 if driver.get(pins.get(pin), ("PORT",))[0] == "PORT"
+                 or not TIE_CELL.match(master_of(driver[pins[pin]][0]))]
+        if not loose:
+            spares.add(name)
+        elif "CLK" in loose:
+            faults.append(f"spare flop {name} is clocked by {pins.get('CLK', 'no net')}, not held by a tie cell")
+        else:
+            faults.append(f"spare flop {name} has {loose[0]} on {pins.get(loose[0], 'no net')}, not on a tie cell")
+
+    scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)} - spares
     missing = scan_flops - on_chain
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
@@ -191,6 +210,8 @@ def main():
 
     gates = 0
     for name, (master, pins) in sorted(instances.items()):
+        if name in spares:
+            continue
         if SCAN_FLOP.match(master) or CLOCK_GATE.match(master):
             gates += bool(CLOCK_GATE.match(master))
             if not reaches_enable(pins.get("SE")):
@@ -211,7 +232,7 @@ def main():
         elif chain in chains and chains[chain][0] != reported[chain]:
             faults.append(f"chain {chain}: {chains[chain][0]} flops in the netlist, {reported[chain]} in the report")
 
-    print(f"{len(scan_flops)} scan flops, {gates} clock gates")
+    print(f"{len(scan_flops)} scan flops, {gates} clock gates, {len(spares)} spare flops held by tie cells")
     for chain, (length, inverted) in sorted(chains.items()):
         print(f"chain {chain}: {length} flops, {'inverting' if inverted else 'not inverting'}")
     for fault in faults:

@@ -27,6 +27,10 @@ PIN_SIDES = [
 UNSCANNED_FLOPS = r"DFFASRHQN"
 PLAIN_FLOPS = r"^(DFF|DFFH|DFFL)"
 SCAN_FLOPS = r"^SDF"
+# A spare flop stays off the chains and the clock tree, with these pins on tie cells.
+SPARE_FLOP = r"^spare_\d\d_\d+$"
+SPARE_FLOP_PINS = ("CLK", "D", "SI", "SE")
+TIE_CELL = r"^TIE(HI|LO)"
 PASS_THROUGH = r"^(BUF|HB|INV)"
 # A scan output may be gated by scan_en itself, so that it stays low outside shift.
 OUTPUT_GATE = r"^AND2"
@@ -212,8 +216,26 @@ def check_chains(layout, faults):
     parts = layout["components"]
     net_of_pin = {(instance, pin): net for net, pins in layout["nets"].items() for instance, pin in pins}
     scan = {name for name, part in parts.items() if re.match(SCAN_FLOPS, part["master"])}
-    plain = sorted(name for name, part in parts.items()
-                   if re.match(PLAIN_FLOPS, part["master"]) and not re.match(UNSCANNED_FLOPS, part["master"]))
+    plain = {name for name, part in parts.items()
+             if re.match(PLAIN_FLOPS, part["master"]) and not re.match(UNSCANNED_FLOPS, part["master"])}
+
+    # Spare flops
+    def tied(net):
+        return any(instance in parts and re.match(TIE_CELL, parts[instance]["master"]) and pin in ("H", "L")
+                   for instance, pin in layout["nets"].get(net, []))
+
+    spares = set()
+    for name in sorted(flop for flop in scan | plain if re.match(SPARE_FLOP, flop)):
+        loose = [pin for pin in SPARE_FLOP_PINS if not tied(net_of_pin.get((name, pin)))]
+        if not loose:
+            spares.add(name)
+        elif "CLK" in loose:
+            faults.append(f"spare flop {name} is clocked by {net_of_pin.get((name, 'CLK'), 'no net')}, not held by a tie cell")
+        else:
+            faults.append(f"spare flop {name} has {loose[0]} on {net_of_pin.get((name, loose[0]), 'no net')}, not on a tie cell")
+    print(f"{len(spares)} spare flops held by tie cells")
+    scan -= spares
+    plain = sorted(plain - spares)
     for name in plain[:5]:
         faults.append(f"flop {name} ({parts[name]['master']}) is on no chain")
     if len(plain) > 5:
@@ -294,25 +316,52 @@ def run_checks(floorplan, placed, settings, halo):
     return faults
 
 
-# The check must fail on a layout with one chunk pin moved to the west edge.
+# The check must fail on a layout with one chunk pin moved to the west edge, and on one whose
+# first spare flop is clocked by the clock net of a working flop.
+def move_pin(text, layout):
+    pattern = r"(- s_chunk_tvalid \+ NET s_chunk_tvalid[^;]*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )\S+"
+    moved, count = re.subn(pattern, r"\g<1>12 60000\g<4>N", text, count=1, flags=re.DOTALL)
+    return moved if count == 1 else None
+
+
+def clock_spare(text, layout):
+    parts = layout["components"]
+    spares = sorted(name for name, part in parts.items()
+                    if re.match(SPARE_FLOP, name) and re.match(SCAN_FLOPS, part["master"]))
+    clocks = sorted(net for net, pins in layout["nets"].items()
+                    if any(pin == "CLK" and instance in parts and re.match(SCAN_FLOPS, parts[instance]["master"])
+                           and not re.match(SPARE_FLOP, instance) for instance, pin in pins))
+    if not spares or not clocks:
+        return None
+    start = text.index("\nNETS ")
+    nets, removed = re.subn(rf" \( {spares[0]} CLK \)", "", text[start:], count=1)
+    nets, added = re.subn(rf"(\n\s*- {re.escape(clocks[0])} )", rf"\g<1>( {spares[0]} CLK ) ", nets, count=1)
+    return text[:start] + nets if removed == 1 and added == 1 else None
+
+
 def self_test(floorplan, placed, settings, halo):
+    text = Path(placed).read_text()
+    layout = read_def(placed)
+    damages = [(move_pin, "s_chunk_tvalid moved to the west edge", r"pin s_chunk_tvalid "),
+               (clock_spare, "a spare flop on a clock net", r"spare flop \S+ is clocked by ")]
+    status = 0
     with tempfile.TemporaryDirectory() as folder:
-        broken = Path(folder) / "moved_pin.def"
-        text = Path(placed).read_text()
-        pattern = r"(- s_chunk_tvalid \+ NET s_chunk_tvalid[^;]*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )\S+"
-        moved, count = re.subn(pattern, r"\g<1>12 60000\g<4>N", text, count=1, flags=re.DOTALL)
-        if count != 1:
-            print("self-test could not move the pin s_chunk_tvalid")
-            return 1
-        broken.write_text(moved)
-        faults = run_checks(floorplan, broken, settings, halo)
-    caught = [fault for fault in faults if "s_chunk_tvalid" in fault]
-    if caught:
-        print(f"FAIL {caught[0]}")
-        print("self-test: the check fails on a layout with s_chunk_tvalid moved to the west edge")
-        return 0
-    print("self-test: the check passed a layout with s_chunk_tvalid on the west edge")
-    return 1
+        for damage, description, expected in damages:
+            broken = Path(folder) / f"{damage.__name__}.def"
+            changed = damage(text, layout)
+            if changed is None:
+                print(f"self-test could not make a layout with {description}")
+                status = 1
+                continue
+            broken.write_text(changed)
+            caught = [fault for fault in run_checks(floorplan, broken, settings, halo) if re.match(expected, fault)]
+            if caught:
+                print(f"FAIL {caught[0]}")
+                print(f"self-test: the check fails on a layout with {description}")
+            else:
+                print(f"self-test: the check passed a layout with {description}")
+                status = 1
+    return status
 
 
 def main():
