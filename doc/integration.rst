@@ -305,7 +305,11 @@ The figures come from the release run R10 on commit ``aebed8f``, recorded in ``r
    * - of which the ten macros
      - 75.6 mW
    * - supply current at the workload, per rail
-     - 130 mA, an average of 16 mA a VDD bump and 19 mA a VSS bump
+     - 130 mA
+   * - largest bump current, VDD
+     - 29.3 mA at the workload and 36.6 mA at 1.25 times, row 1, column 1 (67.5, 67.5 um)
+   * - largest bump current, VSS
+     - 26.2 mA at the workload and 32.7 mA at 1.25 times, row 1, column 0 (22.5, 67.5 um)
    * - static drop at the workload, VDD
      - 1.52% (10.7 mV), worst at ``u_select_in.u_fifo_odd.u_macro``
    * - static drop at the workload, VSS
@@ -317,8 +321,11 @@ The figures come from the release run R10 on commit ``aebed8f``, recorded in ``r
    * - scan chains
      - eight, of 850 and 851 flops (6,804 in all)
 
-The current per bump is the rail's current shared evenly, since the drop analysis reports currents by
-segment and not by feed point.
+Each bump's current is the sum of the drop analysis's segment currents that leave its feed points.
+``make bump-current RUN=R10`` writes every bump's current at the workload and at 1.25 times, with its share of the rail, to ``runs/r10_bump_current.txt`` and ``runs/r10_bump_current.csv``.
+The bumps do not share the current evenly.
+Those at x = 22.5, 67.5 and 202.5 um stand over or beside the SRAMs and carry the most, while those over the standard cells at x = 112.5 and 157.5 um carry as little as 7.6 mA (VDD) and 8.3 mA (VSS).
+
 The worst hold paths end on SRAM data pins, and a chip that times the block flat with its own netlist
 can read them a few picoseconds worse than the block alone.
 
