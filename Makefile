@@ -13,7 +13,7 @@ SETTINGS := flow/platform.tcl flow/settings.tcl flow/load.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn scan place stitch detail check check-selftest picture clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place stitch spares detail check check-selftest picture clean-flow FORCE
 all: detail check
 
 # CONTENT STAMPS
@@ -42,7 +42,10 @@ $(FLOW_DIR)/place.sum: $(FLOW_DIR)/scan_swap.odb flow/place.tcl $(SETTINGS) $(SD
 $(FLOW_DIR)/scan_stitch.sum: $(FLOW_DIR)/place.odb flow/scan_stitch.tcl $(SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
 
-$(FLOW_DIR)/detail.sum: $(FLOW_DIR)/scan_stitch.odb flow/detail.tcl $(SETTINGS) $(SDC_FILES) FORCE
+$(FLOW_DIR)/spares.sum: $(FLOW_DIR)/scan_stitch.odb flow/spares.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_digest)
+
+$(FLOW_DIR)/detail.sum: $(FLOW_DIR)/spares.odb flow/detail.tcl $(SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
 
 # STAGES
@@ -52,6 +55,7 @@ pdn: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/bumps.csv
 scan: $(FLOW_DIR)/scan_swap.odb
 place: $(FLOW_DIR)/place.odb
 stitch: $(FLOW_DIR)/scan_stitch.odb
+spares: $(FLOW_DIR)/spares.odb
 detail: $(FLOW_DIR)/detail.odb
 picture: $(FLOW_DIR)/detail.png $(FLOW_DIR)/fill_units.png
 
@@ -164,7 +168,7 @@ CI_THREADS := 8
 CI_STEPS := function flow equiv early layout
 
 # The stages source the flow checks, so a change to them runs the stages again.
-$(addprefix $(FLOW_DIR)/,floorplan.sum pdn.sum scan_swap.sum place.sum scan_stitch.sum detail.sum): flow/checks.tcl
+$(addprefix $(FLOW_DIR)/,floorplan.sum pdn.sum scan_swap.sum place.sum scan_stitch.sum spares.sum detail.sum): flow/checks.tcl
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:

@@ -16,16 +16,61 @@ proc read_constraints {file} {
 }
 
 # Every endpoint must be timed, every port must have its delays, and every register must see one
-# clock. The report stays beside the stage's database.
+# clock. The report stays beside the stage's database. The spare flops are the only registers
+# allowed without a clock, since their clock pins are tied low on purpose, and each one listed must
+# be a spare whose clock net is driven by a tie cell.
 proc check_constraints {report} {
   check_setup -verbose > $report
-  if {[file size $report] > 0} {
-    set channel [open $report]
-    set lines [split [string trimright [read $channel]] "\n"]
-    close $channel
-    puts [join [lrange $lines 0 20] "\n"]
+  set channel [open $report]
+  set lines [split [string trimright [read $channel]] "\n"]
+  close $channel
+  set gaps {}
+  set tied 0
+  set heading ""
+  foreach line $lines {
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+      set heading $line
+      continue
+    }
+    if {![regexp {^\s} $line]} {
+      set heading ""
+    } elseif {$heading ne ""} {
+      if {[regexp {^\s+(\S+)/CLK$} $line -> name] && [tied_spare_flop $name]} {
+        incr tied
+        continue
+      }
+      lappend gaps $heading
+      set heading ""
+    }
+    if {$line ne ""} {
+      lappend gaps $line
+    }
+  }
+  if {[llength $gaps] > 0} {
+    puts [join [lrange $gaps 0 20] "\n"]
     error "the constraints leave gaps, listed in $report"
   }
+  puts "constraints checked: no gap, $tied spare flops with tied clocks"
+}
+
+proc tied_spare_flop {name} {
+  if {![regexp {^spare_\d+_\d+$} $name]} {
+    return 0
+  }
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # MACROS

@@ -1,4 +1,4 @@
-set previous_stage scan_stitch
+set previous_stage spares
 source flow/load.tcl
 
 set_routing_layers -signal $signal_layers

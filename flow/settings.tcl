@@ -39,3 +39,28 @@ set setup_margin 40.0             ;# ps
 set hold_margin_placement 9.0     ;# ps
 set hold_margin_global_route 8.0  ;# ps
 set hold_margin_eco 7.0           ;# ps
+
+# SPARE CELLS
+# A group holds the flop, inverter, buffers and gates that the netlist uses most, and one tie cell
+# that holds every input low, the spare flops' clocks too.
+set spare_group {
+  SDFHx1_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 3
+  BUFx2_ASAP7_75t_R 2
+  BUFx4_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AO32x1_ASAP7_75t_R 1
+  OA332x1_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_reach 30.0                 ;# um, Manhattan, from any standard cell to a full group
+set spare_reach_weighted 20.0        ;# um, for the units most likely to change
+set spare_weighted_units {u_walker u_skip u_value_out u_tap u_mbist}
+set spare_bin 4.0                    ;# um, the grid on which group sites are chosen
+set spare_spread 2.0                 ;# um, how far legalization may move a group's centre
+set spare_bin_fill 0.75              ;# most cell area in a bin that takes a group
+set spare_crossbar_unit u_unpacker
+set spare_crossbar_share 0.25        ;# crossbar cell area above which a bin takes no group
