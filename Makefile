@@ -145,9 +145,10 @@ $(FLOW_DIR)/bafa_rld.gds: $(FLOW_DIR)/fill.odb flow/gds.py
 	  > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 
 # SIGN-OFF
-# The full run takes long and much memory, so it runs on a fixed number of cores, one at a time.
+# The full run takes long and much memory, so it runs on a fixed number of cores, one at a time,
+# the same eight that the release runs used.
 SIGNOFF := signoff
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 # The own checks run after it, and either failing fails the target.
 signoff: $(FLOW_DIR)/bafa_rld.gds check
 	@status=0; \
