@@ -6,7 +6,8 @@ EQUIVALENCE := eqcheck
 OPENROAD := openroad
 PYTHON := python3
 
-THREADS ?= 4
+# A layout repeats exactly only at the thread count that built it, and releases are built at eight.
+THREADS ?= 8
 
 # SYNTHESIS
 $(SYNTH_DIR)/bafa_rld.v: $(SYNTH_DIR)/inputs.sum
