@@ -14,7 +14,7 @@ SETTINGS := flow/platform.tcl flow/settings.tcl flow/load.tcl
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan pdn scan place stitch spares detail check check-selftest picture clean-flow FORCE
-all: detail check
+all: spares check
 
 # CONTENT STAMPS
 # A stage runs again only when the digest of its inputs changes; the digest file keeps its date otherwise.
@@ -42,10 +42,10 @@ $(FLOW_DIR)/place.sum: $(FLOW_DIR)/scan_swap.odb flow/place.tcl $(SETTINGS) $(SD
 $(FLOW_DIR)/scan_stitch.sum: $(FLOW_DIR)/place.odb flow/scan_stitch.tcl $(SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
 
-$(FLOW_DIR)/spares.sum: $(FLOW_DIR)/scan_stitch.odb flow/spares.tcl $(SETTINGS) $(SDC_FILES) FORCE
+$(FLOW_DIR)/detail.sum: $(FLOW_DIR)/scan_stitch.odb flow/detail.tcl $(SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
 
-$(FLOW_DIR)/detail.sum: $(FLOW_DIR)/spares.odb flow/detail.tcl $(SETTINGS) $(SDC_FILES) FORCE
+$(FLOW_DIR)/spares.sum: $(FLOW_DIR)/detail.odb flow/spares.tcl $(SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
 
 # STAGES
@@ -55,8 +55,8 @@ pdn: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/bumps.csv
 scan: $(FLOW_DIR)/scan_swap.odb
 place: $(FLOW_DIR)/place.odb
 stitch: $(FLOW_DIR)/scan_stitch.odb
-spares: $(FLOW_DIR)/spares.odb
 detail: $(FLOW_DIR)/detail.odb
+spares: $(FLOW_DIR)/spares.odb
 picture: $(FLOW_DIR)/detail.png $(FLOW_DIR)/fill_units.png
 
 # BUMP FEED POINTS
@@ -101,13 +101,13 @@ $(FLOW_DIR)/%_units.png: $(FLOW_DIR)/%.odb flow/unit_map.py
 	$(PYTHON) flow/unit_map.py --def $(FLOW_DIR)/$*.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --png $@
 
 # CHECKS
-check: $(FLOW_DIR)/detail.odb bumps-check
-	$(PYTHON) flow/check_layout.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/detail.def \
+check: $(FLOW_DIR)/spares.odb bumps-check
+	$(PYTHON) flow/check_layout.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/spares.def \
 	  --settings flow/settings.tcl
 
 # The layout check must fail on a layout with one pin moved to the wrong edge.
-check-selftest: $(FLOW_DIR)/detail.odb
-	$(PYTHON) flow/check_layout.py --self-test --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/detail.def \
+check-selftest: $(FLOW_DIR)/spares.odb
+	$(PYTHON) flow/check_layout.py --self-test --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/spares.def \
 	  --settings flow/settings.tcl
 
 clean-flow:
@@ -118,7 +118,7 @@ clean-flow:
 # corners loaded.
 ROUTED_SETTINGS := flow/platform.tcl flow/settings.tcl flow/load_corners.tcl $(LAYOUT_HOOK_FILES)
 
-$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/detail.odb flow/cts.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/spares.odb flow/cts.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
 
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb flow/route.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
@@ -162,8 +162,8 @@ signoff-slack: $(FLOW_DIR)/bafa_rld.gds
 
 # CI
 # Every step runs even when one before it fails, and the summary gives each step's result and time.
-# The layout stages run in a build folder of their own and go on to detailed placement, so that the
-# floorplan and scan check sees cells in legal sites.
+# The layout stages run in a build folder of their own and go on to detailed placement and the spare
+# cells, so that the floorplan and scan check sees every cell in a legal site.
 CI_DIR := $(BUILD_DIR)/ci
 CI_THREADS := 8
 CI_STEPS := function flow equiv early layout
@@ -188,13 +188,13 @@ ci-function:
 	$(SIGNOFF) run signoff/bafa_rld.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-flow:
-	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) THREADS=$(CI_THREADS) detail
+	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) THREADS=$(CI_THREADS) spares
 
 ci-equiv:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) THREADS=$(CI_THREADS) equiv
 
 ci-early:
-	$(SIGNOFF) run signoff/bafa_rld.toml -j $(CI_THREADS) --early $(CI_DIR)/flow/detail.def --out $(CI_DIR)/early
+	$(SIGNOFF) run signoff/bafa_rld.toml -j $(CI_THREADS) --early $(CI_DIR)/flow/spares.def --out $(CI_DIR)/early
 
 ci-layout:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) check
@@ -455,3 +455,34 @@ ir-maps: $(SIGNOFF_FULL)/report.json checks/ir_map.py
 	  $(PYTHON) checks/ir_map.py --voltages $(SIGNOFF_FULL)/ir/$$rail.voltage.csv --report $(SIGNOFF_FULL)/report.json \
 	    --rail $$rail --run $(RUN) --def $(FLOW_DIR)/fill.def --png runs/ir_$$(echo $$rail | tr A-Z a-z).png || exit 1; \
 	done
+	$(MAKE) --no-print-directory bump-current
+
+# BUMP CURRENTS
+# The current that each bump feeds into the grid, summed from the segment currents of the full
+# sign-off run's drop analysis, with the largest bump of each rail, for the integration notes.
+BUMP_CURRENT = $(PYTHON) checks/bump_current.py --bumps $(FLOW_DIR)/bumps.csv --def $(FLOW_DIR)/pdn.def \
+  --report $(SIGNOFF_FULL)/report.json --run $(RUN)
+BUMP_CURRENT_STEM = runs/$(shell echo $(RUN) | tr A-Z a-z)_bump_current
+
+.PHONY: bump-current bump-current-selftest
+bump-current: $(SIGNOFF_FULL)/report.json checks/bump_current.py
+	$(BUMP_CURRENT) --vdd-currents $(SIGNOFF_FULL)/ir/VDD.current.csv --vss-currents $(SIGNOFF_FULL)/ir/VSS.current.csv \
+	  --csv $(BUMP_CURRENT_STEM).csv --table $(BUMP_CURRENT_STEM).txt
+
+# One copy of the VDD currents loses every segment under the landing of the corner bump at
+# (22.5, 22.5) um, and another is cut short in the middle of a line.
+BUMP_TEST_DIR := $(OWN_DIR)/selftest/bump_current
+
+bump-current-selftest: $(SIGNOFF_FULL)/report.json checks/bump_current.py
+	@mkdir -p $(BUMP_TEST_DIR)
+	awk -F, '!($$1 == "M9" && $$2 > 12.5 && $$2 < 32.5 && $$3 > 12.5 && $$3 < 32.5) && \
+	  !($$4 == "M9" && $$5 > 12.5 && $$5 < 32.5 && $$6 > 12.5 && $$6 < 32.5)' \
+	  $(SIGNOFF_FULL)/ir/VDD.current.csv > $(BUMP_TEST_DIR)/vdd_without_bump.csv
+	! $(BUMP_CURRENT) --vdd-currents $(BUMP_TEST_DIR)/vdd_without_bump.csv --vss-currents $(SIGNOFF_FULL)/ir/VSS.current.csv \
+	  --csv $(BUMP_TEST_DIR)/without_bump.csv --table $(BUMP_TEST_DIR)/without_bump.txt > $(BUMP_TEST_DIR)/without_bump.log
+	grep '^FAIL feed point .* of the VDD bump at row 0, column 0 has no segment' $(BUMP_TEST_DIR)/without_bump.log
+	grep '^FAIL the VDD bumps feed' $(BUMP_TEST_DIR)/without_bump.log
+	head -c 20000000 $(SIGNOFF_FULL)/ir/VDD.current.csv > $(BUMP_TEST_DIR)/vdd_cut.csv
+	! $(BUMP_CURRENT) --vdd-currents $(BUMP_TEST_DIR)/vdd_cut.csv --vss-currents $(SIGNOFF_FULL)/ir/VSS.current.csv \
+	  --csv $(BUMP_TEST_DIR)/cut.csv --table $(BUMP_TEST_DIR)/cut.txt > $(BUMP_TEST_DIR)/cut.log
+	grep '^FAIL line .* has no line end' $(BUMP_TEST_DIR)/cut.log

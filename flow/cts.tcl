@@ -1,4 +1,4 @@
-set previous_stage detail
+set previous_stage spares
 set clock_tree_built 0
 source flow/load_corners.tcl
 

@@ -1,4 +1,4 @@
-set previous_stage spares
+set previous_stage scan_stitch
 source flow/load.tcl
 
 set_routing_layers -signal $signal_layers

@@ -59,8 +59,8 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_reach 30.0                 ;# um, Manhattan, from any standard cell to a full group
 set spare_reach_weighted 20.0        ;# um, for the units most likely to change
 set spare_weighted_units {u_walker u_skip u_value_out u_tap u_mbist}
-set spare_bin 4.0                    ;# um, the grid on which group sites are chosen
-set spare_spread 2.0                 ;# um, how far legalization may move a group's centre
+set spare_bin 3.0                    ;# um, the grid on which group sites are chosen
+set spare_spread 5.0                 ;# um, how far legalization and later repairs may move a group or a cell
 set spare_bin_fill 0.75              ;# most cell area in a bin that takes a group
 set spare_crossbar_unit u_unpacker
 set spare_crossbar_share 0.25        ;# crossbar cell area above which a bin takes no group

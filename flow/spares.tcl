@@ -1,9 +1,5 @@
-set previous_stage scan_stitch
+set previous_stage detail
 source flow/load.tcl
-
-# Group sites are chosen from legal cell places, since global placement leaves cells over the
-# macros' halos and packs some clusters beyond what the rows hold.
-detailed_placement
 
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
@@ -227,7 +223,6 @@ foreach site $sites {
   incr group
 }
 global_connect
-check_supply_pins
 
 # REVISION FIELD
 # The unused tie of each revision bit stands beside the tie that drives it, so that a metal-only
@@ -264,5 +259,24 @@ puts $report [format "bins of %.1f um, %d in the crossbar, reach %d bins and %d 
   $spare_bin $crossbar_bins $reach_bins $reach_bins_weighted]
 close $report
 
+# LEGALIZATION
+# The cells placed before stay where they are, so that only the spares and the unused ties move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]] &&
+      ![string match *u_spare_tie [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+check_supply_pins
+check_constraints $flow_dir/spares_constraints.rpt
+
 write_db $flow_dir/spares.odb
 write_def $flow_dir/spares.def
+write_verilog -remove_cells [list $tap_master] $flow_dir/spares.v

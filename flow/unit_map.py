@@ -22,6 +22,8 @@ UNITS = [
 CLOCK = "#7a7a7a"
 FILL = "#d4d4d4"
 MACRO = "#404040"
+SPARE = "#000000"
+SPARE_CELL = re.compile(r"spare_\d+_")
 CLOCK_CELL = re.compile(r"(clkbuf_|clkload|sram_clock|cts_)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
@@ -64,6 +66,8 @@ def assign_units(names, drivers, loads):
     for name in names:
         if CLOCK_CELL.match(name):
             unit[name] = "clock"
+        elif SPARE_CELL.match(name):
+            unit[name] = "spare"
         else:
             unit[name] = next((prefix for prefix, _, _ in UNITS if name.startswith(prefix + ".")), None)
     for _ in range(24):
@@ -104,7 +108,7 @@ def main():
         sys.exit("unit map: the DEF has no COMPONENTS section")
     scale = args.width / (die[2] - die[0])
     height = round((die[3] - die[1]) * scale)
-    legend = 18 * ((len(UNITS) + 3 + 4) // 5) + 8
+    legend = 18 * ((len(UNITS) + 4 + 4) // 5) + 8
     drawing = [f"viewbox 0 0 {args.width} {height + legend}", "font-family 'DejaVu Sans'", "font-size 12", "fill white", f"rectangle 0 0 {args.width} {height + legend}"]
     placed = re.findall(r"^\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", section[1], re.M)
     drivers, loads = read_nets(text)
@@ -113,6 +117,7 @@ def main():
     unit = assign_units(logic, drivers, loads)
     colours = {prefix: colour for prefix, colour, _ in UNITS}
     colours["clock"] = CLOCK
+    colours["spare"] = SPARE
     counts = {}
     macros = 0
     for name, master, x, y in placed:
@@ -134,7 +139,7 @@ def main():
             counts[unit[name]] = counts.get(unit[name], 0) + 1
         drawing += [f"fill {colour}", f"rectangle {left:.1f} {top:.1f} {left + max(width * scale, 1):.1f} {top + max(tall * scale, 1):.1f}"]
     drawing += ["fill none", "stroke black", f"rectangle 0 0 {args.width - 1} {height - 1}", "stroke none"]
-    for index, (_, colour, label) in enumerate(UNITS + [(None, CLOCK, "clock tree"), (None, FILL, "taps and fill"), (None, MACRO, "SRAM")]):
+    for index, (_, colour, label) in enumerate(UNITS + [(None, CLOCK, "clock tree"), (None, FILL, "taps and fill"), (None, MACRO, "SRAM"), (None, SPARE, "spare cells")]):
         x = 8 + (index % 5) * (args.width // 5)
         y = height + 8 + 18 * (index // 5)
         drawing += [f"fill {colour}", f"rectangle {x} {y} {x + 12} {y + 12}", "fill black", f"text {x + 16} {y + 11} '{label}'"]
