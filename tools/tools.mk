@@ -33,7 +33,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 include tools/checks.mk
 
 # EQUIVALENCE
-# eqcheck proves the legalized netlist equal to the RTL with scan_en held at 0 and scan_out taken
+# eqcheck proves the legalized netlist, spare cells included, equal to the RTL with scan_en held at 0 and scan_out taken
 # off both. It refuses inputs in its working folder and paths through a link, so it runs in the
 # real folder with its inputs one folder below.
 EQUIV_DIR := $(BUILD_DIR)/equiv
@@ -51,9 +51,9 @@ $(EQUIV_DIR)/in/ref.v: $(SYNTH_DIR)/inputs.sum
 	  || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 
 # The copy keeps scan_out as inner wires.
-$(EQUIV_DIR)/in/net.v: $(FLOW_DIR)/detail.odb
+$(EQUIV_DIR)/in/net.v: $(FLOW_DIR)/spares.odb
 	@mkdir -p $(dir $@)
-	sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(.*\) scan_out;$$/\1wire \2 scan_out;/' $(FLOW_DIR)/detail.v > $@
+	sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(.*\) scan_out;$$/\1wire \2 scan_out;/' $(FLOW_DIR)/spares.v > $@
 
 $(EQUIV_DIR)/job.yaml: tools/equiv.yaml tools/tools.mk
 	@mkdir -p $(dir $@)
