@@ -63,6 +63,30 @@ foreach inst [$block getInsts] {
   incr cell_count
 }
 
+# The signal pins of the macros and of the block count as cells too, because hold repair and the
+# port buffers put cells beside them after this stage.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] ni {SIGNAL CLOCK} || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set box [$pin getBBox]
+    incr other([join [bin_of [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] ,])
+  }
+}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set box [$port getBBox]
+  incr other([join [bin_of [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] ,])
+}
+
 # KEEP-OUTS
 # No group stands in a macro or its halo, nor where the crossbar's cells fill a bin, since the
 # funnel shifter and expander need every track there.
