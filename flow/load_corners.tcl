@@ -26,6 +26,11 @@ proc read_flow_constraints {} {
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_pins -of_objects [get_nets bist_active] -filter "direction == output"]
+
+  # The SRAMs' hold comes from a typical view that may understate it at FF, so every stage repairs
+  # their inputs that much further. An uncertainty set on a clock pin takes the place of the clock's.
+  set macro_clocks [get_pins -of_objects [get_cells * -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin_sram}] $macro_clocks
 }
 
 set ::clock_tree_built $clock_tree_built

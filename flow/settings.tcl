@@ -40,6 +40,11 @@ set hold_margin_placement 9.0     ;# ps
 set hold_margin_global_route 8.0  ;# ps
 set hold_margin_eco 7.0           ;# ps
 
+# The flow adds this to every stage's margin at the SRAM inputs, since their views are typical only.
+# The constraints' hold uncertainty is repeated here, because the pins' own uncertainty replaces it.
+set hold_margin_sram 20.0         ;# ps
+set hold_uncertainty 8.0          ;# ps
+
 # SPARE CELLS
 # A group holds the flop, inverter, buffers and gates that the netlist uses most, and one tie cell
 # that holds every input low, the spare flops' clocks too.
