@@ -281,6 +281,11 @@ scan-sim-selftest: $(OWN_DIR)/scan_chains.args $(SCAN_SOURCES) $(GATE_MODEL_LIST
 	! $(call own_simulation,scan_shift_tb,-f $(GATE_MODEL_LIST) $(SCAN_SOURCES) \
 	  $(OWN_DIR)/selftest/closed_gate.v -f $<,$(OWN_DIR)/selftest/scan_sim.log)
 	grep '^SCAN FAIL chain' $(OWN_DIR)/selftest/scan_sim.log
+	sed -z 's/\(spare_00_0 ([^;]*\.CLK(\)[^()]*/\1clk/' $(OWN_DIR)/final.v > $(OWN_DIR)/selftest/clocked_spare.v
+	! cmp -s $(OWN_DIR)/final.v $(OWN_DIR)/selftest/clocked_spare.v
+	! $(SCAN_TRACE) --netlist $(OWN_DIR)/selftest/clocked_spare.v --plusargs $(OWN_DIR)/selftest/clocked_spare.args \
+	  > $(OWN_DIR)/selftest/clocked_spare.log
+	grep '^FAULT spare flop spare_00_0 is clocked by clk' $(OWN_DIR)/selftest/clocked_spare.log
 
 # FOUR-STATE OUTPUTS
 XCHECK_SOURCES = $(MACRO_MODELS) tests/xcheck_tb.sv tests/tap_tasks.svh
@@ -308,6 +313,13 @@ xcheck-selftest: $(OWN_DIR)/final.v $(GATE_MODEL_LIST) $(XCHECK_SOURCES)
 	! $(call own_simulation,xcheck_tb,-f $(GATE_MODEL_LIST) $(OWN_DIR)/selftest/floating_tlast.v \
 	  $(filter-out %.svh,$(XCHECK_SOURCES)),$(OWN_DIR)/selftest/xcheck.log)
 	grep '^XCHECK FAIL m_val_tlast unknown' $(OWN_DIR)/selftest/xcheck.log
+	perl -0p -e 'my ($$net) = /g_revision\[0\]\.u_revision\.g_\w+\.u_tie\s+\(\s*\.[HL]\(([^()]+)\)/ or die "no revision tie\n";' \
+	  -e 's/(g_revision\[0\]\.u_revision\.g_\w+\.u_tie\s+\(\s*\.[HL]\()[^()]+/$$1/ or die "no revision tie\n";' \
+	  -e 's/(g_revision\[0\]\.u_revision\.g_\w+\.u_spare_tie\s+\(\s*\.[HL]\()[^()]*/$$1$$net/ or die "no unused tie\n";' \
+	  $(OWN_DIR)/final.v > $(OWN_DIR)/selftest/revision_moved.v
+	! $(call own_simulation,xcheck_tb,-f $(GATE_MODEL_LIST) $(OWN_DIR)/selftest/revision_moved.v \
+	  $(filter-out %.svh,$(XCHECK_SOURCES)),$(OWN_DIR)/selftest/xcheck_revision.log)
+	grep '^XCHECK FAIL IDCODE 0bafa001, expected 1bafa001' $(OWN_DIR)/selftest/xcheck_revision.log
 
 # BIST SELECT
 # The testbench runs on the RTL with its select checkers bound into every SRAM wrapper and the BIST
@@ -374,7 +386,9 @@ bist-sim-selftest: $(OWN_DIR)/final.v $(BIST_SOURCES) tests/tap_tasks.svh $(GATE
 
 # FIGURES
 # The floorplan and the final layout are read in sessions of their own.
-FIGURES_INPUTS := $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/fill.odb checks/figures.tcl
+FIGURES_INPUTS := $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/fill.odb checks/figures.tcl checks/spare_distance.py flow/settings.tcl
+SPARE_CHECK = $(PYTHON) checks/spare_distance.py --settings flow/settings.tcl \
+  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --models $(KIT_CELLS)
 
 figures: $(FIGURES_INPUTS)
 	@mkdir -p $(OWN_DIR)
@@ -385,12 +399,24 @@ figures: $(FIGURES_INPUTS)
 	    || { status=1; tail -5 $(OWN_DIR)/figures_$$stage.log; }; \
 	  grep -h '^FIGURE\|^MISS' $(OWN_DIR)/figures_$$stage.log | tee -a $(OWN_DIR)/figures.txt; \
 	done; \
+	$(SPARE_CHECK) --def $(FLOW_DIR)/fill.def > $(OWN_DIR)/spares.log 2>&1 || { status=1; tail -5 $(OWN_DIR)/spares.log; }; \
+	grep -h '^FIGURE\|^MISS' $(OWN_DIR)/spares.log | tee -a $(OWN_DIR)/figures.txt; \
 	exit $$status
+
+# The spare check loses the group whose absence takes a cell furthest past its bound, and in
+# another copy a group gets a member of the wrong master.
+.PHONY: spares-selftest
+spares-selftest: $(FLOW_DIR)/fill.odb checks/spare_distance.py flow/settings.tcl
+	@mkdir -p $(OWN_DIR)/selftest
+	$(SPARE_CHECK) --def $(FLOW_DIR)/fill.def --self-test $(OWN_DIR)/selftest/spares > $(OWN_DIR)/selftest/spares.log 2>&1 \
+	  || (cat $(OWN_DIR)/selftest/spares.log; exit 1)
+	grep '^SPARES SELFTEST PASS the check fails without spare group' $(OWN_DIR)/selftest/spares.log
+	grep '^SPARES SELFTEST PASS the check fails with spare_' $(OWN_DIR)/selftest/spares.log
 
 # The bump list loses its VSS lines.
 DAMAGED_BUMPS := $(OWN_DIR)/selftest/bumps_without_vss.csv
 
-figures-selftest: $(FIGURES_INPUTS)
+figures-selftest: $(FIGURES_INPUTS) spares-selftest
 	@mkdir -p $(OWN_DIR)/selftest
 	grep -v '^VSS,' $(FLOW_DIR)/bumps.csv > $(DAMAGED_BUMPS)
 	! $(call own_layout_run,checks/figures.tcl,$(OWN_DIR)/selftest/figures.log,FIGURES_STAGE=final BUMPS=$(DAMAGED_BUMPS))
@@ -436,6 +462,33 @@ paths: $(FLOW_DIR)/fill.odb checks/worst_paths.tcl
 	  $(call own_layout_run,checks/worst_paths.tcl,$(OWN_DIR)/paths_$$mode.log,MODE=$$mode REPORT=$(OWN_DIR)/paths_$$mode.rpt) \
 	    || { tail -5 $(OWN_DIR)/paths_$$mode.log; exit 1; }; \
 	done
+
+# SRAM HOLD
+# Hold slack at every SRAM input pin of the filled layout, in a session a mode and corner, with the
+# pins counted under each corner's margin for the typical-only SRAM views.
+SRAM_HOLD_MODES := func mbist
+SRAM_HOLD_MARGINS := SS:45 FF:20
+SRAM_HOLD_INPUTS := $(FLOW_DIR)/fill.odb $(FLOW_DIR)/fill.spef checks/sram_hold.tcl
+
+.PHONY: sram-hold sram-hold-selftest
+sram-hold: $(SRAM_HOLD_INPUTS)
+	@mkdir -p $(OWN_DIR)
+	@for mode in $(SRAM_HOLD_MODES); do \
+	  for pair in $(SRAM_HOLD_MARGINS); do \
+	    corner=$${pair%%:*}; \
+	    log=$(OWN_DIR)/sram_hold_$${mode}_$$corner.log; \
+	    $(call own_layout_run,checks/sram_hold.tcl,$$log,MODE=$$mode CORNER=$$corner HOLD_MARGIN=$${pair#*:} \
+	      REPORT=$(OWN_DIR)/sram_hold_$${mode}_$$corner.rpt) || { tail -5 $$log; exit 1; }; \
+	    grep -h "^$$mode $$corner " $$log; \
+	  done; \
+	done
+
+# The worst pin of run R10 loses its net, so no hold path reaches it.
+sram-hold-selftest: $(SRAM_HOLD_INPUTS)
+	@mkdir -p $(OWN_DIR)/selftest
+	! $(call own_layout_run,checks/sram_hold.tcl,$(OWN_DIR)/selftest/sram_hold.log,MODE=func CORNER=FF HOLD_MARGIN=20 \
+	  REPORT=$(OWN_DIR)/selftest/sram_hold.rpt DAMAGE_SRAM_PIN='u_run_index.g_page[1].u_page.u_macro/wd_in[62]')
+	grep 'no hold path to 1 SRAM pins' $(OWN_DIR)/selftest/sram_hold.log
 
 # HOLD CELLS
 # The hold cells that each stage added, by the kind of endpoint that they delay, with their area.
