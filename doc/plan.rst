@@ -759,6 +759,27 @@ Setup is repaired 40 ps past zero behind the tree and after global routing.
 The hold repair of the ECO round sizes cells on paths that have setup slack to spare, and gave back 23 ps of the worst setup slack in run R08.
 Without the margin the sign-off read +29.4 ps at SS, with it +79.0 ps, for 0.1% more cell area.
 
+SRAM inputs
+-----------
+
+The SRAMs have only a typical view, which gives 50 ps of hold at every pin and corner.
+The sign-off's 10% derate on those views moves their delays, not their checks, while the cells that drive the pins are timed with their own FF views.
+We therefore repair hold at every SRAM input (data, address, chip and write enable) 20 ps further than at other endpoints, at every stage.
+The figure comes from how the kit's own cells move from TT to FF (``checks/liberty_shift.py``, at 40 ps data slew, 20 ps clock slew and a 2.88 fF load, over the RVT, LVT and SLVT views):
+
+* Gate delays at FF are 0.692 to 0.829 of TT, and clock-to-output 0.706 to 0.803.
+  If the macro's hold scaled with them it would fall, but the kit's positive holds do not follow their delays (``DFFLQNx1`` keeps 0.969 of its hold), so we take no credit for that.
+* The largest rise of any sequential hold from TT to FF is 9.15 ps (``ICGx2`` test enable, RVT).
+* The 50 ps inside the macro is a clock path against a data path, which may lie at the two ends of the delay ratio range, so it can move by 50 x (0.829 - 0.692) = 6.8 ps.
+* The sum is 16.0 ps at this point and 12.3 to 17.8 ps over data slews of 10 to 80 ps and clock slews of 10 to 40 ps, which we round up to 20 ps.
+
+The same reasoning at SS gives 45 ps, because there the kit's positive holds grow with their delays.
+The flow applies the 20 ps at both corners, and every SRAM input already had more than 70 ps of hold at SS in run R10, so the larger SS figure needs no repair of its own.
+
+The flow sets the margin as a hold uncertainty of 8 + 20 ps on the macros' clock pins, in its own reading of the constraints alone.
+A pin's uncertainty takes the place of its clock's, so only the SRAM inputs see the extra 20 ps, and each stage repairs them to its own margin plus 20 ps.
+``make sram-hold`` reports the hold slack of every SRAM input by class, in a session a mode and corner, and counts the pins under 20 ps at FF and 45 ps at SS.
+
 Size
 ====
 
@@ -910,3 +931,78 @@ The SRAM estimates (46 mW for the ten macros) are added on top of the power that
 The SRAM share is therefore overstated by up to about 28 mW.
 We keep that margin rather than subtract a figure that depends on activity.
 The workload's power in the release run R10 is 90.9 mW, 75.6 mW of it in the macros, or 130 mA a rail and 16 to 19 mA a bump on average, and the drop there is 1.52% on VDD and 1.68% on VSS.
+
+Metal-only changes
+==================
+
+A fault found after tape-out must be fixable on the metal layers alone, without new base layers.
+The layout therefore holds groups of spare cells spread over the core, and the IDCODE version field is set by tie cells that a metal change can swap.
+
+Spare cells
+-----------
+
+A group holds the register, inverter, buffers and gates that the netlist uses most, and one ``TIELOx1`` that holds every input of the group low.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - In the routed netlist of run R10
+   * - ``SDFHx1``
+     - 2
+     - 6,636, every ``clk`` register
+   * - ``INVx1``
+     - 3
+     - 4,895
+   * - ``BUFx2``, ``BUFx4``
+     - 2, 1
+     - 1,311 and 630
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - 1,546 and 779
+   * - ``AO32x1``, ``OA332x1``
+     - 1, 1
+     - 3,083 and 1,908
+   * - ``AO21x1``, ``OAI22x1``
+     - 1, 1
+     - 649 and 569
+
+Every cell is the RVT flavour, as 93% of the netlist is.
+The two-input NAND and NOR come twice, because any small function can be built from them.
+The scan flop is the netlist's only ``clk`` register, so a register added by a change can join a chain.
+A group is 16 cells and a tie cell, 42 input pins on one tie net.
+
+A spare wired into a path adds a wire to the spare and back, about twice its distance.
+Wire averages 0.17 fF/um on M2 to M7, and at SS a ``BUFx2`` slows by about 3.3 ps per fF and an ``INVx1`` by 6.4 ps per fF (the kit's Liberty at 20 ps input slew).
+A spare 20 um away adds about 7 fF, or 23 ps through the spare buffer, inside the 40 ps setup margin that the flow keeps.
+The walker's loop, the skip unit's loop and the selection link have the least slack, and the walker, skip unit, output, TAP and BIST control are also the units that a change most likely touches, so their cells are held to 20 um of a group.
+Every other cell is held to 30 um, about 34 ps at an x2 drive, which the group's ``BUFx4`` halves.
+Distances are Manhattan, from a cell's centre to the centre of the group.
+
+The spare stage runs after detailed placement, so that the port buffers and the repair of slew and capacitance are already placed.
+It counts the cells in a grid of 3 um bins and picks group sites greedily, each time the free bin that brings the most cells not yet covered within reach, until every cell is covered.
+A bin is not free inside a macro or its halo, where the crossbar's cells take more than a quarter of it (the funnel shifter and expander need every track there), or where a group would fill it beyond 75%.
+The cover keeps 5 um of each reach, and a bin's width, for the cells that the clock tree and the repairs add later and for the legalization of the group.
+The count follows from the reach and the placement rather than from a set figure.
+
+The spare cells and their tie nets are marked so that no repair removes, resizes or buffers them.
+A spare flop's clock, data, scan input and scan enable are all on the tie net, so it is on no clock tree and no scan chain.
+The flow's constraint check accepts an unclocked register only when it is such a spare, and the chain checks pass only flops of that name whose pins are all tied.
+The own figures (``make figures``) give each standard cell's distance to its nearest full group, fail above either reach, and fail on a group that lacks a member, has a member of another master or has an input off its tie net.
+
+A change that uses a spare first clears the mark on the group's tie net, since the layout database refuses a new connection to a marked net.
+It then moves the spare's inputs from the tie net into the logic and reroutes the changed nets, as the ECO round does.
+A used group no longer counts as full, so the figure applies to the layout as released.
+
+Revision field
+--------------
+
+The four bits of the IDCODE version field (bits 31 to 28) are each driven by their own tie cell, in ``revision_bit`` wrappers inside the TAP (``u_tap.g_revision[i].u_revision``).
+Each wrapper also holds a tie of the other value whose output is left open (``u_spare_tie``).
+Synthesis keeps both ties and the bit's net, so that the capture logic reads the net rather than a constant, and the spare stage places each open tie beside the tie in use.
+
+A metal-only revision moves a bit's net from the output pin of ``u_tie`` to that of ``u_spare_tie`` and routes the few microns between them.
+No cell is added or moved.
+The field reads 0x1 in this release.
+The four-state testbench reads the IDCODE after reset on the RTL and on the final netlist and fails unless it is 32'h1BAF_A001, and its self-test moves bit 28 to its open tie in a copy of the netlist and must read 32'h0BAF_A001.
