@@ -184,6 +184,10 @@ When the block's ``tdo`` drives the ``tdi`` of another TAP in a chain, both act 
 The chain must then either check hold on that path or retime ``tdo`` on the falling edge of ``tck`` at chip level.
 ``tdo`` has no high-impedance state, so it cannot share a wire with another ``tdo``.
 
+The IDCODE reads 32'h1BAF_A001 in this release.
+Its version field (bits 31 to 28) is driven by four tie cells, so that a later revision can change it on the metal layers alone (section Metal-only changes).
+A chip that identifies the block's revision reads those four bits.
+
 A BIST start is taken only while the datapath is idle, and a column's closing range counts as held until the next configuration beat.
 After traffic, a test program therefore sends a configuration beat for an empty column, with no range, before it sets the start bit, or MBIST_STATUS reports the start refused.
 
@@ -246,6 +250,7 @@ Their lengths are in section Figures.
   It must be 0 in functional and BIST operation, and it needs a buffer tree at chip level like any high-fanout test signal.
 * Each ``scan_out`` is gated with ``scan_en`` and stays low outside shift.
 * The TAP registers, the reset synchronizer and the synchronizers with an asynchronous reset are not on the chains.
+* The spare flops (section Metal-only changes) are not on the chains either, since every input of a spare is tied low.
 
 The scan flops have only an inverted output, and each passes it to the next, so a chain of odd length comes out inverted.
 The tester must expect:
@@ -264,6 +269,42 @@ The tester must expect:
      - inverted
 
 The shift simulation on the final netlist of run R10 (``make scan-sim``) loads a pattern into every chain at 10 ns with ``scan_en`` at 1 and finds it at ``scan_out`` after 850 or 851 shifts, 302 bits a chain, with the inversions above.
+
+Metal-only changes
+==================
+
+The layout is prepared for a change on the metal layers alone.
+
+Spare cells stand in groups across the core.
+A group has two ``SDFHx1`` flops, three ``INVx1``, two ``BUFx2``, one ``BUFx4``, two ``NAND2x1``, two ``NOR2x1`` and one each of ``AO32x1``, ``OA332x1``, ``AO21x1`` and ``OAI22x1``, all RVT.
+Group *GG* holds the cells ``spare_GG_0`` to ``spare_GG_15`` in that order and the tie cell ``spare_GG_tie``, whose net ``spare_GG_low`` holds every input of the group low, the flops' clocks too.
+The spares' outputs are open.
+Every standard cell lies within 30 um (Manhattan) of the centre of a full group, and every cell of the walker, skip unit, output, TAP and BIST control within 20 um.
+The group count, the spares' share of the instances and the distances measured on the release layout are in section Figures.
+
+The spare cells and their tie nets carry the layout database's do-not-touch mark, which keeps repair tools away from them and refuses new connections to the nets.
+A change that uses a spare clears the mark on its group's tie net, moves the inputs that it needs from that net into the logic, and routes the changed nets again.
+
+The IDCODE version field is set by four ``revision_bit`` cells in the TAP, one a bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Driving tie
+     - Unused tie beside it
+     - Value
+   * - 28
+     - ``u_tap.g_revision[0].u_revision.g_high.u_tie`` (``TIEHIx1``)
+     - ``u_tap.g_revision[0].u_revision.g_high.u_spare_tie`` (``TIELOx1``)
+     - 1
+   * - 29 to 31
+     - ``u_tap.g_revision[i].u_revision.g_low.u_tie`` (``TIELOx1``)
+     - ``u_tap.g_revision[i].u_revision.g_low.u_spare_tie`` (``TIEHIx1``)
+     - 0
+
+A metal-only revision sets a bit by moving its net (``u_tap.revision[i]``) from the output of the driving tie to that of the unused tie beside it.
+No cell is added or moved, and the IDCODE then reads the new version after the next Capture-DR.
 
 Power and drop
 ==============
