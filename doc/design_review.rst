@@ -218,3 +218,46 @@ None of these findings was a miss that the sign-off counts.
        Grey is left for the clock tree, taps and fill.
        The map also showed eight scan-output buffers that drove nothing after stitching, now taken out.
      - ``make picture``, run R09
+
+Release 1.1 review
+==================
+
+Release 1.0 was read again as a block that must also be fixable after tape-out on the metal layers alone.
+Each finding is shown by a failing case against the release, and none was a miss that the sign-off counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E-1
+     - The release runs were built at eight threads while the Makefile defaulted to four, and layouts repeat exactly only at a fixed count, so a plain ``make signoff`` built a layout other than the one signed off.
+       The README also named a release by a tag that the repository does not hold.
+     - moderate
+     - The layout stages and the sign-off default to eight threads and jobs, the README and the run records give the exact command, and each release is named by its commit alone.
+     - release run R12 built with the README's command
+   * - E-2
+     - The layout held no spare cell, so a fault found after tape-out needed new base layers.
+     - serious
+     - A spare stage after detailed placement adds groups of the cells that the netlist uses most, with inputs and clocks tied, kept from repair, off the clock tree and the chains.
+       Every cell lies within 30 um of a full group, and the walker, skip unit, output, TAP and BIST control within 20 um, outside the crossbar.
+     - ``make figures`` (spare check) and ``make spares-selftest``, ``check``, ``scan-sim`` and their self-tests, runs R11 and R12
+   * - E-3
+     - The IDCODE version field was a synthesized constant, folded into the capture logic, so a revision could not be marked without new base layers.
+     - moderate
+     - Each bit is driven by its own tie cell in a ``revision_bit`` wrapper, with an unused tie of the other value placed beside it, both kept through synthesis and layout.
+     - ``test=reset`` and the other bench runs that read the IDCODE, ``make xcheck`` on the RTL and the final netlist, and its self-test that moves a bit to its unused tie
+   * - E-4
+     - Hold at FF was met by +3.2 ps on an SRAM data pin whose view is typical only, and the FF view of the macro could lie further from it than that.
+     - moderate
+     - A margin of 20 ps at FF, derived from how the kit's cells move from TT to FF, is repaired at every SRAM input by every stage.
+     - ``make sram-hold`` and its self-test, runs R11 and R12
+   * - E-5
+     - The integration notes gave only an average current per bump, and the largest bump carries 1.8 times the average on VDD.
+     - moderate
+     - ``make ir-maps`` also writes each bump's current at the workload and at 1.25 times from the sign-off's current files, with a sum check against the rail's current.
+     - ``make bump-current`` and its self-test, run R12
