@@ -33,8 +33,8 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 include tools/checks.mk
 
 # EQUIVALENCE
-# eqcheck proves the legalized netlist, spare cells included, equal to the RTL with scan_en held at 0 and scan_out taken
-# off both. It refuses inputs in its working folder and paths through a link, so it runs in the
+# eqcheck proves the legalized netlist, spare cells included, equal to the RTL with scan_en held at
+# 0 and scan_out taken off both. It refuses inputs in its working folder and paths through a link, so it runs in the
 # real folder with its inputs one folder below.
 EQUIV_DIR := $(BUILD_DIR)/equiv
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
