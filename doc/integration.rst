@@ -268,7 +268,7 @@ The tester must expect:
      - 851 each
      - inverted
 
-The shift simulation on the final netlist of run R10 (``make scan-sim``) loads a pattern into every chain at 10 ns with ``scan_en`` at 1 and finds it at ``scan_out`` after 850 or 851 shifts, 302 bits a chain, with the inversions above.
+The shift simulation on the final netlist of run R12 (``make scan-sim``) loads a pattern into every chain at 10 ns with ``scan_en`` at 1 and finds it at ``scan_out`` after 850 or 851 shifts, 302 bits a chain, with the inversions above.
 
 Metal-only changes
 ==================
@@ -324,7 +324,7 @@ Figures
 =======
 
 Every measured figure that integration uses stands here, with the run that gave it, and the rest of these notes refer to this table.
-The figures come from the release run R10 on commit ``aebed8f``, recorded in ``runs/``.
+The figures come from the release run R12 on commit ``3dc26c8``, recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -332,15 +332,17 @@ The figures come from the release run R10 on commit ``aebed8f``, recorded in ``r
    * - Figure
      - Value
    * - ``clk`` insertion delay, the mean arrival at the registers
-     - 233 ps at SS, 177 ps at TT, 145 ps at FF
+     - 237 ps at SS, 179 ps at TT, 147 ps at FF
    * - ``tck`` insertion delay
-     - 93 ps at SS, 71 ps at TT, 60 ps at FF
+     - 99 ps at SS, 75 ps at TT, 62 ps at FF
    * - ``clk`` port registers from the mean arrival
-     - 11.6 ps at most (SS)
+     - 13.8 ps at most (SS)
    * - worst setup slack at SS, ``func`` and ``mbist``
-     - +39.2 ps
+     - +69.1 ps
    * - worst hold slack, FF and SS
-     - +3.2 ps and +26.3 ps
+     - +6.0 ps and +25.2 ps
+   * - worst hold slack at the SRAM inputs, FF and SS
+     - +22.6 ps and +111.9 ps
    * - power at the workload, SRAM estimates included
      - 90.9 mW
    * - of which the ten macros
@@ -348,24 +350,28 @@ The figures come from the release run R10 on commit ``aebed8f``, recorded in ``r
    * - supply current at the workload, per rail
      - 130 mA
    * - largest bump current, VDD
-     - 29.3 mA at the workload and 36.6 mA at 1.25 times, row 1, column 1 (67.5, 67.5 um)
+     - 29.4 mA at the workload and 36.7 mA at 1.25 times, row 1, column 1 (67.5, 67.5 um)
    * - largest bump current, VSS
-     - 26.2 mA at the workload and 32.7 mA at 1.25 times, row 1, column 0 (22.5, 67.5 um)
+     - 26.2 mA at the workload and 32.8 mA at 1.25 times, row 1, column 0 (22.5, 67.5 um)
    * - static drop at the workload, VDD
-     - 1.52% (10.7 mV), worst at ``u_select_in.u_fifo_odd.u_macro``
+     - 1.72% (12.0 mV), worst at a clock buffer beside the even-word SRAM column (87.4, 55.6 um)
    * - static drop at the workload, VSS
-     - 1.68% (11.8 mV), worst at ``u_select_in.u_fifo_odd.u_macro``
+     - 1.69% (11.8 mV), worst at ``u_select_in.u_fifo_odd.u_macro``
    * - static drop at 1.25 times the workload, VDD and VSS
-     - 1.90% (13.3 mV) and 2.10% (14.7 mV), against 3% (21 mV)
+     - 2.15% (15.0 mV) and 2.11% (14.8 mV), against 3% (21 mV)
    * - bumps used
      - 15 (8 VDD, 7 VSS)
    * - scan chains
      - eight, of 850 and 851 flops (6,804 in all)
+   * - spare cells
+     - 61 groups, 1,037 instances (2.9% of the 35,525 standard cells)
+   * - largest distance from a cell to a full spare group
+     - 23.8 um (30 um allowed), 18.2 um in the weighted units (20 um allowed)
 
 Each bump's current is the sum of the drop analysis's segment currents that leave its feed points.
-``make bump-current RUN=R10`` writes every bump's current at the workload and at 1.25 times, with its share of the rail, to ``runs/r10_bump_current.txt`` and ``runs/r10_bump_current.csv``.
+``make ir-maps RUN=R12`` (or ``make bump-current RUN=R12`` alone) writes every bump's current at the workload and at 1.25 times, with its share of the rail, to ``runs/r12_bump_current.txt`` and ``runs/r12_bump_current.csv``.
 The bumps do not share the current evenly.
-Those at x = 22.5, 67.5 and 202.5 um stand over or beside the SRAMs and carry the most, while those over the standard cells at x = 112.5 and 157.5 um carry as little as 7.6 mA (VDD) and 8.3 mA (VSS).
+Those at x = 22.5, 67.5 and 202.5 um stand over or beside the SRAMs and carry the most, while those over the standard cells at x = 112.5 and 157.5 um carry as little as 7.6 mA (VDD) and 8.2 mA (VSS).
 
 The worst hold paths end on SRAM data pins, and a chip that times the block flat with its own netlist
 can read them a few picoseconds worse than the block alone.

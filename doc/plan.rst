@@ -930,7 +930,7 @@ The peak workload is bit-packed chunks at width 16 with random values, every row
 The SRAM estimates (46 mW for the ten macros) are added on top of the power that the macros' Liberty already charges, about 2.8 mW each.
 The SRAM share is therefore overstated by up to about 28 mW.
 We keep that margin rather than subtract a figure that depends on activity.
-The workload's power in the release run R10 is 90.9 mW, 75.6 mW of it in the macros, or 130 mA a rail and 16 to 19 mA a bump on average, and the drop there is 1.52% on VDD and 1.68% on VSS.
+The workload's power in the release run R12 is 90.9 mW, 75.6 mW of it in the macros, or 130 mA a rail and 7.6 to 29.4 mA a bump, and the drop there is 1.72% on VDD and 1.69% on VSS.
 
 Metal-only changes
 ==================
@@ -985,6 +985,7 @@ It counts the cells in a grid of 3 um bins and picks group sites greedily, each 
 A bin is not free inside a macro or its halo, where the crossbar's cells take more than a quarter of it (the funnel shifter and expander need every track there), or where a group would fill it beyond 75%.
 The cover keeps 5 um of each reach, and a bin's width, for the cells that the clock tree and the repairs add later and for the legalization of the group.
 The count follows from the reach and the placement rather than from a set figure.
+In the release layout (run R12) the cover gives 61 groups, 1,037 instances or 2.9% of the standard cells, and the largest distances are 23.8 um and 18.2 um against 30 um and 20 um.
 
 The spare cells and their tie nets are marked so that no repair removes, resizes or buffers them.
 A spare flop's clock, data, scan input and scan enable are all on the tie net, so it is on no clock tree and no scan chain.
