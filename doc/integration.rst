@@ -373,8 +373,8 @@ Each bump's current is the sum of the drop analysis's segment currents that leav
 The bumps do not share the current evenly.
 Those at x = 22.5, 67.5 and 202.5 um stand over or beside the SRAMs and carry the most, while those over the standard cells at x = 112.5 and 157.5 um carry as little as 7.6 mA (VDD) and 8.2 mA (VSS).
 
-The worst hold paths end on SRAM data pins, and a chip that times the block flat with its own netlist
-can read them a few picoseconds worse than the block alone.
+The worst hold path at FF runs from ``scan_in[6]`` into a scan input in shift, and a chip that times the block flat with its own netlist can read it a few picoseconds worse than the block alone.
+The SRAM inputs have +22.6 ps of hold at FF at the least, above the 20 ps margin for their typical-only views.
 
 Hand-off views
 ==============
@@ -423,7 +423,7 @@ The SRAMs' Liberty is typical only (218 ps read, 50 ps setup and hold), and they
 Sign-off derates them by 10% each way at SS and FF.
 These rest on those models and are estimates:
 
-* every timing arc and slack through an SRAM pin, among them the worst setup path (the walker's ``groups_low`` register to the address of a chunk buffer SRAM) and the worst hold paths (into the SRAM data pins)
+* every timing arc and slack through an SRAM pin, among them the paths from the walker's ``groups_low`` register to the chunk buffer SRAMs' addresses and the hold of every SRAM input
 * the power of the macros, the sum of their Liberty's own charge (about 2.8 mW each) and the added estimates, which overstates them by up to about 28 mW
 * the drop, whose worst point lies at a selection FIFO macro
 * DRC and LVS, which take each SRAM as the pins of its LEF
