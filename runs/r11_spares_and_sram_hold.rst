@@ -23,6 +23,12 @@ With the SRAM hold margin, a hold cell beside an SRAM pin of the east column sto
 nearest group, since hold repair puts cells beside macro pins where no cell stood before.
 The macros' and the block's signal pins now count as cells in the cover.
 
+The spare flops' tied clocks made the flow's constraint check report 94 unclocked register pins at
+the first try.
+The check now passes such a pin only when it is a spare flop's clock on a tie cell's net.
+On a copy of the spared layout whose first ``clk`` scan flop had its clock moved onto a spare tie
+net, it reported that flop among 95 unclocked pins and stopped the stage.
+
 .. list-table::
    :header-rows: 1
 
