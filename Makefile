@@ -1,6 +1,9 @@
 BUILD_DIR := build
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR := $(BUILD_DIR)/flow
+# The layout that the own checks and the hand-off views read, and the folder of the test sources.
+FINAL_DIR ?= $(FLOW_DIR)
+SRC ?=
 
 include tools/tools.mk
 include handoff.mk
@@ -207,7 +210,7 @@ OWN_DIR := $(BUILD_DIR)/own
 OWN_CHECKS := scan-sim xcheck bist-sim bist-select figures eco-noop
 KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS := $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)
-MACRO_MODELS := $(sort $(wildcard tb/models/*.sv))
+MACRO_MODELS := $(sort $(wildcard $(SRC)tb/models/*.sv))
 BIST_INVERT_MACRO ?= 3
 BIST_STUCK_MACRO ?= 8
 BIST_STUCK_BIT ?= 17
@@ -248,7 +251,7 @@ $(GATE_MODEL_LIST): $(GATE_MODELS)
 	printf '%s\n' $^ > $@
 
 # FINAL NETLIST
-$(OWN_DIR)/final.v: $(FLOW_DIR)/fill.odb checks/final_netlist.tcl
+$(OWN_DIR)/final.v: $(FINAL_DIR)/fill.odb checks/final_netlist.tcl
 	@mkdir -p $(dir $@)
 	$(call own_layout_run,checks/final_netlist.tcl,$(OWN_DIR)/final_netlist.log,NETLIST=$@) \
 	  || (tail -20 $(OWN_DIR)/final_netlist.log; exit 1)
@@ -256,8 +259,8 @@ $(OWN_DIR)/final.v: $(FLOW_DIR)/fill.odb checks/final_netlist.tcl
 # SCAN SHIFT
 # The chains are traced in the netlist and held to the stitch report, and the shift testbench
 # takes each length from the report and each inversion from the trace.
-SCAN_TRACE = $(PYTHON) checks/scan_chains.py --report $(FLOW_DIR)/scan_stitch.rpt --models $(KIT_CELLS)
-SCAN_SOURCES = $(MACRO_MODELS) tests/scan_shift_tb.sv
+SCAN_TRACE = $(PYTHON) checks/scan_chains.py --report $(FINAL_DIR)/scan_stitch.rpt --models $(KIT_CELLS)
+SCAN_SOURCES = $(MACRO_MODELS) $(SRC)tests/scan_shift_tb.sv
 
 $(OWN_DIR)/scan_chains.args: $(OWN_DIR)/final.v checks/scan_chains.py $(GATE_MODEL_LIST)
 	$(SCAN_TRACE) --netlist $< --plusargs $@ > $(OWN_DIR)/scan_chains.log || (cat $(OWN_DIR)/scan_chains.log; exit 1)
@@ -288,7 +291,7 @@ scan-sim-selftest: $(OWN_DIR)/scan_chains.args $(SCAN_SOURCES) $(GATE_MODEL_LIST
 	grep '^FAULT spare flop spare_00_0 is clocked by clk' $(OWN_DIR)/selftest/clocked_spare.log
 
 # FOUR-STATE OUTPUTS
-XCHECK_SOURCES = $(MACRO_MODELS) tests/xcheck_tb.sv tests/tap_tasks.svh
+XCHECK_SOURCES = $(MACRO_MODELS) $(SRC)tests/xcheck_tb.sv $(SRC)tests/tap_tasks.svh
 
 $(OWN_DIR)/xcheck_rtl.log: $(RTL_FILES) $(XCHECK_SOURCES) $(GATE_MODEL_LIST)
 	@mkdir -p $(dir $@)
@@ -324,7 +327,7 @@ xcheck-selftest: $(OWN_DIR)/final.v $(GATE_MODEL_LIST) $(XCHECK_SOURCES)
 # BIST SELECT
 # The testbench runs on the RTL with its select checkers bound into every SRAM wrapper and the BIST
 # engine, which the sign-off's bench can't reach.
-BENCH_SOURCES = $(MACRO_MODELS) model/bafa_model_pkg.sv tb/bafa_rld_tb.sv tests/bist_select_binds.sv
+BENCH_SOURCES = $(MACRO_MODELS) $(SRC)model/bafa_model_pkg.sv $(SRC)tb/bafa_rld_tb.sv $(SRC)tests/bist_select_binds.sv
 BIST_SELECT_TESTS := bist reset
 
 $(OWN_DIR)/bist_select_%.log: $(RTL_FILES) $(BENCH_SOURCES)
@@ -341,20 +344,20 @@ bist-select: $(foreach test,$(BIST_SELECT_TESTS),$(OWN_DIR)/bist_select_$(test).
 # The 128x64 wrapper's macro enable ignores the BIST enable.
 bist-select-selftest: $(RTL_FILES) $(BENCH_SOURCES)
 	@mkdir -p $(OWN_DIR)/selftest
-	sed 's/access_bist <= bist_ce & bist_enable;/access_bist <= 1'"'"'b1 \& bist_enable;/' rtl/sram_128x64.sv \
+	sed 's/access_bist <= bist_ce & bist_enable;/access_bist <= 1'"'"'b1 \& bist_enable;/' $(SRC)rtl/sram_128x64.sv \
 	  > $(OWN_DIR)/selftest/sram_128x64.sv
-	! cmp -s rtl/sram_128x64.sv $(OWN_DIR)/selftest/sram_128x64.sv
-	! $(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(subst rtl/sram_128x64.sv,$(OWN_DIR)/selftest/sram_128x64.sv,$(RTL_FILES)) \
+	! cmp -s $(SRC)rtl/sram_128x64.sv $(OWN_DIR)/selftest/sram_128x64.sv
+	! $(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(subst $(SRC)rtl/sram_128x64.sv,$(OWN_DIR)/selftest/sram_128x64.sv,$(RTL_FILES)) \
 	  $(BENCH_SOURCES) +test=reset,$(OWN_DIR)/selftest/bist_select.log)
 	grep 'BENCH FAIL reset: .*u_fifo_.*macro ce 1 we 1 in the cycle after the BIST select rose' $(OWN_DIR)/selftest/bist_select.log
 
 # MEMORY BIST
 # The project's macro models are renamed with a _core suffix at run time, under test-only models
 # that can hold one read bit stuck.
-CORE_MODELS := $(patsubst tb/models/%.sv,$(OWN_DIR)/models/%_core.sv,$(MACRO_MODELS))
-BIST_SOURCES = $(CORE_MODELS) tests/stuck_bit_models.sv tests/bist_sim_tb.sv
+CORE_MODELS := $(patsubst $(SRC)tb/models/%.sv,$(OWN_DIR)/models/%_core.sv,$(MACRO_MODELS))
+BIST_SOURCES = $(CORE_MODELS) $(SRC)tests/stuck_bit_models.sv $(SRC)tests/bist_sim_tb.sv
 
-$(OWN_DIR)/models/%_core.sv: tb/models/%.sv
+$(OWN_DIR)/models/%_core.sv: $(SRC)tb/models/%.sv
 	@mkdir -p $(dir $@)
 	sed 's/^module $* (/module $*_core (/' $< > $@
 
@@ -362,13 +365,13 @@ $(OWN_DIR)/models/%_core.sv: tb/models/%.sv
 BIST_LOGS := $(OWN_DIR)/bist_pass_invert$(BIST_INVERT_MACRO).log \
   $(OWN_DIR)/bist_stuck$(BIST_STUCK_MACRO)_bit$(BIST_STUCK_BIT).log
 
-$(word 1,$(BIST_LOGS)): $(OWN_DIR)/final.v $(BIST_SOURCES) tests/tap_tasks.svh $(GATE_MODEL_LIST)
+$(word 1,$(BIST_LOGS)): $(OWN_DIR)/final.v $(BIST_SOURCES) $(SRC)tests/tap_tasks.svh $(GATE_MODEL_LIST)
 	$(call own_simulation,bist_sim_tb,-f $(GATE_MODEL_LIST) $(BIST_SOURCES) $< +invert_macro=$(BIST_INVERT_MACRO),$@.run) \
 	  || (tail -20 $@.run; exit 1)
 	@grep -q '^BIST PASS$$' $@.run || (tail -20 $@.run; exit 1)
 	@mv $@.run $@
 
-$(word 2,$(BIST_LOGS)): $(OWN_DIR)/final.v $(BIST_SOURCES) tests/tap_tasks.svh $(GATE_MODEL_LIST)
+$(word 2,$(BIST_LOGS)): $(OWN_DIR)/final.v $(BIST_SOURCES) $(SRC)tests/tap_tasks.svh $(GATE_MODEL_LIST)
 	$(call own_simulation,bist_sim_tb,-f $(GATE_MODEL_LIST) $(BIST_SOURCES) $< +stuck_macro=$(BIST_STUCK_MACRO) \
 	  +stuck_bit=$(BIST_STUCK_BIT) +expect_fail_macro=$(BIST_STUCK_MACRO),$@.run) || (tail -20 $@.run; exit 1)
 	@grep -q '^BIST PASS$$' $@.run || (tail -20 $@.run; exit 1)
@@ -378,7 +381,7 @@ bist-sim: $(BIST_LOGS)
 	@grep -h 'MBIST_STATUS\|stuck at' $^
 
 # A stuck bit that the testbench is not told of must fail the run.
-bist-sim-selftest: $(OWN_DIR)/final.v $(BIST_SOURCES) tests/tap_tasks.svh $(GATE_MODEL_LIST)
+bist-sim-selftest: $(OWN_DIR)/final.v $(BIST_SOURCES) $(SRC)tests/tap_tasks.svh $(GATE_MODEL_LIST)
 	@mkdir -p $(OWN_DIR)/selftest
 	! $(call own_simulation,bist_sim_tb,-f $(GATE_MODEL_LIST) $(BIST_SOURCES) $< +stuck_macro=$(BIST_STUCK_MACRO) \
 	  +stuck_bit=$(BIST_STUCK_BIT),$(OWN_DIR)/selftest/bist.log)
@@ -386,7 +389,7 @@ bist-sim-selftest: $(OWN_DIR)/final.v $(BIST_SOURCES) tests/tap_tasks.svh $(GATE
 
 # FIGURES
 # The floorplan and the final layout are read in sessions of their own.
-FIGURES_INPUTS := $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/fill.odb checks/figures.tcl checks/spare_distance.py flow/settings.tcl
+FIGURES_INPUTS := $(FINAL_DIR)/floorplan.odb $(FINAL_DIR)/fill.odb checks/figures.tcl checks/spare_distance.py flow/settings.tcl
 SPARE_CHECK = $(PYTHON) checks/spare_distance.py --settings flow/settings.tcl \
   --lef-dir $(FLOW_HOME)/platforms/asap7/lef --models $(KIT_CELLS)
 
@@ -399,16 +402,16 @@ figures: $(FIGURES_INPUTS)
 	    || { status=1; tail -5 $(OWN_DIR)/figures_$$stage.log; }; \
 	  grep -h '^FIGURE\|^MISS' $(OWN_DIR)/figures_$$stage.log | tee -a $(OWN_DIR)/figures.txt; \
 	done; \
-	$(SPARE_CHECK) --def $(FLOW_DIR)/fill.def > $(OWN_DIR)/spares.log 2>&1 || { status=1; tail -5 $(OWN_DIR)/spares.log; }; \
+	$(SPARE_CHECK) --def $(FINAL_DIR)/fill.def > $(OWN_DIR)/spares.log 2>&1 || { status=1; tail -5 $(OWN_DIR)/spares.log; }; \
 	grep -h '^FIGURE\|^MISS' $(OWN_DIR)/spares.log | tee -a $(OWN_DIR)/figures.txt; \
 	exit $$status
 
 # The spare check loses the group whose absence takes a cell furthest past its bound, and in
 # another copy a group gets a member of the wrong master.
 .PHONY: spares-selftest
-spares-selftest: $(FLOW_DIR)/fill.odb checks/spare_distance.py flow/settings.tcl
+spares-selftest: $(FINAL_DIR)/fill.odb checks/spare_distance.py flow/settings.tcl
 	@mkdir -p $(OWN_DIR)/selftest
-	$(SPARE_CHECK) --def $(FLOW_DIR)/fill.def --self-test $(OWN_DIR)/selftest/spares > $(OWN_DIR)/selftest/spares.log 2>&1 \
+	$(SPARE_CHECK) --def $(FINAL_DIR)/fill.def --self-test $(OWN_DIR)/selftest/spares > $(OWN_DIR)/selftest/spares.log 2>&1 \
 	  || (cat $(OWN_DIR)/selftest/spares.log; exit 1)
 	grep '^SPARES SELFTEST PASS the check fails without spare group' $(OWN_DIR)/selftest/spares.log
 	grep '^SPARES SELFTEST PASS the check fails with spare_' $(OWN_DIR)/selftest/spares.log
@@ -418,7 +421,7 @@ DAMAGED_BUMPS := $(OWN_DIR)/selftest/bumps_without_vss.csv
 
 figures-selftest: $(FIGURES_INPUTS) spares-selftest
 	@mkdir -p $(OWN_DIR)/selftest
-	grep -v '^VSS,' $(FLOW_DIR)/bumps.csv > $(DAMAGED_BUMPS)
+	grep -v '^VSS,' $(FINAL_DIR)/bumps.csv > $(DAMAGED_BUMPS)
 	! $(call own_layout_run,checks/figures.tcl,$(OWN_DIR)/selftest/figures.log,FIGURES_STAGE=final BUMPS=$(DAMAGED_BUMPS))
 	grep '^MISS no bump feeds VSS' $(OWN_DIR)/selftest/figures.log
 	! $(call own_layout_run,checks/figures.tcl,$(OWN_DIR)/selftest/figures_port.log,FIGURES_STAGE=final \
@@ -456,7 +459,7 @@ eco-noop-selftest: $(FLOW_DIR)/eco.odb
 # passes and the distance that it covers, in a session a mode.
 PATH_MODES := func shift mbist
 
-paths: $(FLOW_DIR)/fill.odb checks/worst_paths.tcl
+paths: $(FINAL_DIR)/fill.odb checks/worst_paths.tcl
 	@mkdir -p $(OWN_DIR)
 	@for mode in $(PATH_MODES); do \
 	  $(call own_layout_run,checks/worst_paths.tcl,$(OWN_DIR)/paths_$$mode.log,MODE=$$mode REPORT=$(OWN_DIR)/paths_$$mode.rpt) \
@@ -468,7 +471,7 @@ paths: $(FLOW_DIR)/fill.odb checks/worst_paths.tcl
 # pins counted under each corner's margin for the typical-only SRAM views.
 SRAM_HOLD_MODES := func mbist
 SRAM_HOLD_MARGINS := SS:45 FF:20
-SRAM_HOLD_INPUTS := $(FLOW_DIR)/fill.odb $(FLOW_DIR)/fill.spef checks/sram_hold.tcl
+SRAM_HOLD_INPUTS := $(FINAL_DIR)/fill.odb $(FINAL_DIR)/fill.spef checks/sram_hold.tcl
 
 .PHONY: sram-hold sram-hold-selftest
 sram-hold: $(SRAM_HOLD_INPUTS)
@@ -506,14 +509,14 @@ RUN ?= latest
 ir-maps: $(SIGNOFF_FULL)/report.json checks/ir_map.py
 	@for rail in VDD VSS; do \
 	  $(PYTHON) checks/ir_map.py --voltages $(SIGNOFF_FULL)/ir/$$rail.voltage.csv --report $(SIGNOFF_FULL)/report.json \
-	    --rail $$rail --run $(RUN) --def $(FLOW_DIR)/fill.def --png runs/ir_$$(echo $$rail | tr A-Z a-z).png || exit 1; \
+	    --rail $$rail --run $(RUN) --def $(FINAL_DIR)/fill.def --png runs/ir_$$(echo $$rail | tr A-Z a-z).png || exit 1; \
 	done
 	$(MAKE) --no-print-directory bump-current
 
 # BUMP CURRENTS
 # The current that each bump feeds into the grid, summed from the segment currents of the full
 # sign-off run's drop analysis, with the largest bump of each rail, for the integration notes.
-BUMP_CURRENT = $(PYTHON) checks/bump_current.py --bumps $(FLOW_DIR)/bumps.csv --def $(FLOW_DIR)/pdn.def \
+BUMP_CURRENT = $(PYTHON) checks/bump_current.py --bumps $(FINAL_DIR)/bumps.csv --def $(FINAL_DIR)/pdn.def \
   --report $(SIGNOFF_FULL)/report.json --run $(RUN)
 BUMP_CURRENT_STEM = runs/$(shell echo $(RUN) | tr A-Z a-z)_bump_current
 
@@ -539,3 +542,5 @@ bump-current-selftest: $(SIGNOFF_FULL)/report.json checks/bump_current.py
 	! $(BUMP_CURRENT) --vdd-currents $(BUMP_TEST_DIR)/vdd_cut.csv --vss-currents $(SIGNOFF_FULL)/ir/VSS.current.csv \
 	  --csv $(BUMP_TEST_DIR)/cut.csv --table $(BUMP_TEST_DIR)/cut.txt > $(BUMP_TEST_DIR)/cut.log
 	grep '^FAIL line .* has no line end' $(BUMP_TEST_DIR)/cut.log
+
+include rev2.mk
