@@ -11,7 +11,7 @@ REV2_COPIED := rtl tb tests constraints model flow tools checks design.json
 $(REV2_DIR)/src.sum: $(REV2_PATCHES) $(RTL_FILES) $(shell find $(filter-out design.json,$(REV2_COPIED)) -type f) design.json FORCE
 	$(inputs_digest)
 
-$(REV2_SRC)/design.json: $(REV2_DIR)/src.sum eco/rev2/design.py
+$(REV2_SRC)/design.json $(addprefix $(REV2_SRC)/,$(SDC_FILES) constraints/shift.sdc constraints/mbist.sdc) &: $(REV2_DIR)/src.sum eco/rev2/design.py
 	rm -rf $(REV2_SRC)
 	mkdir -p $(REV2_SRC)
 	cp -r $(REV2_COPIED) $(REV2_SRC)/
@@ -38,3 +38,39 @@ $(REV2_SYNTH_DIR)/bafa_rld.v: $(REV2_SRC)/design.json
 	  > $(abspath $(REV2_SYNTH_DIR))/synth.log 2>&1 || (tail -20 $(REV2_SYNTH_DIR)/synth.log; exit 1)
 
 rev2-synth: $(REV2_SYNTH_DIR)/bafa_rld.v
+
+# ECO
+# The script maps the changed registers onto a spare group, moves the version ties and routes the
+# touched nets on M1 to M4. The wires that the router took off the held layers are put back, and
+# the layout is then checked, extracted and traced. Its files take the names of the release flow's
+# last stage, so that the own checks and the hand-off views read it as they read the release.
+REV2_FLOW := $(REV2_DIR)/flow
+REV2_REVISION := 2
+REV2_HELD := M5 M6 M7 M8 M9 V5 V6 V7 V8
+REV2_LAYOUT := $(addprefix $(REV2_FLOW)/,fill.odb fill.def fill.spef fill.v scan_stitch.rpt scan_chains.txt)
+REV2_COPIES := $(addprefix $(REV2_FLOW)/,floorplan.odb floorplan.def pdn.def bumps.csv)
+
+$(REV2_FLOW)/eco.sum: $(FLOW_DIR)/fill.odb $(FLOW_DIR)/fill.def eco/rev2/eco.tcl eco/rev2/held_wires.py \
+  eco/rev2/finish.tcl $(REV2_SRC)/design.json $(REV2_SRC)/constraints/func.sdc $(SETTINGS) FORCE
+	$(inputs_digest)
+
+$(REV2_LAYOUT) &: $(REV2_FLOW)/eco.sum
+	ECO_START=$(FLOW_DIR)/fill.odb ECO_DIR=$(REV2_FLOW) ECO_REVISION=$(REV2_REVISION) FLOW_DIR=$(FLOW_DIR) \
+	  $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(REV2_FLOW)/eco.log eco/rev2/eco.tcl > /dev/null \
+	  || (tail -20 $(REV2_FLOW)/eco.log; exit 1)
+	$(PYTHON) eco/rev2/held_wires.py --start $(FLOW_DIR)/fill.def --routed $(REV2_FLOW)/routed.def \
+	  --held "$(REV2_HELD)" --out $(REV2_FLOW)/fill.def --report $(REV2_FLOW)/held_wires.rpt
+	ECO_DIR=$(REV2_FLOW) ECO_SDC=$(REV2_SRC)/constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	  $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(REV2_FLOW)/finish.log eco/rev2/finish.tcl > /dev/null \
+	  || (tail -20 $(REV2_FLOW)/finish.log; exit 1)
+
+$(REV2_COPIES) &: $(addprefix $(FLOW_DIR)/,floorplan.odb floorplan.def pdn.def bumps.csv)
+	@mkdir -p $(REV2_FLOW)
+	cp $^ $(REV2_FLOW)/
+
+$(REV2_FLOW)/bafa_rld.gds: $(REV2_FLOW)/fill.def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(REV2_FLOW)/fill.def -rd top=bafa_rld -rd out=$@ \
+	  > $(REV2_FLOW)/gds.log 2>&1 || (tail -20 $(REV2_FLOW)/gds.log; exit 1)
+
+.PHONY: rev2-eco
+rev2-eco: $(REV2_LAYOUT) $(REV2_COPIES) $(REV2_FLOW)/bafa_rld.gds
