@@ -175,6 +175,10 @@ def read_def(path, sizes):
 
 
 # GROUPS
+# A group is full while its cells and nets are as the spare stage left them. A group that lacks a
+# cell, has a cell of another master or leaves a pin that it holds without a driver is a fault on
+# any layout. A group whose cells or tie reach design nets is used, as a metal-only change leaves
+# it, and is reported but not counted as full.
 def gather_groups(cells, spare_pins, tie_nets, settings, directions):
     groups = {}
     faults = []
@@ -195,6 +199,7 @@ def gather_groups(cells, spare_pins, tie_nets, settings, directions):
     for number, group in sorted(groups.items()):
         net = TIE_NET.format(group=number)
         reasons = []
+        uses = []
 
         # Members and masters
         for index, master in enumerate(expected):
@@ -208,30 +213,39 @@ def gather_groups(cells, spare_pins, tie_nets, settings, directions):
 
         # Tie cell and its net
         tie = group["tie"]
+        held = [(member, pin) for member in group["members"].values()
+                for pin in pins_of(directions, cells[member]["master"], "input")
+                if spare_pins.get((member, pin)) == net]
         if tie is None:
             reasons.append(f"spare_{number}_tie is missing")
         elif cells[tie]["master"] != settings["tie"]:
             reasons.append(f"{tie} is {cells[tie]['master']}, not {settings['tie']}")
         else:
             for pin in pins_of(directions, settings["tie"], "output"):
-                if spare_pins.get((tie, pin)) != net:
-                    reasons.append(f"{tie} pin {pin} is on {spare_pins.get((tie, pin), 'no net')}, not {net}")
+                found = spare_pins.get((tie, pin))
+                if found != net and held:
+                    reasons.append(f"{tie} pin {pin} is on {found or 'no net'}, so {net} has no driver")
+                if found not in (None, net):
+                    uses.append(f"{tie} {pin} drives {found}")
         if net not in tie_nets:
-            reasons.append(f"the net {net} is missing")
+            uses.append(f"the net {net} is gone")
         else:
             strangers = [f"{instance} {pin}" for instance, pin in tie_nets[net]
                          if instance != tie and instance not in group["members"].values()]
             if strangers:
-                reasons.append(f"{net} also reaches {strangers[0]}")
+                uses.append(f"{net} also reaches " + ", ".join(strangers))
 
         # Inputs on the tie, outputs open
         for index, member in sorted(group["members"].items()):
             for pin in pins_of(directions, cells[member]["master"], "input"):
-                if spare_pins.get((member, pin)) != net:
-                    reasons.append(f"input {member} {pin} is on {spare_pins.get((member, pin), 'no net')}, not {net}")
+                found = spare_pins.get((member, pin))
+                if found is None:
+                    reasons.append(f"input {member} {pin} is on no net")
+                elif found != net:
+                    uses.append(f"{member} {pin} is on {found}")
             for pin in pins_of(directions, cells[member]["master"], "output"):
                 if (member, pin) in spare_pins:
-                    reasons.append(f"output {member} {pin} drives {spare_pins[(member, pin)]}")
+                    uses.append(f"{member} {pin} drives {spare_pins[(member, pin)]}")
 
         boxes = [cells[member]["box"] for member in group["members"].values()]
         if boxes:
@@ -243,6 +257,7 @@ def gather_groups(cells, spare_pins, tie_nets, settings, directions):
             group["extent"] = max(manhattan(group["centre"], cells[member]["centre"])
                                   for member in group["members"].values())
         group["reasons"] = reasons
+        group["uses"] = uses
         if reasons:
             shown = "; ".join(reasons[:3]) + (f"; {len(reasons) - 3} more" if len(reasons) > 3 else "")
             faults.append(f"spare group {number} is not full: {shown}")
@@ -255,9 +270,11 @@ def manhattan(first, second):
 
 # DISTANCES
 # Each standard cell keeps its nearest and second nearest full group, so that the self-test can
-# tell what the loss of any one group does.
+# tell what the loss of any one group does, and its nearest group as released, when every sound
+# group was full, so that a change can be seen to move it.
 def nearest_groups(cells, groups, settings):
-    full = [(number, group["centre"]) for number, group in sorted(groups.items()) if not group["reasons"]]
+    sound = [(number, group["centre"], not group["uses"]) for number, group in sorted(groups.items())
+             if not group["reasons"] and "centre" in group]
     prefixes = tuple(unit + "." for unit in settings["units"])
     found = []
     for name, cell in cells.items():
@@ -266,15 +283,21 @@ def nearest_groups(cells, groups, settings):
         x, y = cell["centre"]
         best = (float("inf"), None)
         second = (float("inf"), None)
-        for number, (group_x, group_y) in full:
+        released = (float("inf"), None)
+        for number, (group_x, group_y), full in sound:
             distance = abs(x - group_x) + abs(y - group_y)
+            if distance < released[0]:
+                released = (distance, number)
+            if not full:
+                continue
             if distance < best[0]:
                 best, second = (distance, number), best
             elif distance < second[0]:
                 second = (distance, number)
         weighted = name.startswith(prefixes)
         bound = settings["reach_weighted"] if weighted else settings["reach"]
-        found.append({"name": name, "weighted": weighted, "bound": bound, "best": best, "second": second})
+        found.append({"name": name, "weighted": weighted, "bound": bound, "best": best, "second": second,
+                      "released": released})
     return found
 
 
@@ -290,11 +313,14 @@ def check(def_path, settings_path, lef_folder, model_files):
         pins_of(directions, master, "input")
     cells, spare_pins, tie_nets = read_def(def_path, lef_sizes(lef_folder))
     groups, faults = gather_groups(cells, spare_pins, tie_nets, settings, directions)
-    full = [number for number, group in groups.items() if not group["reasons"]]
+    full = [number for number, group in groups.items() if not group["reasons"] and not group["uses"]]
+    used = sorted(number for number, group in groups.items() if group["uses"])
     spares = sum(name.startswith("spare_") for name in cells)
 
     figure("spare_groups", len(groups))
     figure("spare_groups_full", len(full))
+    figure("spare_groups_used", len(used))
+    figure("spare_groups_used_names", ",".join(used) or "none")
     figure("spare_instances", spares)
     figure("spare_share_pct", f"{100.0 * spares / len(cells):.2f}")
     if groups:
@@ -307,11 +333,26 @@ def check(def_path, settings_path, lef_folder, model_files):
         faults.append("the layout holds no spare group")
     elif not full:
         faults.append("the layout holds no full spare group")
+    for number in used:
+        print(f"USED spare group {number}: " + "; ".join(groups[number]["uses"]))
 
     found = nearest_groups(cells, groups, settings)
     if full:
         losses = group_losses(groups, found)
         figure("spare_groups_without_backup", sum(1 for loss in losses.values() if loss[0] > 0))
+
+    # Cells that a used group was nearest to now reach further, to the next full group.
+    moved = sorted((cell for cell in found if full and cell["released"][1] != cell["best"][1]),
+                   key=lambda cell: (-cell["best"][0], cell["name"]))
+    for cell in moved:
+        print(f"REGROUPED {cell['name']} from group {cell['released'][1]} at {cell['released'][0]:.2f} um "
+              f"to group {cell['best'][1]} at {cell['best'][0]:.2f} um, bound {cell['bound']:.1f} um")
+    figure("spare_cells_regrouped", len(moved))
+    if moved:
+        figure("spare_regrouped_distance_max_um", f"{moved[0]['best'][0]:.2f}")
+        figure("spare_regrouped_distance_max_cell", moved[0]["name"])
+        figure("spare_regrouped_distance_max_group", moved[0]["best"][1])
+
     for label, weighted_only, bound in (("", False, settings["reach"]),
                                         ("_weighted", True, settings["reach_weighted"])):
         cell = worst(found, weighted_only)
@@ -350,10 +391,12 @@ def group_losses(groups, found):
 
 
 # SELF-TEST
-# Two damaged copies of the DEF must each fail. The first lacks one full group (its members, its
+# Three damaged copies of the DEF must each fail. The first lacks one full group (its members, its
 # tie and its net), either the one named or the one whose loss takes a cell furthest past its
 # bound, and must fail on a distance. The second gives one member of another group the master of
-# the next member, and must fail on that group.
+# the next member, and must fail on that group. The third uses the group of the first, as a change
+# would: one input of a member leaves the tie net for a net of the cell that the group alone
+# covers. It must name the group as used and fail on that cell's distance.
 def remove_group(text, number):
     for name, pattern in (("COMPONENTS", rf"\n\s*- spare_{number}_(\d+|tie) [^;]*;"),
                           ("NETS", rf"\n\s*- spare_{number}_low [^;]*;")):
@@ -375,7 +418,25 @@ def change_master(text, member, master):
     return text
 
 
-def check_copy(args, text, path, expected):
+def use_member(text, number, member, pin, cell):
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    body = text[start:end]
+    tie = re.search(rf"\n\s*- spare_{number}_low [^;]*;", body)
+    connection = f"( {member} {pin} )"
+    if not tie or connection not in tie.group(0):
+        raise Unreadable(f"{member} {pin} is not on spare_{number}_low")
+    body = body[:tie.start()] + tie.group(0).replace(connection + " ", "", 1).replace(connection, "", 1) \
+        + body[tie.end():]
+    target = re.search(rf"\n\s*- (?!spare_)(\S+) [^;+]*\( {re.escape(cell)} \S+ \)", body)
+    if not target:
+        raise Unreadable(f"no net reaches {cell}")
+    at = target.start(1) + len(target.group(1))
+    body = body[:at] + f" {connection}" + body[at:]
+    return text[:start] + body + text[end:], target.group(1)
+
+
+def check_copy(args, text, path, expected, shown=None):
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text(text)
     command = [sys.executable, __file__, "--def", path, "--settings", args.settings,
@@ -383,6 +444,9 @@ def check_copy(args, text, path, expected):
     result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
     misses = [line for line in result.stdout.splitlines() if line.startswith("MISS ")]
     print("\n".join(misses))
+    lines = result.stdout.splitlines()
+    if shown and not shown(lines):
+        return False
     return result.returncode == 1 and any(expected(line[5:]) for line in misses)
 
 
@@ -407,8 +471,8 @@ def self_test(args):
         return 1
     text = Path(args.def_file).read_text()
     before = set(faults)
-    removed = check_copy(args, remove_group(text, number), args.self_test + ".removed.def",
-                         lambda fault: "from the nearest full spare group" in fault and fault not in before)
+    beyond = lambda fault: "from the nearest full spare group" in fault and fault not in before
+    removed = check_copy(args, remove_group(text, number), args.self_test + ".removed.def", beyond)
 
     other = min(key for key in losses if key != number)
     settings = spare_settings(args.settings)
@@ -420,9 +484,22 @@ def self_test(args):
     changed = check_copy(args, change_master(text, member, wrong), args.self_test + ".master.def",
                          lambda fault: fault.startswith(f"spare group {other} is not full: {member} is {wrong}"))
 
-    for passed, damage in ((removed, f"without spare group {number}"), (changed, f"with {member} as {wrong}")):
+    # The first member with a single input, an inverter in the release's group, takes the net.
+    directions = pin_directions(args.models)
+    single = next((index for index, master in enumerate(settings["members"])
+                   if len(pins_of(directions, master, "input")) == 1), 0)
+    user = f"spare_{number}_{single}"
+    pin = pins_of(directions, settings["members"][single], "input")[0]
+    damaged, net = use_member(text, number, user, pin, name)
+    print(f"moving {user} {pin} from spare_{number}_low to {net}")
+    named = lambda lines: any(line.startswith("FIGURE spare_groups_used_names ")
+                              and number in line.split()[2].split(",") for line in lines)
+    used = check_copy(args, damaged, args.self_test + ".used.def", beyond, named)
+
+    for passed, damage in ((removed, f"without spare group {number}"), (changed, f"with {member} as {wrong}"),
+                           (used, f"when spare group {number}, the only cover of {name}, is used")):
         print(f"SPARES SELFTEST {'PASS the check fails' if passed else 'FAIL the check passes'} {damage}")
-    return 0 if removed and changed else 1
+    return 0 if removed and changed and used else 1
 
 
 def main():
