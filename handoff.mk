@@ -1,8 +1,27 @@
 # HAND-OFF VIEWS
-# Every view that chip integration takes, built from the signed-off layout, which is the filled
+# Every view that chip integration takes, built from a release's final layout, which is the filled
 # database and its GDS. Liberty and SDC come for each mode at SS and FF.
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+# RELEASES
+# Release 1.2 is the ECO layout of revision 2 with its patched constraints, and release 1.1 the
+# layout of the release flow with the committed ones. The views below belong to the release whose
+# layout FINAL_DIR names, so each release is built by a make of its own.
+HANDOFF_LAYOUT_1.1 := $(FLOW_DIR)
+HANDOFF_LAYOUT_1.2 := $(BUILD_DIR)/rev2/flow
+HANDOFF_DIR_1.1 := $(BUILD_DIR)/handoff_1.1
+HANDOFF_DIR_1.2 := $(BUILD_DIR)/handoff
+HANDOFF_SDC_DIR_1.1 := constraints
+HANDOFF_SDC_DIR_1.2 := $(BUILD_DIR)/rev2/src/constraints
+HANDOFF_SOURCES_1.2 := $(BUILD_DIR)/rev2/src/design.json
+HANDOFF_RELEASE ?= $(if $(filter $(HANDOFF_LAYOUT_1.1),$(FINAL_DIR)),1.1,1.2)
+HANDOFF_OTHER := $(filter-out $(HANDOFF_RELEASE),1.1 1.2)
+
+# $(1): release, $(2): targets.
+handoff_release = $(MAKE) --no-print-directory FINAL_DIR=$(HANDOFF_LAYOUT_$(1)) HANDOFF_RELEASE=$(1) $(2)
+
+HANDOFF_DIR := $(HANDOFF_DIR_$(HANDOFF_RELEASE))
 HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_SDC_DIR := $(HANDOFF_SDC_DIR_$(HANDOFF_RELEASE))
 HANDOFF_MODES := func shift mbist
 HANDOFF_CORNERS := ss ff
 HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
@@ -15,10 +34,18 @@ HANDOFF_LIBERTY := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/bafa_rld_$(vie
 HANDOFF_SDC := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/bafa_rld_$(view).sdc)
 HANDOFF_LEF_CHECK := $(HANDOFF_DIR)/lef_check.txt
 HANDOFF_TIMING_CHECK := $(HANDOFF_DIR)/timing_check.txt
+HANDOFF_LEF_COMPARE := $(HANDOFF_DIR_1.2)/lef_compare.txt
 
-.PHONY: handoff handoff-gds handoff-netlist handoff-spef handoff-lef handoff-liberty handoff-sdc \
-  handoff-lef-check handoff-timing-check handoff-lef-selftest
-handoff: $(HANDOFF_DIR)/MANIFEST.csv
+.PHONY: handoff handoff-1.1 handoff-views handoff-gds handoff-netlist handoff-spef handoff-lef handoff-liberty \
+  handoff-sdc handoff-lef-check handoff-timing-check handoff-lef-selftest handoff-lef-compare \
+  handoff-lef-compare-selftest
+handoff:
+	$(call handoff_release,1.2,handoff-views)
+
+handoff-1.1:
+	$(call handoff_release,1.1,handoff-views)
+
+handoff-views: $(HANDOFF_DIR)/MANIFEST.csv
 handoff-gds: $(HANDOFF_GDS)
 handoff-netlist: $(HANDOFF_NETLISTS)
 handoff-spef: $(HANDOFF_SPEF)
@@ -27,6 +54,7 @@ handoff-liberty: $(HANDOFF_LIBERTY)
 handoff-sdc: $(HANDOFF_SDC)
 handoff-lef-check: $(HANDOFF_LEF_CHECK)
 handoff-timing-check: $(HANDOFF_TIMING_CHECK)
+handoff-lef-compare: $(HANDOFF_LEF_COMPARE)
 
 # GDS
 # The merged layout that the sign-off reads, with the SRAMs as the kit's abstracts.
@@ -86,7 +114,7 @@ handoff-lef-selftest: $(HANDOFF_LEF) $(HANDOFF_LEF_CHECK_INPUTS)
 
 # TIMING VIEWS
 # Each mode and corner is timed in sessions of its own, one corner loaded. The first reads the
-# committed constraints and writes them back as the timer holds them, with the clock arrival at
+# release's constraints and writes them back as the timer holds them, with the clock arrival at
 # each register that a port budget counts from. The hand-off SDC then writes every budget as a
 # number. The Liberty view is written from it without the driving cells, which would otherwise
 # enter every arc, and is timed again in a context of its own to compare it with the block.
@@ -96,6 +124,15 @@ HANDOFF_PORTS := s_chunk_tvalid s_chunk_tdata[0] s_chunk_tdata[255] s_chunk_trea
   scan_en scan_in[0] scan_out[0] tdi tms tdo
 HANDOFF_TIMING_INPUTS := $(FINAL_DIR)/fill.odb $(HANDOFF_SPEF) flow/handoff_timing.tcl flow/handoff_slacks.tcl \
   flow/platform.tcl flow/settings.tcl
+# The patched copy of release 1.2 is made again whenever any source changes, so the views follow
+# the digest of the constraints rather than their dates.
+HANDOFF_CONSTRAINTS := $(HANDOFF_WORK)/constraints.sum
+
+$(HANDOFF_CONSTRAINTS): $(HANDOFF_SOURCES_$(HANDOFF_RELEASE)) $(wildcard $(HANDOFF_SDC_DIR)/*.sdc) FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(HANDOFF_SDC_DIR)/*.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -105,9 +142,9 @@ handoff_timing_run = $(call own_layout_run,flow/handoff_timing.tcl,$(HANDOFF_WOR
   || (tail -20 $(HANDOFF_WORK)/$(1)/$(2).log; exit 1)
 
 $(HANDOFF_WORK)/%/raw.sdc $(HANDOFF_WORK)/%/references.txt $(HANDOFF_WORK)/%/signoff_slacks.txt: \
-  $(HANDOFF_TIMING_INPUTS) $(wildcard constraints/*.sdc)
+  $(HANDOFF_TIMING_INPUTS) $(HANDOFF_CONSTRAINTS)
 	@mkdir -p $(HANDOFF_WORK)/$*
-	$(call handoff_timing_run,$*,signoff,TIMING_SDC=constraints/$(call handoff_mode,$*).sdc \
+	$(call handoff_timing_run,$*,signoff,TIMING_SDC=$(HANDOFF_SDC_DIR)/$(call handoff_mode,$*).sdc \
 	  TIMING_RAW_SDC=$(HANDOFF_WORK)/$*/raw.sdc TIMING_REFERENCES=$(HANDOFF_WORK)/$*/references.txt \
 	  TIMING_SLACKS=$(HANDOFF_WORK)/$*/signoff_slacks.txt)
 
@@ -144,14 +181,34 @@ $(HANDOFF_TIMING_CHECK): $(HANDOFF_SLACKS) flow/handoff_timing_check.py
 .SECONDARY: $(HANDOFF_SLACKS) $(foreach view,$(HANDOFF_VIEWS),$(addprefix $(HANDOFF_WORK)/$(view)/, \
   raw.sdc references.txt no_drive.sdc ports_only.sdc))
 
+# LEF AGAINST THE RELEASE BEFORE
+# Release 1.2 changes metal inside the block alone, so its abstract must equal that of release 1.1
+# in size, pins and supply straps. Each release's LEF comes from a make of its own.
+$(HANDOFF_DIR_$(HANDOFF_OTHER))/bafa_rld.lef: FORCE
+	$(call handoff_release,$(HANDOFF_OTHER),handoff-lef)
+
+$(HANDOFF_LEF_COMPARE): $(HANDOFF_DIR_1.2)/bafa_rld.lef $(HANDOFF_DIR_1.1)/bafa_rld.lef flow/handoff_lef_compare.py
+	$(PYTHON) flow/handoff_lef_compare.py --old $(word 2,$^) --new $< --report $@
+
+# The comparison must fail on a copy of the release 1.2 LEF with one pin moved onto its neighbour.
+HANDOFF_COMPARE_SELFTEST := $(HANDOFF_DIR_1.2)/work/compare_selftest
+
+handoff-lef-compare-selftest: $(HANDOFF_DIR_1.2)/bafa_rld.lef $(HANDOFF_DIR_1.1)/bafa_rld.lef flow/handoff_lef_compare.py
+	@mkdir -p $(HANDOFF_COMPARE_SELFTEST)
+	$(PYTHON) flow/handoff_lef.py move-pin --pin sel_valid --onto sel_ready $< $(HANDOFF_COMPARE_SELFTEST)/moved.lef
+	! $(PYTHON) flow/handoff_lef_compare.py --old $(word 2,$^) --new $(HANDOFF_COMPARE_SELFTEST)/moved.lef \
+	  --report $(HANDOFF_COMPARE_SELFTEST)/moved.txt > /dev/null
+	grep '^LEF FAIL pin sel_valid has shapes' $(HANDOFF_COMPARE_SELFTEST)/moved.txt
+
 # MANIFEST
-# Every file with its size and digest, the commit that it was built from and the target that builds
-# it. It is written on every run, so that the commit is the current one.
+# Every file with its size and digest, the release, the commit that it was built from and the
+# target that builds it. It is written on every run, so that the commit is the current one.
 HANDOFF_ENTRIES := $(addprefix handoff-gds=,$(HANDOFF_GDS)) $(addprefix handoff-netlist=,$(HANDOFF_NETLISTS)) \
   $(addprefix handoff-spef=,$(HANDOFF_SPEF)) $(addprefix handoff-lef=,$(HANDOFF_LEF)) \
   $(addprefix handoff-liberty=,$(HANDOFF_LIBERTY)) $(addprefix handoff-sdc=,$(HANDOFF_SDC)) \
-  $(addprefix handoff-lef-check=,$(HANDOFF_LEF_CHECK)) $(addprefix handoff-timing-check=,$(HANDOFF_TIMING_CHECK))
+  $(addprefix handoff-lef-check=,$(HANDOFF_LEF_CHECK)) $(addprefix handoff-timing-check=,$(HANDOFF_TIMING_CHECK)) \
+  $(if $(filter 1.2,$(HANDOFF_RELEASE)),handoff-lef-compare=$(HANDOFF_LEF_COMPARE))
 
 $(HANDOFF_DIR)/MANIFEST.csv: $(foreach entry,$(HANDOFF_ENTRIES),$(lastword $(subst =, ,$(entry)))) \
   flow/handoff_manifest.py FORCE
-	$(PYTHON) flow/handoff_manifest.py --out $@ $(HANDOFF_ENTRIES)
+	$(PYTHON) flow/handoff_manifest.py --release $(HANDOFF_RELEASE) --out $@ $(HANDOFF_ENTRIES)

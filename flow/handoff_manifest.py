@@ -22,7 +22,8 @@ def digest(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Lists the hand-off files with their size, digest, commit and make target.")
+    parser = argparse.ArgumentParser(description="Lists the hand-off files with their size, digest, release, commit and make target.")
+    parser.add_argument("--release", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("entries", nargs="+", help="TARGET=FILE, one for each file")
     args = parser.parse_args()
@@ -34,15 +35,15 @@ def main():
             if not target or not name:
                 raise ValueError(f"entry {entry} is not TARGET=FILE")
             path = Path(name)
-            rows.append([path.name, path.stat().st_size, digest(path), revision, target])
+            rows.append([path.name, path.stat().st_size, digest(path), args.release, revision, target])
     except (OSError, ValueError, subprocess.CalledProcessError) as error:
         print(f"MANIFEST FAIL {error}")
         return 1
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["file", "bytes", "sha256", "commit", "target"])
+        writer.writerow(["file", "bytes", "sha256", "release", "commit", "target"])
         writer.writerows(sorted(rows))
-    print(f"{args.out}: {len(rows)} files at {revision}")
+    print(f"{args.out}: {len(rows)} files of release {args.release} at {revision}")
     return 0
 
 
