@@ -46,7 +46,7 @@ rev2-synth: $(REV2_SYNTH_DIR)/bafa_rld.v
 # last stage, so that the own checks and the hand-off views read it as they read the release.
 REV2_FLOW := $(REV2_DIR)/flow
 REV2_REVISION := 2
-REV2_HELD := M5 M6 M7 M8 M9 V5 V6 V7 V8
+REV2_HELD := M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
 REV2_LAYOUT := $(addprefix $(REV2_FLOW)/,fill.odb fill.def fill.spef fill.v scan_stitch.rpt scan_chains.txt)
 REV2_COPIES := $(addprefix $(REV2_FLOW)/,floorplan.odb floorplan.def pdn.def bumps.csv)
 
@@ -59,7 +59,7 @@ $(REV2_LAYOUT) &: $(REV2_FLOW)/eco.sum
 	  $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(REV2_FLOW)/eco.log eco/rev2/eco.tcl > /dev/null \
 	  || (tail -20 $(REV2_FLOW)/eco.log; exit 1)
 	$(PYTHON) eco/rev2/held_wires.py --start $(FLOW_DIR)/fill.def --routed $(REV2_FLOW)/routed.def \
-	  --held "$(REV2_HELD)" --out $(REV2_FLOW)/fill.def --report $(REV2_FLOW)/held_wires.rpt
+	  --held "$(REV2_HELD)" --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --out $(REV2_FLOW)/fill.def --report $(REV2_FLOW)/held_wires.rpt
 	ECO_DIR=$(REV2_FLOW) ECO_SDC=$(REV2_SRC)/constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
 	  $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(REV2_FLOW)/finish.log eco/rev2/finish.tcl > /dev/null \
 	  || (tail -20 $(REV2_FLOW)/finish.log; exit 1)

@@ -13,8 +13,9 @@ gds = "build/rev2/flow/bafa_rld.gds"
 [frozen]
 start = "build/flow/fill.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "revision 2 is built from the spare cells and revision ties of release 1.1, in metal only"
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+except = ["spare_08_0", "spare_08_1"]
+reason = "revision 2 is built in metal only from the spare cells and revision ties of release 1.1, and the two spare flops of group 08 join the clk tree as the status stretch registers"
 
 # GOALS
 [[goal]]
@@ -33,10 +34,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The change touches 15 nets: five new ones, and ten that gain or lose pins.
+# The change routes 13 nets: five new ones, and eight that gain or lose pins. The two empty nets
+# of the moved version ties have no wire.
 [[goal]]
 figure = "nets_rerouted"
-max = 15
+max = 13
 
 # POWER
 [power]

@@ -65,6 +65,39 @@ def layers_of(statement):
     return found
 
 
+# A via on a held cut layer whose lower pad lost its wire is put back with a patch on the free
+# layer below that gives the pad the layer's minimum area, along the layer's direction.
+def lone_via_pad(statement, held, rules, units):
+    match = re.fullmatch(r"(M\d) \( (-?\d+) (-?\d+) \) VIA(\d)\d\w*", statement)
+    if not match or f"V{match.group(4)}" not in held or match.group(1) in held:
+        return None
+    layer, x, y = match.group(1), match.group(2), match.group(3)
+    if layer not in rules:
+        raise Unreadable(f"the technology LEF gives no width, area and direction of {layer}")
+    width, area, direction = rules[layer]
+    half_length = int(round(area / width / 2 * units)) + 1
+    half_width = int(round(width / 2 * units))
+    if direction == "HORIZONTAL":
+        box = (-half_length, -half_width, half_length, half_width)
+    else:
+        box = (-half_width, -half_length, half_width, half_length)
+    return f"{layer} ( {x} {y} ) RECT ( {box[0]} {box[1]} {box[2]} {box[3]} )"
+
+
+def read_rules(path):
+    rules = {}
+    with open(path) as handle:
+        text = handle.read()
+    for match in re.finditer(r"^LAYER (M\d)\s*\n(.*?)^END \1", text, re.M | re.S):
+        body = match.group(2)
+        width = re.search(r"^\s*WIDTH ([\d.]+) ;", body, re.M)
+        area = re.search(r"^\s*AREA ([\d.]+) ;", body, re.M)
+        direction = re.search(r"^\s*DIRECTION (\w+) ;", body, re.M)
+        if width and area and direction:
+            rules[match.group(1)] = (float(width.group(1)), float(area.group(1)), direction.group(1))
+    return rules
+
+
 def write_net(net):
     if net["kind"] is None:
         return net["head"] + " ;"
@@ -82,6 +115,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--held", default=HELD_DEFAULT, help="layers whose masks are held")
+    parser.add_argument("--lef", required=True, help="technology LEF, for the minimum area of each metal")
     args = parser.parse_args()
     held = set(args.held.split())
 
@@ -91,14 +125,18 @@ def main():
         with open(args.routed) as handle:
             routed_text = handle.read()
         routed_nets, order, section_start, section_end = read_nets(routed_text, args.routed)
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", routed_text, re.M)
+        if not units:
+            raise Unreadable(f"{args.routed} gives no UNITS DISTANCE MICRONS")
+        units = int(units.group(1))
+        rules = read_rules(args.lef)
     except (OSError, Unreadable) as error:
         print(f"FAIL {error}")
         return 1
 
     # RESTORE
     # A wire on a held layer that the router took off a net that it kept is put back, and stays on
-    # the net as a stub where its lower end lost its pin. A via that joins it to a free layer is not
-    # put back, since its pad there would stand alone below the minimum area.
+    # the net as a stub where its lower end lost its pin.
     lines = []
     restored = 0
     mixed = []
@@ -119,7 +157,8 @@ def main():
         for statement in before["statements"]:
             if statement in kept or not layers_of(statement) & held:
                 continue
-            if layers_of(statement) - held:
+            pad = lone_via_pad(statement, held, rules, units)
+            if layers_of(statement) - held and pad is None:
                 mixed.append((name, statement))
                 continue
             if net["kind"] is None:
@@ -127,6 +166,9 @@ def main():
             net["statements"].append(statement)
             restored += 1
             lines.append(f"restored {name}: {statement}")
+            if pad:
+                net["statements"].append(pad)
+                lines.append(f"pad for {name}: {pad}")
 
 
     for name, statement in added:
