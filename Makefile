@@ -4,6 +4,7 @@ FLOW_DIR := $(BUILD_DIR)/flow
 # The layout that the own checks and the hand-off views read, and the folder of the test sources.
 FINAL_DIR ?= $(FLOW_DIR)
 SRC ?=
+OWN_RTL_FILES = $(addprefix $(SRC),$(RTL_FILES))
 
 include tools/tools.mk
 include handoff.mk
@@ -152,11 +153,25 @@ $(FLOW_DIR)/bafa_rld.gds: $(FLOW_DIR)/fill.odb flow/gds.py
 # the same eight that the release runs used.
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
-# The own checks run after it, and either failing fails the target.
-signoff: $(FLOW_DIR)/bafa_rld.gds check
+# Release 1.1 is signed off first and revision 2, its ECO, after it, each followed by its own checks.
+# Any failure fails the target, after every step has run.
+.PHONY: signoff-1.1 signoff-rev2
+signoff: $(FLOW_DIR)/bafa_rld.gds check rev2-eco rev2-synth
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-rev2 || status=1; \
+	exit $$status
+
+signoff-1.1: $(FLOW_DIR)/bafa_rld.gds check
 	@status=0; \
 	$(SIGNOFF) run signoff/bafa_rld.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-rev2: rev2-eco rev2-synth
+	@status=0; \
+	$(SIGNOFF) run signoff/bafa_rld_rev2.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/rev2 || status=1; \
+	$(MAKE) --no-print-directory rev2-own-checks || status=1; \
 	exit $$status
 
 # Timing and electrical limits alone, for a quick look between layouts.
@@ -169,7 +184,7 @@ signoff-slack: $(FLOW_DIR)/bafa_rld.gds
 # cells, so that the floorplan and scan check sees every cell in a legal site.
 CI_DIR := $(BUILD_DIR)/ci
 CI_THREADS := 8
-CI_STEPS := function flow equiv early layout
+CI_STEPS := function flow equiv early layout rev2
 
 # The stages source the flow checks, so a change to them runs the stages again.
 $(addprefix $(FLOW_DIR)/,floorplan.sum pdn.sum scan_swap.sum place.sum scan_stitch.sum spares.sum detail.sum): flow/checks.tcl
@@ -201,6 +216,11 @@ ci-early:
 
 ci-layout:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) check
+
+# Revision 2's patched sources stand in the main build folder, where its configuration finds them.
+ci-rev2:
+	$(MAKE) --no-print-directory rev2-src
+	$(SIGNOFF) run signoff/bafa_rld_rev2.toml -j $(CI_THREADS) --only lock,design,bench --out $(CI_DIR)/rev2
 
 # OWN CHECKS
 # Scan shift, four-state outputs and memory BIST on the netlist of the filled layout, and the
@@ -293,9 +313,9 @@ scan-sim-selftest: $(OWN_DIR)/scan_chains.args $(SCAN_SOURCES) $(GATE_MODEL_LIST
 # FOUR-STATE OUTPUTS
 XCHECK_SOURCES = $(MACRO_MODELS) $(SRC)tests/xcheck_tb.sv $(SRC)tests/tap_tasks.svh
 
-$(OWN_DIR)/xcheck_rtl.log: $(RTL_FILES) $(XCHECK_SOURCES) $(GATE_MODEL_LIST)
+$(OWN_DIR)/xcheck_rtl.log: $(OWN_RTL_FILES) $(XCHECK_SOURCES) $(GATE_MODEL_LIST)
 	@mkdir -p $(dir $@)
-	$(call own_simulation,xcheck_tb,$(KIT_CELLS) $(RTL_FILES) $(filter-out %.svh,$(XCHECK_SOURCES)),$@.run) \
+	$(call own_simulation,xcheck_tb,$(KIT_CELLS) $(OWN_RTL_FILES) $(filter-out %.svh,$(XCHECK_SOURCES)),$@.run) \
 	  || (tail -20 $@.run; exit 1)
 	@grep -q '^XCHECK PASS$$' $@.run || (tail -20 $@.run; exit 1)
 	@mv $@.run $@
@@ -330,9 +350,9 @@ xcheck-selftest: $(OWN_DIR)/final.v $(GATE_MODEL_LIST) $(XCHECK_SOURCES)
 BENCH_SOURCES = $(MACRO_MODELS) $(SRC)model/bafa_model_pkg.sv $(SRC)tb/bafa_rld_tb.sv $(SRC)tests/bist_select_binds.sv
 BIST_SELECT_TESTS := bist reset
 
-$(OWN_DIR)/bist_select_%.log: $(RTL_FILES) $(BENCH_SOURCES)
+$(OWN_DIR)/bist_select_%.log: $(OWN_RTL_FILES) $(BENCH_SOURCES)
 	@mkdir -p $(dir $@)
-	$(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(RTL_FILES) $(BENCH_SOURCES) +test=$*,$@.run) \
+	$(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(OWN_RTL_FILES) $(BENCH_SOURCES) +test=$*,$@.run) \
 	  || (tail -20 $@.run; exit 1)
 	@grep -q '^BENCH PASS$$' $@.run || (tail -20 $@.run; exit 1)
 	@grep -q '^bist select: 10 wrappers each saw' $@.run || (tail -20 $@.run; exit 1)
@@ -342,12 +362,12 @@ bist-select: $(foreach test,$(BIST_SELECT_TESTS),$(OWN_DIR)/bist_select_$(test).
 	@grep -H '^bist select' $^
 
 # The 128x64 wrapper's macro enable ignores the BIST enable.
-bist-select-selftest: $(RTL_FILES) $(BENCH_SOURCES)
+bist-select-selftest: $(OWN_RTL_FILES) $(BENCH_SOURCES)
 	@mkdir -p $(OWN_DIR)/selftest
 	sed 's/access_bist <= bist_ce & bist_enable;/access_bist <= 1'"'"'b1 \& bist_enable;/' $(SRC)rtl/sram_128x64.sv \
 	  > $(OWN_DIR)/selftest/sram_128x64.sv
 	! cmp -s $(SRC)rtl/sram_128x64.sv $(OWN_DIR)/selftest/sram_128x64.sv
-	! $(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(subst $(SRC)rtl/sram_128x64.sv,$(OWN_DIR)/selftest/sram_128x64.sv,$(RTL_FILES)) \
+	! $(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(subst $(SRC)rtl/sram_128x64.sv,$(OWN_DIR)/selftest/sram_128x64.sv,$(OWN_RTL_FILES)) \
 	  $(BENCH_SOURCES) +test=reset,$(OWN_DIR)/selftest/bist_select.log)
 	grep 'BENCH FAIL reset: .*u_fifo_.*macro ce 1 we 1 in the cycle after the BIST select rose' $(OWN_DIR)/selftest/bist_select.log
 
@@ -544,3 +564,5 @@ bump-current-selftest: $(SIGNOFF_FULL)/report.json checks/bump_current.py
 	grep '^FAIL line .* has no line end' $(BUMP_TEST_DIR)/cut.log
 
 include rev2.mk
+include rev2_tests.mk
+include rev2_layout.mk

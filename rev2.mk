@@ -5,7 +5,7 @@
 REV2_DIR := $(BUILD_DIR)/rev2
 REV2_SRC := $(REV2_DIR)/src
 REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
-REV2_COPIED := rtl tb tests constraints model flow tools checks design.json
+REV2_COPIED := rtl tb tests constraints model flow tools design.json
 
 # PATCHED SOURCES
 $(REV2_DIR)/src.sum: $(REV2_PATCHES) $(RTL_FILES) $(shell find $(filter-out design.json,$(REV2_COPIED)) -type f) design.json FORCE
@@ -50,12 +50,12 @@ REV2_HELD := M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
 REV2_LAYOUT := $(addprefix $(REV2_FLOW)/,fill.odb fill.def fill.spef fill.v scan_stitch.rpt scan_chains.txt)
 REV2_COPIES := $(addprefix $(REV2_FLOW)/,floorplan.odb floorplan.def pdn.def bumps.csv)
 
-$(REV2_FLOW)/eco.sum: $(FLOW_DIR)/fill.odb $(FLOW_DIR)/fill.def eco/rev2/eco.tcl eco/rev2/held_wires.py \
+$(REV2_FLOW)/eco.sum: $(FLOW_DIR)/fill.odb $(FLOW_DIR)/fill.def $(SYNTH_DIR)/bafa_rld.v eco/rev2/eco.tcl eco/rev2/held_wires.py \
   eco/rev2/finish.tcl $(REV2_SRC)/design.json $(REV2_SRC)/constraints/func.sdc $(SETTINGS) FORCE
 	$(inputs_digest)
 
 $(REV2_LAYOUT) &: $(REV2_FLOW)/eco.sum
-	ECO_START=$(FLOW_DIR)/fill.odb ECO_DIR=$(REV2_FLOW) ECO_REVISION=$(REV2_REVISION) FLOW_DIR=$(FLOW_DIR) \
+	ECO_START=$(FLOW_DIR)/fill.odb ECO_SYNTH_NETLIST=$(SYNTH_DIR)/bafa_rld.v ECO_DIR=$(REV2_FLOW) ECO_REVISION=$(REV2_REVISION) FLOW_DIR=$(FLOW_DIR) \
 	  $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(REV2_FLOW)/eco.log eco/rev2/eco.tcl > /dev/null \
 	  || (tail -20 $(REV2_FLOW)/eco.log; exit 1)
 	$(PYTHON) eco/rev2/held_wires.py --start $(FLOW_DIR)/fill.def --routed $(REV2_FLOW)/routed.def \
@@ -74,3 +74,14 @@ $(REV2_FLOW)/bafa_rld.gds: $(REV2_FLOW)/fill.def flow/gds.py
 
 .PHONY: rev2-eco
 rev2-eco: $(REV2_LAYOUT) $(REV2_COPIES) $(REV2_FLOW)/bafa_rld.gds
+
+# OWN CHECKS
+# The release's own checks run on the ECO layout and the patched tests, with the status poll and the
+# mask comparison added. The ECO round check belongs to the release flow alone.
+REV2_OWN_DIR := $(REV2_DIR)/own
+REV2_OWN_CHECKS := scan-sim xcheck bist-sim bist-select figures rev2-status rev2-mutants rev2-masks
+
+.PHONY: rev2-own-checks
+rev2-own-checks: rev2-eco
+	$(MAKE) --no-print-directory own-checks FINAL_DIR=$(REV2_FLOW) OWN_DIR=$(REV2_OWN_DIR) SRC=$(REV2_SRC)/ \
+	  OWN_CHECKS="$(REV2_OWN_CHECKS)"

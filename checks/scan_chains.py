@@ -158,9 +158,15 @@ def main():
                 break
 
     # SPARE FLOPS
+    # A spare flop that a metal-only change put on a chain is a scan flop like the others. Every
+    # other one must have each pin held by a tie cell.
     spares = set()
+    used_spares = set()
     for name, (master, pins) in sorted(instances.items()):
         if not SPARE_FLOP.match(name) or not (SCAN_FLOP.match(master) or master.startswith("DFF")):
+            continue
+        if name in on_chain:
+            used_spares.add(name)
             continue
         loose = [pin for pin in SPARE_FLOP_PINS
                  if driver.get(pins.get(pin), ("PORT",))[0] == "PORT"
@@ -232,7 +238,8 @@ def main():
         elif chain in chains and chains[chain][0] != reported[chain]:
             faults.append(f"chain {chain}: {chains[chain][0]} flops in the netlist, {reported[chain]} in the report")
 
-    print(f"{len(scan_flops)} scan flops, {gates} clock gates, {len(spares)} spare flops held by tie cells")
+    print(f"{len(scan_flops)} scan flops, {gates} clock gates, {len(spares)} spare flops held by tie cells, "
+          f"{len(used_spares)} spare flops on the chains")
     for chain, (length, inverted) in sorted(chains.items()):
         print(f"chain {chain}: {length} flops, {'inverting' if inverted else 'not inverting'}")
     for fault in faults:

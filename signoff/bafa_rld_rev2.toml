@@ -102,3 +102,8 @@ reason = "the BIST mask and invert bits change only while start is low and are c
 scheme = "synchroniser"
 from = ["u_mbist.*"]
 reason = "BIST status reaches tck through two-stage synchronizers; done and refused settle a clk cycle before running can fall, and the fail bits, bounded to 500 ps, before done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_08_1"]
+reason = "the running register of revision 2 is a spare flop, whose inverted output reaches the tck synchronizer of the running bit through the group's inverter alone"

@@ -311,6 +311,26 @@ attach [pin $running_sync D] $new_net(rev2_running)
 attach [pin $next_flop SI] $new_net(rev2_running_n)
 
 # REVISION FIELD
+# The loads of each version bit are those that synthesis gave it, read from its netlist.
+set bit_loads [dict create 0 {} 1 {} 2 {} 3 {}]
+set handle [open $::env(ECO_SYNTH_NETLIST)]
+set inst_name ""
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s+\w+\s+\\?(\S+)\s+\($} $line -> name]} {
+    set inst_name $name
+  } elseif {[regexp {^\s+\.(\w+)\(\\u_tap\.revision\[(\d)\] \)} $line -> pin_name bit]} {
+    if {![string match *.u_tie $inst_name] && ![string match *.u_spare_tie $inst_name]} {
+      dict lappend bit_loads $bit [list $inst_name $pin_name]
+    }
+  }
+}
+close $handle
+dict for {bit loads} $bit_loads {
+  if {![llength $loads]} {
+    error "synthesis gave version bit $bit no load"
+  }
+}
+
 # Each version bit whose value changes moves from its tie to the unused tie of the other value
 # beside it, which gives its own empty net to the first.
 for {set bit 0} {$bit < 4} {incr bit} {
@@ -345,6 +365,17 @@ for {set bit 0} {$bit < 4} {incr bit} {
   attach $unused_pin $bit_net
   attach $used_pin $spare_net
   puts $report "version bit $bit: [$bit_net getName] moves to [$unused getName]"
+
+  # Timing repair gave some loads of a constant net a tie cell of their own. Every pin that
+  # synthesis put on the bit's net is brought back to it, and its own tie is left without load.
+  foreach load [dict get $bit_loads $bit] {
+    lassign $load inst_name pin_name
+    set iterm [pin [find_inst $inst_name] $pin_name]
+    if {[$iterm getNet] ne $bit_net} {
+      puts $report "version bit $bit: $inst_name/$pin_name comes back from [[$iterm getNet] getName]"
+      attach $iterm $bit_net
+    }
+  }
 }
 
 # ROUTING
