@@ -200,6 +200,18 @@ handoff-lef-compare-selftest: $(HANDOFF_DIR_1.2)/bafa_rld.lef $(HANDOFF_DIR_1.1)
 	  --report $(HANDOFF_COMPARE_SELFTEST)/moved.txt > /dev/null
 	grep '^LEF FAIL pin sel_valid has shapes' $(HANDOFF_COMPARE_SELFTEST)/moved.txt
 
+# SCAN CHAINS
+# Release 1.2 adds two registers to chain 4, so its netlist comes with the order of every chain,
+# from scan input to scan output, as the ECO traced it in the layout.
+HANDOFF_CHAINS := $(HANDOFF_DIR_1.2)/bafa_rld_scan_chains.txt
+
+.PHONY: handoff-chains
+handoff-chains: $(HANDOFF_CHAINS)
+
+$(HANDOFF_CHAINS): $(HANDOFF_LAYOUT_1.2)/scan_chains.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 # MANIFEST
 # Every file with its size and digest, the release, the commit that it was built from and the
 # target that builds it. It is written on every run, so that the commit is the current one.
@@ -207,7 +219,7 @@ HANDOFF_ENTRIES := $(addprefix handoff-gds=,$(HANDOFF_GDS)) $(addprefix handoff-
   $(addprefix handoff-spef=,$(HANDOFF_SPEF)) $(addprefix handoff-lef=,$(HANDOFF_LEF)) \
   $(addprefix handoff-liberty=,$(HANDOFF_LIBERTY)) $(addprefix handoff-sdc=,$(HANDOFF_SDC)) \
   $(addprefix handoff-lef-check=,$(HANDOFF_LEF_CHECK)) $(addprefix handoff-timing-check=,$(HANDOFF_TIMING_CHECK)) \
-  $(if $(filter 1.2,$(HANDOFF_RELEASE)),handoff-lef-compare=$(HANDOFF_LEF_COMPARE))
+  $(if $(filter 1.2,$(HANDOFF_RELEASE)),handoff-lef-compare=$(HANDOFF_LEF_COMPARE) handoff-chains=$(HANDOFF_CHAINS))
 
 $(HANDOFF_DIR)/MANIFEST.csv: $(foreach entry,$(HANDOFF_ENTRIES),$(lastword $(subst =, ,$(entry)))) \
   flow/handoff_manifest.py FORCE

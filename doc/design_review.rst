@@ -261,3 +261,42 @@ Each finding is shown by a failing case against the release, and none was a miss
      - moderate
      - ``make ir-maps`` also writes each bump's current at the workload and at 1.25 times from the sign-off's current files, with a sum check against the rail's current.
      - ``make bump-current`` and its self-test, run R12
+
+Release 1.2 review
+==================
+
+Release 1.1 was read again for ordinary operation, limits, errors and mode changes.
+The faults below sit at the ``clk`` to ``tck`` status crossing and in the revision field, and each is fixed in metal by revision 2 (release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F-1
+     - At the edge where a run finishes, ``running`` falls and ``done`` rises together, each through its own synchronizer bounded only to 1,000 ps.
+       A ``tck`` edge between the two arrivals, or one at which the first stage of ``done`` keeps its old value, reads running 0 and everything else 0, which MBIST_STATUS defines as an aborted run.
+       A poll that waits for ``running`` to fall then reports a finished run as aborted, and the idle check of every start reads all clear too.
+       The status poll with a random-resolution model of the synchronizers fails on release 1.1 in round 16 of seed 1.
+     - moderate
+     - ``running`` is now a register that covers the engine's hold of the macros, from one cycle after the start to two cycles after the release, so ``done`` and ``refused`` settle a whole cycle beyond the crossing's bound before it can fall.
+       It is built from two spare flops, two inverters and a NAND2 of one spare group.
+       The interface specification gives the status sequence of a run and the poll.
+     - ``make rev2-status`` on the RTL and the ECO netlist, ``make rev2-status-selftest`` (release 1.1 must fail), ``make rev2-mutants``, bench run ``test=status``, run R13
+   * - F-2
+     - The fail bits are set one cycle before ``done`` and have the same 1,000 ps bound, so a fail path at its bound reaches the synchronizer only a few tens of picoseconds ahead of ``done``.
+     - minor
+     - The fail bits' crossing is bounded to 500 ps by the constraints of revision 2, so they settle at least 500 ps before ``done`` can arrive.
+       The sign-off's timing holds every fail path to that bound, and the layout gives them 130 to 150 ps at SS.
+     - sign-off ``slack`` and ``exceptions`` of revision 2, and the model run with a 500 ps bound on the fail bits
+   * - F-3
+     - Timing repair in the layout gave one load of version bit 29 (pin A2 of the capture gate ``u_tap._355_``) a tie cell of its own, so moving the bit's net to its unused tie in metal left that pin at 0 and the IDCODE read 32'h0BAF_A001.
+       The self-test of release 1.1 moved only bit 28, which has no such load.
+     - moderate
+     - The ECO reads the loads of each version bit from the synthesized netlist and brings each one back to the bit's net, so that the split tie is left without load.
+       Bit 30 has the same split and must be handled alike by a later revision.
+     - ``make xcheck`` on the ECO netlist (32'h2BAF_A001), sign-off ``equiv`` of revision 2, run R14

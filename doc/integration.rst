@@ -184,7 +184,7 @@ When the block's ``tdo`` drives the ``tdi`` of another TAP in a chain, both act 
 The chain must then either check hold on that path or retime ``tdo`` on the falling edge of ``tck`` at chip level.
 ``tdo`` has no high-impedance state, so it cannot share a wire with another ``tdo``.
 
-The IDCODE reads 32'h1BAF_A001 in this release.
+The IDCODE reads 32'h2BAF_A001 in release 1.2 and 32'h1BAF_A001 in release 1.1.
 Its version field (bits 31 to 28) is driven by four tie cells, so that a later revision can change it on the metal layers alone (section Metal-only changes).
 A chip that identifies the block's revision reads those four bits.
 
@@ -250,7 +250,8 @@ Their lengths are in section Figures.
   It must be 0 in functional and BIST operation, and it needs a buffer tree at chip level like any high-fanout test signal.
 * Each ``scan_out`` is gated with ``scan_en`` and stays low outside shift.
 * The TAP registers, the reset synchronizer and the synchronizers with an asynchronous reset are not on the chains.
-* The spare flops (section Metal-only changes) are not on the chains either, since every input of a spare is tied low.
+* The unused spare flops (section Metal-only changes) are not on the chains either, since every input of a spare is tied low.
+  The two spare flops that revision 2 uses are on chain 4 (section Revision 2).
 
 The scan flops have only an inverted output, and each passes it to the next, so a chain of odd length comes out inverted.
 The tester must expect:
@@ -261,8 +262,11 @@ The tester must expect:
    * - Chains
      - Flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 4, 6
+   * - 0, 2, 6
      - 850 each
+     - true
+   * - 4
+     - 852 (850 in release 1.1)
      - true
    * - 1, 3, 5, 7
      - 851 each
@@ -305,6 +309,44 @@ The IDCODE version field is set by four ``revision_bit`` cells in the TAP, one a
 
 A metal-only revision sets a bit by moving its net (``u_tap.revision[i]``) from the output of the driving tie to that of the unused tie beside it.
 No cell is added or moved, and the IDCODE then reads the new version after the next Capture-DR.
+Timing repair gave one load of bit 29 (``u_tap._355_``, pin A2) and one of bit 30 (``u_tap._357_``, pin A3) a tie cell of their own, so a revision that changes those bits must move these pins to the bit's net as well.
+
+Revision 2
+==========
+
+Release 1.2 is revision 2, a metal-only change on the layout of release 1.1.
+It changes what MBIST_STATUS shows around the end of a run, so that a poll that waits for ``running`` to fall always reads the run's outcome, and it sets the IDCODE to 32'h2BAF_A001.
+The interface specification gives the status sequence of a run and the poll.
+A test program written for release 1.1 that waits for ``done`` still works, since ``done`` still marks a finished run with valid fail bits.
+
+The change uses spare group 08, beside the TAP and the BIST engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Takes the place of
+   * - ``spare_08_0`` (``SDFHx1``)
+     - register ``u_mbist.hold_delayed``, the engine's hold a cycle late
+   * - ``spare_08_1`` (``SDFHx1``)
+     - register ``u_mbist.running``, the reported ``running``
+   * - ``spare_08_2`` (``INVx1``)
+     - the hold register's true output
+   * - ``spare_08_8`` (``NAND2x1``)
+     - the next state of ``running``
+   * - ``spare_08_3`` (``INVx1``)
+     - the true ``running``, into the first stage of the status synchronizer
+
+Both registers are clocked by the free-running ``clk`` leaf ``clknet_leaf_39_clk`` and take ``scan_en`` from the net ``scan_en_0_91``.
+They stand on scan chain 4, ahead of ``u_select_in.u_fifo_even.bist_fail``, which now takes its scan input from ``spare_08_1``.
+Chain 4 is therefore 852 registers long and still comes out true, since it gained two inversions.
+The order of every chain is delivered with the netlist (``bafa_rld_scan_chains.txt``).
+Bits 28 and 29 of the IDCODE moved to their unused ties, and pin A2 of ``u_tap._355_`` moved with bit 29.
+
+The change was routed on M1 to M4 alone, and the masks of M5 to M9 and of the vias V4 to V8 are those of release 1.1.
+The branch of the old ``running`` net that led down to the synchronizer kept its wires from M4 up, so it ends as a stub above the pin.
+The masks that changed and the figures of the change are in section Figures.
+The LEF abstract of release 1.2 equals that of release 1.1 in size, pins and supply pins.
 
 Power and drop
 ==============

@@ -270,7 +270,7 @@ Test-Logic-Reset, entered from ``trst_n`` or from five ``tck`` cycles with ``tms
 
 Data registers shift from ``tdi`` towards bit 0, and bit 0 leaves first on ``tdo``.
 
-.. list-table:: IDCODE (32'h1BAF_A001)
+.. list-table:: IDCODE (32'h2BAF_A001)
    :header-rows: 1
 
    * - Bits
@@ -278,7 +278,7 @@ Data registers shift from ``tdi`` towards bit 0, and bit 0 leaves first on ``tdo
      - Value
    * - 31 to 28
      - version
-     - 0x1
+     - 0x2 (0x1 in release 1.1)
    * - 27 to 12
      - part number
      - 0xBAFA
@@ -317,7 +317,7 @@ A run with every macro selected takes about 4,500 ``clk`` cycles.
      - Meaning
    * - 0
      - ``running``
-     - the engine holds the macros
+     - the engine holds the macros, from one ``clk`` cycle after the start until two cycles after their release
    * - 1
      - ``done``
      - the last run finished, and the fail bits are valid
@@ -333,6 +333,58 @@ A refused start leaves ``done`` and ``fail`` clear and sets ``refused``.
 An aborted run leaves all three clear.
 ``rst_n`` clears the status as well.
 Each status bit passes a two-stage synchronizer on ``tck``, so it is seen up to three ``tck`` cycles after it changes on ``clk``.
+
+The engine takes the macros at the ``clk`` edge at which it sees the start, and releases them at the edge at which the run finishes, is refused or is aborted.
+The status of a run follows this sequence on ``clk``.
+
+.. list-table:: MBIST_STATUS during a run
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - Finished run
+     - Refused start
+     - Aborted run
+   * - start seen (S)
+     - ``done``, ``refused`` and ``fail`` cleared
+     - the same
+     - the same
+   * - S + 1
+     - ``running`` rises
+     - ``running`` rises
+     - ``running`` rises
+   * - idle check, 1 to 4 cycles
+     - datapath idle, the run goes on
+     - datapath busy, the macros are released (R) and ``refused`` rises
+     - ``start`` seen low at any edge before the end, the macros are released (R)
+   * - last read compared
+     - ``fail`` set, one cycle before R
+     -
+     -
+   * - release (R)
+     - ``done`` rises
+     - (at the refusal)
+     - all clear
+   * - R + 2
+     - ``running`` falls
+     - ``running`` falls
+     - ``running`` falls
+
+``done`` and ``refused`` therefore settle two ``clk`` cycles before ``running`` can fall, and each of these crossings is bounded to one ``clk`` cycle.
+The fail bits are set a cycle before ``done`` and their crossing is bounded to 500 ps, so they settle at the synchronizers at least 500 ps before ``done`` can arrive.
+Whatever value a synchronizer takes near a ``tck`` edge, a read that shows ``running`` low holds the outcome of the run.
+
+Integration and the tester read the result of a run with this poll:
+
+1. Raise ``start`` in MBIST_CTRL.
+2. Select MBIST_STATUS and read it until ``running`` is 0.
+3. That read gives the outcome: ``done`` is a finished run with its fail bits, ``refused`` is a refused start, and all clear is an aborted run (``start`` lowered during the run, or ``rst_n``).
+4. Lower ``start`` before the next run.
+
+The instruction must be changed between the first two steps, so the first status read comes at least nine ``tck`` cycles after the start, long after the idle check.
+A refused start holds ``running`` high for only about two ``clk`` cycles, so the poll usually sees it low at the first read.
+
+In release 1.1 ``running`` is the engine's run register, which rises after the idle check and falls at the release edge together with the rise of ``done``.
+A read near that edge can show a finished run as all clear, so the poll above needs revision 2.
 
 .. list-table:: Macros in the mask and the fail bits
    :header-rows: 1

@@ -463,6 +463,8 @@ The engine runs March C- (ten operations a word) over the macros selected by its
 Macros of one size are tested together, the six buffer macros first, then the two index pages and the two FIFO macros.
 Its controls come from the TAP through synchronizers, and its results go back the same way.
 The order of the macros in the mask and the fail bits is given with the TAP registers in the interface specification.
+From revision 2 on, the reported ``running`` is a register that covers the engine's hold of the macros and falls two cycles after their release, where ``done`` and ``refused`` are set, so that a read that shows ``running`` low also shows the run's outcome.
+The fail bits are set a cycle before ``done``, and their crossing is bounded to 500 ps against the others' 1,000 ps, so they settle at least 500 ps before ``done`` at the synchronizers.
 
 * A run starts on a 0 to 1 change of the synchronized start bit.
   The history register resets to 1, so a start bit that is already high when ``rst_n`` ends starts nothing.
@@ -994,7 +996,8 @@ The own figures (``make figures``) give each standard cell's distance to its nea
 
 A change that uses a spare first clears the mark on the group's tie net, since the layout database refuses a new connection to a marked net.
 It then moves the spare's inputs from the tie net into the logic and reroutes the changed nets, as the ECO round does.
-A used group no longer counts as full, so the figure applies to the layout as released.
+A used group no longer counts as full.
+On a layout that a change has used, the figures name the used groups and the cells whose nearest full group moved, and the same reach applies over the full groups left.
 
 Revision field
 --------------
@@ -1005,5 +1008,32 @@ Synthesis keeps both ties and the bit's net, so that the capture logic reads the
 
 A metal-only revision moves a bit's net from the output pin of ``u_tie`` to that of ``u_spare_tie`` and routes the few microns between them.
 No cell is added or moved.
-The field reads 0x1 in this release.
-The four-state testbench reads the IDCODE after reset on the RTL and on the final netlist and fails unless it is 32'h1BAF_A001, and its self-test moves bit 28 to its open tie in a copy of the netlist and must read 32'h0BAF_A001.
+The field read 0x1 in release 1.1 and reads 0x2 in release 1.2.
+The four-state testbench reads the IDCODE after reset on the RTL and on the final netlist and fails unless it is 32'h1BAF_A001 (32'h2BAF_A001 with the patches of revision 2), and its self-test moves bit 28 to its open tie in a copy of the netlist and must read 32'h0BAF_A001.
+
+Timing repair in the layout still gave one load of bit 29 and one of bit 30 a tie cell of their own, because the layout database did not keep synthesis's mark on the bit nets.
+A revision therefore takes the loads of each bit from the synthesized netlist and moves every one that left the bit's net back onto it.
+
+Revision 2
+----------
+
+Revision 2 changes the status that the BIST engine reports to the TAP (section Memory BIST) and sets the version field to 2, on the metal layers of release 1.1's layout.
+Release 1.1's RTL, testbench, constraints and flow stay as they are, so that the release still builds and signs off on its own.
+The changes stand as patches in ``eco/rev2``, which the build applies to a copy of the sources, and the patched RTL is synthesized as the reference for the equivalence check.
+
+The ECO script (``eco/rev2/eco.tcl``) starts from release 1.1's filled database:
+
+* It takes the spare group nearest to the BIST hold register and the running synchronizer whose loss leaves every cell within reach of a full group, by the spare cells' own rule.
+  That is group 08, 3 um away.
+* It builds the stretch from two of the group's flops, two inverters and a NAND2, with each flop storing the value of the RTL register that it replaces.
+* It clocks the two flops from the free-running ``clk`` leaf that clocks the nearest scan register, takes the nearest net of the scan enable tree, and joins them to the chain ahead of that register.
+* It moves version bits 28 and 29 to their other ties, with their split loads.
+* It routes only the touched nets, on M1 to M4, in one incremental session of the global and detailed routers.
+
+The router still removes the whole branch of a net that lost a pin, and the old ``running`` net reached the synchronizer from an M7 trunk.
+The branch's wires on the held layers are therefore put back as a stub (``eco/rev2/held_wires.py``), with the via at its foot and a patch that gives that via's M4 pad the layer's minimum area.
+Held this way, the change alters M2 to M4 and V1 to V3 alone.
+The script then checks the wiring, writes the database, DEF, netlist and SPEF, and traces the scan chains from the layout.
+
+The hold into the new registers and their scan paths is met without spare buffers (run R15 in ``runs/``).
+

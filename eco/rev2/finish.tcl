@@ -84,7 +84,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   puts $stitch [format "%-12s %-12s %5d flops, %s to %s" "scan_in\[$chain\]" "scan_out\[$chain\]" [llength $order] \
     [lindex $order 0] [lindex $order end]]
-  puts $chain_file "chain $chain [llength $order]"
+  puts $chain_file "chain $chain: [llength $order] registers from scan_in\[$chain\] to scan_out\[$chain\]"
   foreach name $order {
     puts $chain_file "  $name"
   }
