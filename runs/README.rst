@@ -169,4 +169,4 @@ R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``, R06 ``r06_hold_base
 R07 ``r07_hold_by_margin.rst``, R08 ``r08_setup_margin.rst``, R09 ``r09_closure_signoff.rst``,
 R10 ``r10_release.rst`` with ``r10_worst_paths.txt`` and ``r10_bump_current.txt``, R11
 ``r11_spares_and_sram_hold.rst``, R12 ``r12_release.rst`` with ``r12_worst_paths.txt``,
-``r12_bump_current.txt``, R13 ``r13_status_poll_on_1_1.rst``.
+``r12_bump_current.txt`` and the drop maps ``ir_vdd.png`` and ``ir_vss.png``, R13 ``r13_status_poll_on_1_1.rst``.
