@@ -34,11 +34,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The change routes 13 nets: five new ones, and eight that gain or lose pins. The two empty nets
-# of the moved version ties have no wire.
+# The change routes 14 nets: five new ones, and nine that gain or lose pins (the split tie of bit 29
+# among them). The two empty nets of the moved version ties have no wire.
 [[goal]]
 figure = "nets_rerouted"
-max = 13
+max = 14
 
 # POWER
 [power]
@@ -101,7 +101,7 @@ reason = "the BIST mask and invert bits change only while start is low and are c
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.*"]
-reason = "BIST status reaches tck through two-stage synchronizers; done and refused settle a clk cycle before running can fall, and the fail bits, bounded to 500 ps, before done"
+reason = "BIST status reaches tck through two-stage synchronizers, with done and refused settled a clk cycle before running can fall and the fail bits, bounded to 500 ps, before done"
 
 [[crossing]]
 scheme = "synchroniser"
