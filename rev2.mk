@@ -85,3 +85,11 @@ REV2_OWN_CHECKS := scan-sim xcheck bist-sim bist-select figures rev2-status rev2
 rev2-own-checks: rev2-eco
 	$(MAKE) --no-print-directory own-checks FINAL_DIR=$(REV2_FLOW) OWN_DIR=$(REV2_OWN_DIR) SRC=$(REV2_SRC)/ \
 	  OWN_CHECKS="$(REV2_OWN_CHECKS)"
+
+# PICTURE
+# The unit map of the ECO layout, for the README.
+.PHONY: rev2-picture
+rev2-picture: $(REV2_FLOW)/fill_units.png
+
+$(REV2_FLOW)/fill_units.png: $(REV2_FLOW)/fill.def flow/unit_map.py
+	$(PYTHON) flow/unit_map.py --def $(REV2_FLOW)/fill.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --png $@
