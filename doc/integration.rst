@@ -272,7 +272,7 @@ The tester must expect:
      - 851 each
      - inverted
 
-The shift simulation on the final netlist of run R12 (``make scan-sim``) loads a pattern into every chain at 10 ns with ``scan_en`` at 1 and finds it at ``scan_out`` after 850 or 851 shifts, 302 bits a chain, with the inversions above.
+The shift simulation on the final netlist of run R15 (``make rev2-own-checks``, check ``scan-sim``) loads a pattern into every chain at 10 ns with ``scan_en`` at 1 and finds it at ``scan_out`` after 850, 851 or 852 shifts, with the inversions above.
 
 Metal-only changes
 ==================
@@ -366,7 +366,7 @@ Figures
 =======
 
 Every measured figure that integration uses stands here, with the run that gave it, and the rest of these notes refer to this table.
-The figures come from the release run R12 on commit ``3dc26c8``, recorded in ``runs/``.
+The figures of release 1.2 come from its release run R15 on commit ``a36b3fe``, recorded in ``runs/``, and release 1.1's from run R12 on commit ``3dc26c8`` where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -381,10 +381,12 @@ The figures come from the release run R12 on commit ``3dc26c8``, recorded in ``r
      - 13.8 ps at most (SS)
    * - worst setup slack at SS, ``func`` and ``mbist``
      - +69.1 ps
+   * - worst setup slack at SS, ``shift``
+     - +323.0 ps, on the fail bits' 500 ps crossing bound (+618.3 ps in release 1.1)
    * - worst hold slack, FF and SS
-     - +6.0 ps and +25.2 ps
+     - +5.9 ps and +25.2 ps (+6.0 ps and +25.2 ps in release 1.1)
    * - worst hold slack at the SRAM inputs, FF and SS
-     - +22.6 ps and +111.9 ps
+     - +22.6 ps and +111.9 ps (run R12, on release 1.1, whose SRAM inputs revision 2 does not touch)
    * - power at the workload, SRAM estimates included
      - 90.9 mW
    * - of which the ten macros
@@ -404,14 +406,16 @@ The figures come from the release run R12 on commit ``3dc26c8``, recorded in ``r
    * - bumps used
      - 15 (8 VDD, 7 VSS)
    * - scan chains
-     - eight, of 850 and 851 flops (6,804 in all)
+     - eight, of 850 and 851 registers and chain 4 of 852 (6,806 in all; 6,804 in release 1.1)
    * - spare cells
-     - 61 groups, 1,037 instances (2.9% of the 35,525 standard cells)
+     - 61 groups, 1,037 instances (2.9% of the 35,525 standard cells), group 08 used by revision 2
    * - largest distance from a cell to a full spare group
      - 23.8 um (30 um allowed), 18.2 um in the weighted units (20 um allowed)
+   * - masks changed by revision 2
+     - M1, M2, M3, M4, V1, V2, V3; 14 nets rerouted, no cell added, removed, resized or moved
 
 Each bump's current is the sum of the drop analysis's segment currents that leave its feed points.
-``make ir-maps RUN=R12`` (or ``make bump-current RUN=R12`` alone) writes every bump's current at the workload and at 1.25 times, with its share of the rail, to ``runs/r12_bump_current.txt`` and ``runs/r12_bump_current.csv``.
+``make ir-maps`` (or ``make bump-current`` alone) writes every bump's current at the workload and at 1.25 times, with its share of the rail, to ``runs/r15_bump_current.txt`` and ``runs/r15_bump_current.csv`` for run R15.
 The bumps do not share the current evenly.
 Those at x = 22.5, 67.5 and 202.5 um stand over or beside the SRAMs and carry the most, while those over the standard cells at x = 112.5 and 157.5 um carry as little as 7.6 mA (VDD) and 8.2 mA (VSS).
 
@@ -421,7 +425,7 @@ The SRAM inputs have +22.6 ps of hold at FF at the least, above the 20 ps margin
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+``make handoff`` builds every view of release 1.2 from a clean checkout into ``build/handoff/``, with the order of the scan chains (``bafa_rld_scan_chains.txt``), and ``make handoff-1.1`` those of release 1.1 into ``build/handoff_1.1/``.
 
 .. list-table::
    :header-rows: 1

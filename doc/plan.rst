@@ -992,7 +992,8 @@ In the release layout (run R12) the cover gives 61 groups, 1,037 instances or 2.
 The spare cells and their tie nets are marked so that no repair removes, resizes or buffers them.
 A spare flop's clock, data, scan input and scan enable are all on the tie net, so it is on no clock tree and no scan chain.
 The flow's constraint check accepts an unclocked register only when it is such a spare, and the chain checks pass only flops of that name whose pins are all tied.
-The own figures (``make figures``) give each standard cell's distance to its nearest full group, fail above either reach, and fail on a group that lacks a member, has a member of another master or has an input off its tie net.
+The own figures (``make figures``) give each standard cell's distance to its nearest full group, fail above either reach, and fail on a group that lacks a member, has a member of another master, or has an open input or an undriven tie net.
+A group whose cells reach design nets counts as used rather than full, and the figures name it.
 
 A change that uses a spare first clears the mark on the group's tie net, since the layout database refuses a new connection to a marked net.
 It then moves the spare's inputs from the tie net into the logic and reroutes the changed nets, as the ECO round does.

@@ -163,10 +163,29 @@ Area is that of cells, taps and macros, with the utilization of the core where i
      -
      -
      -
+   * - R14 revision 2 ECO and trial
+     - ``933ad3a``
+     - ECO, full sign-off of revision 2 (FAIL: IDCODE bit 29, unlisted crossing, old bench)
+     - +69.1
+     - 0
+     - +5.9
+     - 0
+     - 0 (11 dead ends of the stub)
+     - 18,421 (51.5%)
+   * - R15 release 1.2
+     - ``a36b3fe``
+     - GDS, ECO, full sign-off of both releases (PASS, lock and record applied), hand-off views
+     - +69.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 18,421 (51.5%)
 
 Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
 R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``, R06 ``r06_hold_baseline.rst``,
 R07 ``r07_hold_by_margin.rst``, R08 ``r08_setup_margin.rst``, R09 ``r09_closure_signoff.rst``,
 R10 ``r10_release.rst`` with ``r10_worst_paths.txt`` and ``r10_bump_current.txt``, R11
 ``r11_spares_and_sram_hold.rst``, R12 ``r12_release.rst`` with ``r12_worst_paths.txt``,
-``r12_bump_current.txt`` and the drop maps ``ir_vdd.png`` and ``ir_vss.png``, R13 ``r13_status_poll_on_1_1.rst``.
+``r12_bump_current.txt`` and the drop maps ``ir_vdd.png`` and ``ir_vss.png``, R13 ``r13_status_poll_on_1_1.rst``, R14 ``r14_rev2_eco.rst``, R15 ``r15_release.rst`` with
+``r15_worst_paths.txt``, ``r15_masks.txt``, ``r15_bump_current.txt`` and the drop maps.
