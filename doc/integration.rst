@@ -316,7 +316,15 @@ Revision 2
 
 Release 1.2 is revision 2, a metal-only change on the layout of release 1.1.
 It changes what MBIST_STATUS shows around the end of a run, so that a poll that waits for ``running`` to fall always reads the run's outcome, and it sets the IDCODE to 32'h2BAF_A001.
-The interface specification gives the status sequence of a run and the poll.
+The interface specification gives the status sequence of a run.
+A test program and the tester read a run's result with this poll:
+
+1. Raise ``start`` in MBIST_CTRL.
+2. Select MBIST_STATUS and read it until ``running`` is 0.
+3. Take that read's outcome: ``done`` with the fail bits for a finished run, ``refused`` for a refused start, all clear for an aborted run.
+4. Lower ``start`` before the next run.
+
+``running`` is 1 from one ``clk`` cycle after the start until two cycles after the macros are released, and a refused start holds it for only about two cycles, so the first read usually shows it low.
 A test program written for release 1.1 that waits for ``done`` still works, since ``done`` still marks a finished run with valid fail bits.
 
 The change uses spare group 08, beside the TAP and the BIST engine:
