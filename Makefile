@@ -153,25 +153,12 @@ $(FLOW_DIR)/bafa_rld.gds: $(FLOW_DIR)/fill.odb flow/gds.py
 # the same eight that the release runs used.
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
-# Release 1.1 is signed off first and revision 2, its ECO, after it, each followed by its own checks.
-# Any failure fails the target, after every step has run.
-.PHONY: signoff-1.1 signoff-rev2
-signoff: $(FLOW_DIR)/bafa_rld.gds check rev2-eco rev2-synth
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-rev2 || status=1; \
-	exit $$status
-
-signoff-1.1: $(FLOW_DIR)/bafa_rld.gds check
+# The layout is signed off with its own checks. Any failure fails the target, after every step has
+# run.
+signoff: $(FLOW_DIR)/bafa_rld.gds check
 	@status=0; \
 	$(SIGNOFF) run signoff/bafa_rld.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
-
-signoff-rev2: rev2-eco rev2-synth
-	@status=0; \
-	$(SIGNOFF) run signoff/bafa_rld_rev2.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/rev2 || status=1; \
-	$(MAKE) --no-print-directory rev2-own-checks || status=1; \
 	exit $$status
 
 # Timing and electrical limits alone, for a quick look between layouts.
@@ -184,7 +171,7 @@ signoff-slack: $(FLOW_DIR)/bafa_rld.gds
 # cells, so that the floorplan and scan check sees every cell in a legal site.
 CI_DIR := $(BUILD_DIR)/ci
 CI_THREADS := 8
-CI_STEPS := function flow equiv early layout rev2
+CI_STEPS := function flow equiv early layout
 
 # The stages source the flow checks, so a change to them runs the stages again.
 $(addprefix $(FLOW_DIR)/,floorplan.sum pdn.sum scan_swap.sum place.sum scan_stitch.sum spares.sum detail.sum): flow/checks.tcl
@@ -216,11 +203,6 @@ ci-early:
 
 ci-layout:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) check
-
-# Revision 2's patched sources stand in the main build folder, where its configuration finds them.
-ci-rev2:
-	$(MAKE) --no-print-directory rev2-src
-	$(SIGNOFF) run signoff/bafa_rld_rev2.toml -j $(CI_THREADS) --only lock,design,bench --out $(CI_DIR)/rev2
 
 # OWN CHECKS
 # Scan shift, four-state outputs and memory BIST on the netlist of the filled layout, and the
@@ -563,6 +545,3 @@ bump-current-selftest: $(SIGNOFF_FULL)/report.json checks/bump_current.py
 	  --csv $(BUMP_TEST_DIR)/cut.csv --table $(BUMP_TEST_DIR)/cut.txt > $(BUMP_TEST_DIR)/cut.log
 	grep '^FAIL line .* has no line end' $(BUMP_TEST_DIR)/cut.log
 
-include rev2.mk
-include rev2_tests.mk
-include rev2_layout.mk

@@ -65,7 +65,8 @@
       "+test=reset",
       "+test=bist",
       "+test=columns",
-      "+test=stall +seed=3"
+      "+test=stall +seed=3",
+      "+test=status"
     ]
   },
   "spec": "doc/plan.rst",

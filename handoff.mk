@@ -2,26 +2,12 @@
 # Every view that chip integration takes, built from a release's final layout, which is the filled
 # database and its GDS. Liberty and SDC come for each mode at SS and FF.
 
-# RELEASES
-# Release 1.2 is the ECO layout of revision 2 with its patched constraints, and release 1.1 the
-# layout of the release flow with the committed ones. The views below belong to the release whose
-# layout FINAL_DIR names, so each release is built by a make of its own.
-HANDOFF_LAYOUT_1.1 := $(FLOW_DIR)
-HANDOFF_LAYOUT_1.2 := $(BUILD_DIR)/rev2/flow
-HANDOFF_DIR_1.1 := $(BUILD_DIR)/handoff_1.1
-HANDOFF_DIR_1.2 := $(BUILD_DIR)/handoff
-HANDOFF_SDC_DIR_1.1 := constraints
-HANDOFF_SDC_DIR_1.2 := $(BUILD_DIR)/rev2/src/constraints
-HANDOFF_SOURCES_1.2 := $(BUILD_DIR)/rev2/src/design.json
-HANDOFF_RELEASE ?= $(if $(filter $(HANDOFF_LAYOUT_1.1),$(FINAL_DIR)),1.1,1.2)
-HANDOFF_OTHER := $(filter-out $(HANDOFF_RELEASE),1.1 1.2)
-
-# $(1): release, $(2): targets.
-handoff_release = $(MAKE) --no-print-directory FINAL_DIR=$(HANDOFF_LAYOUT_$(1)) HANDOFF_RELEASE=$(1) $(2)
-
-HANDOFF_DIR := $(HANDOFF_DIR_$(HANDOFF_RELEASE))
+# RELEASE
+# The views belong to the layout that FINAL_DIR names, timed with the committed constraints.
+HANDOFF_RELEASE := 2.0
+HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_SDC_DIR := $(HANDOFF_SDC_DIR_$(HANDOFF_RELEASE))
+HANDOFF_SDC_DIR := constraints
 HANDOFF_MODES := func shift mbist
 HANDOFF_CORNERS := ss ff
 HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
@@ -34,18 +20,10 @@ HANDOFF_LIBERTY := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/bafa_rld_$(vie
 HANDOFF_SDC := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/bafa_rld_$(view).sdc)
 HANDOFF_LEF_CHECK := $(HANDOFF_DIR)/lef_check.txt
 HANDOFF_TIMING_CHECK := $(HANDOFF_DIR)/timing_check.txt
-HANDOFF_LEF_COMPARE := $(HANDOFF_DIR_1.2)/lef_compare.txt
 
-.PHONY: handoff handoff-1.1 handoff-views handoff-gds handoff-netlist handoff-spef handoff-lef handoff-liberty \
-  handoff-sdc handoff-lef-check handoff-timing-check handoff-lef-selftest handoff-lef-compare \
-  handoff-lef-compare-selftest
-handoff:
-	$(call handoff_release,1.2,handoff-views)
-
-handoff-1.1:
-	$(call handoff_release,1.1,handoff-views)
-
-handoff-views: $(HANDOFF_DIR)/MANIFEST.csv
+.PHONY: handoff handoff-gds handoff-netlist handoff-spef handoff-lef handoff-liberty \
+  handoff-sdc handoff-lef-check handoff-timing-check handoff-lef-selftest
+handoff: $(HANDOFF_DIR)/MANIFEST.csv
 handoff-gds: $(HANDOFF_GDS)
 handoff-netlist: $(HANDOFF_NETLISTS)
 handoff-spef: $(HANDOFF_SPEF)
@@ -54,7 +32,6 @@ handoff-liberty: $(HANDOFF_LIBERTY)
 handoff-sdc: $(HANDOFF_SDC)
 handoff-lef-check: $(HANDOFF_LEF_CHECK)
 handoff-timing-check: $(HANDOFF_TIMING_CHECK)
-handoff-lef-compare: $(HANDOFF_LEF_COMPARE)
 
 # GDS
 # The merged layout that the sign-off reads, with the SRAMs as the kit's abstracts.
@@ -124,11 +101,10 @@ HANDOFF_PORTS := s_chunk_tvalid s_chunk_tdata[0] s_chunk_tdata[255] s_chunk_trea
   scan_en scan_in[0] scan_out[0] tdi tms tdo
 HANDOFF_TIMING_INPUTS := $(FINAL_DIR)/fill.odb $(HANDOFF_SPEF) flow/handoff_timing.tcl flow/handoff_slacks.tcl \
   flow/platform.tcl flow/settings.tcl
-# The patched copy of release 1.2 is made again whenever any source changes, so the views follow
-# the digest of the constraints rather than their dates.
+# The views follow the digest of the constraints rather than their dates.
 HANDOFF_CONSTRAINTS := $(HANDOFF_WORK)/constraints.sum
 
-$(HANDOFF_CONSTRAINTS): $(HANDOFF_SOURCES_$(HANDOFF_RELEASE)) $(wildcard $(HANDOFF_SDC_DIR)/*.sdc) FORCE
+$(HANDOFF_CONSTRAINTS): $(wildcard $(HANDOFF_SDC_DIR)/*.sdc) FORCE
 	@mkdir -p $(dir $@)
 	@sha256sum $(HANDOFF_SDC_DIR)/*.sdc > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -181,45 +157,13 @@ $(HANDOFF_TIMING_CHECK): $(HANDOFF_SLACKS) flow/handoff_timing_check.py
 .SECONDARY: $(HANDOFF_SLACKS) $(foreach view,$(HANDOFF_VIEWS),$(addprefix $(HANDOFF_WORK)/$(view)/, \
   raw.sdc references.txt no_drive.sdc ports_only.sdc))
 
-# LEF AGAINST THE RELEASE BEFORE
-# Release 1.2 changes metal inside the block alone, so its abstract must equal that of release 1.1
-# in size, pins and supply straps. Each release's LEF comes from a make of its own.
-$(HANDOFF_DIR_$(HANDOFF_OTHER))/bafa_rld.lef: FORCE
-	$(call handoff_release,$(HANDOFF_OTHER),handoff-lef)
-
-$(HANDOFF_LEF_COMPARE): $(HANDOFF_DIR_1.2)/bafa_rld.lef $(HANDOFF_DIR_1.1)/bafa_rld.lef flow/handoff_lef_compare.py
-	$(PYTHON) flow/handoff_lef_compare.py --old $(word 2,$^) --new $< --report $@
-
-# The comparison must fail on a copy of the release 1.2 LEF with one pin moved onto its neighbour.
-HANDOFF_COMPARE_SELFTEST := $(HANDOFF_DIR_1.2)/work/compare_selftest
-
-handoff-lef-compare-selftest: $(HANDOFF_DIR_1.2)/bafa_rld.lef $(HANDOFF_DIR_1.1)/bafa_rld.lef flow/handoff_lef_compare.py
-	@mkdir -p $(HANDOFF_COMPARE_SELFTEST)
-	$(PYTHON) flow/handoff_lef.py move-pin --pin sel_valid --onto sel_ready $< $(HANDOFF_COMPARE_SELFTEST)/moved.lef
-	! $(PYTHON) flow/handoff_lef_compare.py --old $(word 2,$^) --new $(HANDOFF_COMPARE_SELFTEST)/moved.lef \
-	  --report $(HANDOFF_COMPARE_SELFTEST)/moved.txt > /dev/null
-	grep '^LEF FAIL pin sel_valid has shapes' $(HANDOFF_COMPARE_SELFTEST)/moved.txt
-
-# SCAN CHAINS
-# Release 1.2 adds two registers to chain 4, so its netlist comes with the order of every chain,
-# from scan input to scan output, as the ECO traced it in the layout.
-HANDOFF_CHAINS := $(HANDOFF_DIR_1.2)/bafa_rld_scan_chains.txt
-
-.PHONY: handoff-chains
-handoff-chains: $(HANDOFF_CHAINS)
-
-$(HANDOFF_CHAINS): $(HANDOFF_LAYOUT_1.2)/scan_chains.txt
-	@mkdir -p $(dir $@)
-	cp $< $@
-
 # MANIFEST
 # Every file with its size and digest, the release, the commit that it was built from and the
 # target that builds it. It is written on every run, so that the commit is the current one.
 HANDOFF_ENTRIES := $(addprefix handoff-gds=,$(HANDOFF_GDS)) $(addprefix handoff-netlist=,$(HANDOFF_NETLISTS)) \
   $(addprefix handoff-spef=,$(HANDOFF_SPEF)) $(addprefix handoff-lef=,$(HANDOFF_LEF)) \
   $(addprefix handoff-liberty=,$(HANDOFF_LIBERTY)) $(addprefix handoff-sdc=,$(HANDOFF_SDC)) \
-  $(addprefix handoff-lef-check=,$(HANDOFF_LEF_CHECK)) $(addprefix handoff-timing-check=,$(HANDOFF_TIMING_CHECK)) \
-  $(if $(filter 1.2,$(HANDOFF_RELEASE)),handoff-lef-compare=$(HANDOFF_LEF_COMPARE) handoff-chains=$(HANDOFF_CHAINS))
+  $(addprefix handoff-lef-check=,$(HANDOFF_LEF_CHECK)) $(addprefix handoff-timing-check=,$(HANDOFF_TIMING_CHECK))
 
 $(HANDOFF_DIR)/MANIFEST.csv: $(foreach entry,$(HANDOFF_ENTRIES),$(lastword $(subst =, ,$(entry)))) \
   flow/handoff_manifest.py FORCE

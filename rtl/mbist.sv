@@ -77,6 +77,7 @@ module mbist (
   logic read_value;
   logic last_of_group;
   logic more_groups;
+  logic hold_delayed;
 
   assign rst = !rst_n;
 
@@ -262,6 +263,13 @@ module mbist (
     endcase
   end
 
-  assign running = bist_active;
+  // STATUS STRETCH
+  // running rises a cycle after the engine takes the macros and falls two cycles after it releases
+  // them, so that done and refused reach the tck synchronizers a whole cycle ahead of its fall. The
+  // registers have no reset, since the held engine clears them in the two cycles after reset.
+  always_ff @(posedge clk) begin
+    hold_delayed <= bist_hold;
+    running <= bist_hold | hold_delayed;
+  end
 
 endmodule

@@ -40,7 +40,7 @@ module tap (
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] MBIST_CTRL = 4'b1000;
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
-  localparam logic [3:0] REVISION = 4'h1;          // set by tie cells, changed in metal only
+  localparam logic [3:0] REVISION = 4'h2;          // set by tie cells, changed in metal only
   localparam logic [27:0] IDCODE_BASE = 28'hBAF_A001;     // part number, manufacturer, fixed 1
 
   tap_state_e state;

@@ -64,14 +64,15 @@ module bist_sim_tb;
     forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
   end
 
-  // One BIST run: start low, then high with the mask, and MBIST_STATUS polled until done.
+  // One BIST run: start low, then high with the mask, and MBIST_STATUS polled until running is low.
+  // That read holds the outcome, since running falls two clk cycles after done rises.
   task automatic run_bist(logic [9:0] mask, bit invert, logic [9:0] expected_fail, string what);
     logic [12:0] status;
     tap_write_control(1'b0, mask, invert);
     tap_write_control(1'b1, mask, invert);
     for (int poll = 0; poll < STATUS_POLLS; poll++) begin
       tap_read_status(status);
-      if (status[1] === 1'b1) begin
+      if (status[0] === 1'b0) begin
         break;
       end
     end
