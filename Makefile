@@ -12,7 +12,7 @@ include handoff.mk
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # Synthesis and layout time the func constraints and the files that they source; the other modes are
 # only the sign-off's.
-SDC_FILES := constraints/func.sdc constraints/common.sdc constraints/datapath.sdc constraints/tck_reset.sdc
+SDC_FILES := constraints/func.sdc constraints/common.sdc constraints/datapath.sdc constraints/tck_reset.sdc constraints/grade.sdc
 SETTINGS := flow/platform.tcl flow/settings.tcl flow/load.tcl
 
 .DELETE_ON_ERROR:
@@ -165,6 +165,16 @@ signoff: $(FLOW_DIR)/bafa_rld.gds check
 signoff-slack: $(FLOW_DIR)/bafa_rld.gds
 	$(SIGNOFF) run signoff/bafa_rld.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD_DIR)/signoff/slack
 
+# GRADES
+# The 1.2 GHz grade's sign-off reads design_1g2.json, which is design.json with clk at 833 ps,
+# written by checks/design_grade.py. The check fails when the committed copy is out of date.
+.PHONY: design-grade design-grade-check
+design-grade:
+	$(PYTHON) checks/design_grade.py
+
+design-grade-check:
+	$(PYTHON) checks/design_grade.py --check
+
 # CI
 # Every step runs even when one before it fails, and the summary gives each step's result and time.
 # The layout stages run in a build folder of their own and go on to detailed placement and the spare
@@ -191,6 +201,8 @@ ci:
 
 ci-function:
 	$(SIGNOFF) run signoff/bafa_rld.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	$(MAKE) --no-print-directory design-grade-check
+	$(SIGNOFF) run signoff/bafa_rld_1g2.toml -j $(CI_THREADS) --only lock,design,bench --out $(CI_DIR)/function_1g2
 
 ci-flow:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) THREADS=$(CI_THREADS) spares
@@ -456,6 +468,11 @@ eco-noop-selftest: $(FLOW_DIR)/eco.odb
 	! grep -qx 'cells added 0, resized 0, removed 0' $(ECO_CHECK_DIR)/eco_repaired_changes.rpt
 	awk '/^nets routed again/ { exit !($$4 > 0 && $$4 <= 50) }' $(ECO_CHECK_DIR)/eco_repaired_changes.rpt
 
+# GRADE
+# The reports below time the layout at one grade's clk period, the 1.2 GHz grade's unless
+# CLK_PERIOD_PS names the other (1000).
+CLK_PERIOD_PS ?= 833
+
 # WORST PATHS
 # The ten worst setup and hold paths of each mode on the filled layout, with the units that each
 # passes and the distance that it covers, in a session a mode.
@@ -464,7 +481,8 @@ PATH_MODES := func shift mbist
 paths: $(FINAL_DIR)/fill.odb checks/worst_paths.tcl
 	@mkdir -p $(OWN_DIR)
 	@for mode in $(PATH_MODES); do \
-	  $(call own_layout_run,checks/worst_paths.tcl,$(OWN_DIR)/paths_$$mode.log,MODE=$$mode REPORT=$(OWN_DIR)/paths_$$mode.rpt) \
+	  $(call own_layout_run,checks/worst_paths.tcl,$(OWN_DIR)/paths_$$mode.log,MODE=$$mode CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
+	    REPORT=$(OWN_DIR)/paths_$$mode.rpt) \
 	    || { tail -5 $(OWN_DIR)/paths_$$mode.log; exit 1; }; \
 	done
 
@@ -482,7 +500,7 @@ sram-hold: $(SRAM_HOLD_INPUTS)
 	  for pair in $(SRAM_HOLD_MARGINS); do \
 	    corner=$${pair%%:*}; \
 	    log=$(OWN_DIR)/sram_hold_$${mode}_$$corner.log; \
-	    $(call own_layout_run,checks/sram_hold.tcl,$$log,MODE=$$mode CORNER=$$corner HOLD_MARGIN=$${pair#*:} \
+	    $(call own_layout_run,checks/sram_hold.tcl,$$log,MODE=$$mode CORNER=$$corner HOLD_MARGIN=$${pair#*:} CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
 	      REPORT=$(OWN_DIR)/sram_hold_$${mode}_$$corner.rpt) || { tail -5 $$log; exit 1; }; \
 	    grep -h "^$$mode $$corner " $$log; \
 	  done; \
@@ -491,7 +509,7 @@ sram-hold: $(SRAM_HOLD_INPUTS)
 # The worst pin of run R10 loses its net, so no hold path reaches it.
 sram-hold-selftest: $(SRAM_HOLD_INPUTS)
 	@mkdir -p $(OWN_DIR)/selftest
-	! $(call own_layout_run,checks/sram_hold.tcl,$(OWN_DIR)/selftest/sram_hold.log,MODE=func CORNER=FF HOLD_MARGIN=20 \
+	! $(call own_layout_run,checks/sram_hold.tcl,$(OWN_DIR)/selftest/sram_hold.log,MODE=func CORNER=FF HOLD_MARGIN=20 CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
 	  REPORT=$(OWN_DIR)/selftest/sram_hold.rpt DAMAGE_SRAM_PIN='u_run_index.g_page[1].u_page.u_macro/wd_in[62]')
 	grep 'no hold path to 1 SRAM pins' $(OWN_DIR)/selftest/sram_hold.log
 

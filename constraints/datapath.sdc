@@ -8,9 +8,13 @@ set_output_delay {*}$clk_ref -max 400 [get_ports s_chunk_tready]
 set_output_delay {*}$clk_ref -min 0 [get_ports s_chunk_tready]
 
 # SELECTION LINK
-set_input_delay {*}$clk_ref -max 650 [get_ports -filter "direction == input" sel_*]
+# The predicate unit drives the link straight from its compare stage, so the specification gives
+# its delays as 65% of the clk period: 650 ps at 1,000 ps and 541 ps at 833 ps. The chunk and value
+# streams keep their delays in ps at both grades.
+set sel_delay [expr {round(0.65 * $clk_period)}]
+set_input_delay {*}$clk_ref -max $sel_delay [get_ports -filter "direction == input" sel_*]
 set_input_delay {*}$clk_ref -min 0 [get_ports -filter "direction == input" sel_*]
-set_output_delay {*}$clk_ref -max 650 [get_ports sel_ready]
+set_output_delay {*}$clk_ref -max $sel_delay [get_ports sel_ready]
 set_output_delay {*}$clk_ref -min 0 [get_ports sel_ready]
 
 # VALUE STREAM

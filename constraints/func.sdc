@@ -1,4 +1,5 @@
-set clk_period 1000
+source [file join [file dirname [info script]] grade.sdc]
+set clk_period $grade_period
 source [file join [file dirname [info script]] common.sdc]
 
 # MODE

@@ -1,3 +1,6 @@
+# Scan shift runs clk at 10 ns at both grades. The crossing bounds keep the grade's period, since
+# the status crossing is the same logic as at speed.
+source [file join [file dirname [info script]] grade.sdc]
 set clk_period 10000
 source [file join [file dirname [info script]] common.sdc]
 

@@ -13,21 +13,28 @@ set_input_delay {*}$clk_ref 0 [get_ports rst_n]
 
 # rst_n is asynchronous and only reaches the two reset synchronizer stages, which take it on their
 # set and clear pins. Its assertion is bounded instead of timed to an edge, and the release is
-# resolved by the synchronizer, so removal is not checked.
+# resolved by the synchronizer, so removal is not checked. The bound is not a clock period: the
+# assertion only has to reach both stages within 1,000 ps, at either grade.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSINGS
 # tck and clk are asynchronous. MBIST_CTRL crosses as levels through two-stage synchronizers, with its
 # configuration bits held while start is high, and the BIST status comes back the same way. Each
-# crossing is bounded to one clk period so that the held bits settle before start is seen.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+# crossing is bounded to one clk period of the grade (1,000 ps or 833 ps), so that the held bits
+# settle before start is seen. On the way back, running falls two clk cycles after the engine's
+# release, done and refused are set at the release, so done leads the fall of running by at least
+# one period at the synchronizers: 1,000 ps at 1.0 GHz and 833 ps at 1.2 GHz.
+set crossing_bound $grade_period
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 
-# The BIST fail bits are set one clk cycle before done. Their own bound of half a cycle keeps them
-# settled at the synchronizers at least 500 ps before done can arrive there, so that a tck edge
-# that sees done also sees the fail bits of the same run.
-set_max_delay 500 -ignore_clock_latency -from [get_cells {u_mbist.fail*}] -to [get_clocks tck]
+# The BIST fail bits are set one clk cycle before done. Their own bound of half a period keeps them
+# settled at the synchronizers at least half a period before done can arrive there (500 ps at
+# 1.0 GHz, 416 ps at 1.2 GHz), so that a tck edge that sees done also sees the fail bits of the
+# same run.
+set fail_bound [expr {$grade_period / 2}]
+set_max_delay $fail_bound -ignore_clock_latency -from [get_cells {u_mbist.fail*}] -to [get_clocks tck]
 
 # The synchronizers resolve the crossings, so hold between the clocks has no meaning.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

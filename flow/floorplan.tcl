@@ -12,6 +12,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 read_verilog $::env(SYNTH_NETLIST)
 link_design bafa_rld
+use_flow_grade
 read_constraints constraints/func.sdc
 check_constraints $flow_dir/floorplan_constraints.rpt
 

@@ -23,6 +23,7 @@ read_db $flow_dir/$previous_stage.odb
 # Behind a built tree the SDC takes its port budgets from the mean clock arrival, so it is read
 # again once the tree stands.
 proc read_flow_constraints {} {
+  use_flow_grade
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_pins -of_objects [get_nets bist_active] -filter "direction == output"]

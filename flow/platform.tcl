@@ -1,3 +1,11 @@
+# SPEED GRADE
+# The layout is built for the 1.2 GHz grade and signed off at both grades. The constraints take the
+# grade's clk period from CLK_PERIOD_PS, which synthesis and every layout stage set to this one.
+set flow_clk_period_ps 833
+proc use_flow_grade {} {
+  set ::env(CLK_PERIOD_PS) $::flow_clk_period_ps
+}
+
 # KIT
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set lib_dir [file join $platform_dir lib NLDM]

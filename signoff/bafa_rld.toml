@@ -13,17 +13,22 @@ gds = "build/flow/bafa_rld.gds"
 workload = "test=workload"
 
 # MODES
+# The constraints take the grade's clk period from CLK_PERIOD_PS: 1,000 ps for this grade. Shift
+# runs clk at 10 ns at both grades and keeps the grade's period for the crossing bounds.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 # MACROS
 [[macro]]
