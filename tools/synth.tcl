@@ -38,6 +38,7 @@ set_dont_touch [get_nets u_tap/revision*]
 # The BIST select keeps its name, since the mode constraints hold it by case analysis.
 set_dont_touch [get_nets bist_active]
 
+use_flow_grade
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 synthesize
