@@ -178,7 +178,9 @@ design-grade-check:
 # CI
 # Every step runs even when one before it fails, and the summary gives each step's result and time.
 # The layout stages run in a build folder of their own and go on to detailed placement and the spare
-# cells, so that the floorplan and scan check sees every cell in a legal site.
+# cells, so that the floorplan and scan check sees every cell in a legal site. Both grades' lock,
+# design and bench checks run, and the early sign-off takes the 1.2 GHz grade's constraints, at
+# which the flow is built.
 CI_DIR := $(BUILD_DIR)/ci
 CI_THREADS := 8
 CI_STEPS := function flow equiv early layout
@@ -211,7 +213,7 @@ ci-equiv:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) THREADS=$(CI_THREADS) equiv
 
 ci-early:
-	$(SIGNOFF) run signoff/bafa_rld.toml -j $(CI_THREADS) --early $(CI_DIR)/flow/spares.def --out $(CI_DIR)/early
+	$(SIGNOFF) run signoff/bafa_rld_1g2.toml -j $(CI_THREADS) --early $(CI_DIR)/flow/spares.def --out $(CI_DIR)/early
 
 ci-layout:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) check
