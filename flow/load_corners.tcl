@@ -59,14 +59,17 @@ proc source_hook {name} {
 # Hold is repaired after setup and on its own, with the kit's delay cells allowed: HB4xp67 gives
 # about three times the delay of BUFx2 for 1.4 times its area. They stay barred elsewhere, since
 # their drive is weak. Options that only the layout tool knows come from the hook.
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Only the LVT delay cells are freed. Left to itself, the repair put an RVT HB1xp67 at an SRAM
+# address pin, 115 ps at SS on the walker's address path for 3 ps of hold at FF, and it keeps the
+# setup margin as well, so that it mends hold on the short branches instead.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_options {}
 set routed_setup_options {}
 source_hook repair_options
 
 proc repair_hold {margin} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin {*}$::hold_options
+  repair_timing -hold -hold_margin $margin -setup_margin $::setup_margin {*}$::hold_options
   set_dont_use $::hold_cells
 }
 

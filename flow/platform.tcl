@@ -20,7 +20,9 @@ proc only_file {pattern} {
 }
 
 # CELLS
-# LVT comes first, so that flops and clock buffers are LVT unless timing asks for SLVT.
+# LVT is the base flavour at the 1.2 GHz grade, and SLVT is taken where timing asks for it. RVT
+# stays readable for the spare cells, which keep their masters, and is barred below. LVT comes first,
+# so that flops and clock buffers are LVT.
 set vt_flavours {LVT RVT SLVT}
 set cell_groups {AO INVBUF OA SIMPLE SEQ}
 set slow_libs {}
@@ -52,7 +54,7 @@ foreach master $macro_masters {
 # The flow's scan swap needs a scan twin with the same output for every flop, which DFFHQx4 and
 # DFFLQx4 lack. Scan flops are placed by the swap, not by synthesis. Fractional-drive cells stay
 # out to ease pin access, as the kit advises.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
+set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
