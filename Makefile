@@ -223,7 +223,7 @@ ci-layout:
 # figures that sign-off does not measure. Each *-selftest target damages a copy made at run time,
 # and passes only when the check fails on it.
 OWN_DIR := $(BUILD_DIR)/own
-OWN_CHECKS := scan-sim xcheck bist-sim bist-select figures eco-noop
+OWN_CHECKS := scan-sim xcheck bist-sim bist-select figures eco-noop status-poll mutants-status
 KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS := $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)
 MACRO_MODELS := $(sort $(wildcard $(SRC)tb/models/*.sv))
@@ -338,7 +338,7 @@ xcheck-selftest: $(OWN_DIR)/final.v $(GATE_MODEL_LIST) $(XCHECK_SOURCES)
 	  $(OWN_DIR)/final.v > $(OWN_DIR)/selftest/revision_moved.v
 	! $(call own_simulation,xcheck_tb,-f $(GATE_MODEL_LIST) $(OWN_DIR)/selftest/revision_moved.v \
 	  $(filter-out %.svh,$(XCHECK_SOURCES)),$(OWN_DIR)/selftest/xcheck_revision.log)
-	grep '^XCHECK FAIL IDCODE 0bafa001, expected 1bafa001' $(OWN_DIR)/selftest/xcheck_revision.log
+	grep '^XCHECK FAIL IDCODE 3bafa001, expected 2bafa001' $(OWN_DIR)/selftest/xcheck_revision.log
 
 # BIST SELECT
 # The testbench runs on the RTL with its select checkers bound into every SRAM wrapper and the BIST
@@ -488,6 +488,21 @@ paths: $(FINAL_DIR)/fill.odb checks/worst_paths.tcl
 	    || { tail -5 $(OWN_DIR)/paths_$$mode.log; exit 1; }; \
 	done
 
+# PATH CLASSES
+# The worst setup path at SS of each tight class of the timing plan, at any stage of the flow, for
+# judging a layout before it is routed. Stages before the tree have ideal clocks, and only the
+# filled layout is read with its extracted wires.
+CLASS_STAGE ?= fill
+
+.PHONY: path-classes
+path-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb checks/path_classes.tcl
+	@mkdir -p $(OWN_DIR)
+	$(call own_layout_run,checks/path_classes.tcl,$(OWN_DIR)/classes_$(CLASS_STAGE).log,STAGE=$(CLASS_STAGE) \
+	  CLK_PERIOD_PS=$(CLK_PERIOD_PS) REPORT=$(OWN_DIR)/classes_$(CLASS_STAGE).txt \
+	  SPEF=$(if $(filter fill,$(CLASS_STAGE)),$(FINAL_DIR)/fill.spef)) || (tail -5 $(OWN_DIR)/classes_$(CLASS_STAGE).log; exit 1)
+	@! grep '^MISS' $(OWN_DIR)/classes_$(CLASS_STAGE).log
+	@cat $(OWN_DIR)/classes_$(CLASS_STAGE).txt
+
 # SRAM HOLD
 # Hold slack at every SRAM input pin of the filled layout, in a session a mode and corner, with the
 # pins counted under each corner's margin for the typical-only SRAM views.
@@ -565,3 +580,4 @@ bump-current-selftest: $(SIGNOFF_FULL)/report.json checks/bump_current.py
 	  --csv $(BUMP_TEST_DIR)/cut.csv --table $(BUMP_TEST_DIR)/cut.txt > $(BUMP_TEST_DIR)/cut.log
 	grep '^FAIL line .* has no line end' $(BUMP_TEST_DIR)/cut.log
 
+include status.mk
