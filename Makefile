@@ -153,13 +153,21 @@ $(FLOW_DIR)/bafa_rld.gds: $(FLOW_DIR)/fill.odb flow/gds.py
 # the same eight that the release runs used.
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
-# The layout is signed off with its own checks. Any failure fails the target, after every step has
-# run.
+# The one layout is signed off at both grades, 1.0 GHz and then 1.2 GHz, and its own checks run
+# after. Any failure fails the target, after every step has run.
+.PHONY: signoff-1g0 signoff-1g2
 signoff: $(FLOW_DIR)/bafa_rld.gds check
 	@status=0; \
-	$(SIGNOFF) run signoff/bafa_rld.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory signoff-1g0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1g2 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+signoff-1g0: $(FLOW_DIR)/bafa_rld.gds check
+	$(SIGNOFF) run signoff/bafa_rld.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full
+
+signoff-1g2: $(FLOW_DIR)/bafa_rld.gds check
+	$(SIGNOFF) run signoff/bafa_rld_1g2.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full_1g2
 
 # Timing and electrical limits alone, for a quick look between layouts.
 signoff-slack: $(FLOW_DIR)/bafa_rld.gds
@@ -539,8 +547,9 @@ hold-cells: $(FLOW_DIR)/eco.odb checks/hold_cells.py
 
 # DROP MAPS
 # One picture a rail from the voltages that the full sign-off run's drop analysis wrote, for the
-# run records. RUN names the run on the pictures.
-SIGNOFF_FULL := $(BUILD_DIR)/signoff/full
+# run records. RUN names the run on the pictures. The maps and bump currents are those of the
+# 1.2 GHz grade, whose workload draws the most, unless SIGNOFF_FULL names the other run.
+SIGNOFF_FULL ?= $(BUILD_DIR)/signoff/full_1g2
 RUN ?= latest
 
 ir-maps: $(SIGNOFF_FULL)/report.json checks/ir_map.py
