@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # Every view that chip integration takes, built from a release's final layout, which is the filled
-# database and its GDS. Liberty and SDC come for each mode at SS and FF.
+# database and its GDS. One layout serves both speed grades, so the GDS, netlists, SPEF, LEF and
+# scan chains come once, and Liberty and SDC come for each grade and mode at SS and FF.
 
 # RELEASE
 # The views belong to the layout that FINAL_DIR names, timed with the committed constraints.
@@ -8,29 +9,44 @@ HANDOFF_RELEASE := 2.0
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SDC_DIR := constraints
+
+# GRADES
+# The constraints take the grade's clk period from CLK_PERIOD_PS. Grade 1g0 is the specification's
+# 1.0 GHz (bafa_rld) and 1g2 the 1.2 GHz grade (bafa_rld_1g2). Shift runs clk at 10 ns at both.
+HANDOFF_GRADES := 1g0 1g2
+HANDOFF_PERIOD_1g0 := 1000
+HANDOFF_PERIOD_1g2 := 833
+HANDOFF_AT_SPEED_MODES := func mbist
 HANDOFF_MODES := func shift mbist
 HANDOFF_CORNERS := ss ff
-HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_VIEWS := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES), \
+  $(foreach corner,$(HANDOFF_CORNERS),$(grade)_$(mode)_$(corner))))
 
 HANDOFF_GDS := $(HANDOFF_DIR)/bafa_rld.gds
 HANDOFF_NETLISTS := $(HANDOFF_DIR)/bafa_rld.v $(HANDOFF_DIR)/bafa_rld_lvs.v
 HANDOFF_SPEF := $(HANDOFF_DIR)/bafa_rld.spef
 HANDOFF_LEF := $(HANDOFF_DIR)/bafa_rld.lef
+HANDOFF_CHAINS := $(HANDOFF_DIR)/bafa_rld_scan_chains.txt
 HANDOFF_LIBERTY := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/bafa_rld_$(view).lib)
 HANDOFF_SDC := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/bafa_rld_$(view).sdc)
 HANDOFF_LEF_CHECK := $(HANDOFF_DIR)/lef_check.txt
+HANDOFF_LEF_COMPARE := $(HANDOFF_DIR)/lef_compare.txt
 HANDOFF_TIMING_CHECK := $(HANDOFF_DIR)/timing_check.txt
 
-.PHONY: handoff handoff-gds handoff-netlist handoff-spef handoff-lef handoff-liberty \
-  handoff-sdc handoff-lef-check handoff-timing-check handoff-lef-selftest
+.PHONY: handoff handoff-gds handoff-netlist handoff-spef handoff-lef handoff-chains handoff-liberty \
+  handoff-sdc handoff-lef-check handoff-lef-compare handoff-timing-check handoff-lef-selftest \
+  handoff-lef-compare-selftest handoff-timing-check-selftest handoff-chains-selftest handoff-sdc-selftest \
+  handoff-pin-table
 handoff: $(HANDOFF_DIR)/MANIFEST.csv
 handoff-gds: $(HANDOFF_GDS)
 handoff-netlist: $(HANDOFF_NETLISTS)
 handoff-spef: $(HANDOFF_SPEF)
 handoff-lef: $(HANDOFF_LEF)
+handoff-chains: $(HANDOFF_CHAINS)
 handoff-liberty: $(HANDOFF_LIBERTY)
 handoff-sdc: $(HANDOFF_SDC)
 handoff-lef-check: $(HANDOFF_LEF_CHECK)
+handoff-lef-compare: $(HANDOFF_LEF_COMPARE)
 handoff-timing-check: $(HANDOFF_TIMING_CHECK)
 
 # GDS
@@ -46,6 +62,27 @@ $(HANDOFF_LAYOUT_FILES) &: $(FINAL_DIR)/fill.odb flow/handoff_layout.tcl flow/pl
 	@mkdir -p $(HANDOFF_WORK)
 	$(call own_layout_run,flow/handoff_layout.tcl,$(HANDOFF_WORK)/layout.log,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)) \
 	  || (tail -20 $(HANDOFF_WORK)/layout.log; exit 1)
+
+# SCAN CHAINS
+# The order of every chain from scan input to scan output, traced in the final layout and held to
+# the lengths and end registers of the stitch report.
+$(HANDOFF_CHAINS): $(FINAL_DIR)/fill.odb flow/handoff_chains.tcl flow/platform.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(call own_layout_run,flow/handoff_chains.tcl,$(HANDOFF_WORK)/chains.log,CHAIN_REPORT=$(FINAL_DIR)/scan_stitch.rpt \
+	  CHAIN_FILE=$@) || (tail -20 $(HANDOFF_WORK)/chains.log; exit 1)
+	@grep '^CHAINS' $(HANDOFF_WORK)/chains.log
+
+# The trace must fail against a stitch report that gives chain 3 one register more.
+HANDOFF_CHAINS_SELFTEST := $(HANDOFF_WORK)/chains_selftest
+
+handoff-chains-selftest: $(FINAL_DIR)/fill.odb flow/handoff_chains.tcl flow/platform.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_CHAINS_SELFTEST)
+	awk '/^scan_in\[3\] / { $$3 = $$3 + 1 } { print }' $(FINAL_DIR)/scan_stitch.rpt > $(HANDOFF_CHAINS_SELFTEST)/scan_stitch.rpt
+	! cmp -s $(FINAL_DIR)/scan_stitch.rpt $(HANDOFF_CHAINS_SELFTEST)/scan_stitch.rpt
+	! $(call own_layout_run,flow/handoff_chains.tcl,$(HANDOFF_CHAINS_SELFTEST)/chains.log, \
+	  CHAIN_REPORT=$(HANDOFF_CHAINS_SELFTEST)/scan_stitch.rpt CHAIN_FILE=$(HANDOFF_CHAINS_SELFTEST)/scan_chains.txt)
+	grep '^CHAINS FAIL chain 3 traces [0-9]* registers' $(HANDOFF_CHAINS_SELFTEST)/chains.log
+	test ! -e $(HANDOFF_CHAINS_SELFTEST)/scan_chains.txt
 
 # LEF ABSTRACT
 $(HANDOFF_LEF): $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/spacings.txt flow/handoff_lef.py
@@ -89,12 +126,69 @@ handoff-lef-selftest: $(HANDOFF_LEF) $(HANDOFF_LEF_CHECK_INPUTS)
 	grep '^LEF FAIL the VSS bump at row 0, column 0 has 15 of its 15 feed points off the M9 straps of VSS' \
 	  $(HANDOFF_SELFTEST)/rails.txt
 
+# LEF AGAINST RELEASE 1.2
+# Release 2.0 replaces release 1.2 in the chip as it stands, so its LEF must give the same size,
+# signal pins (name, direction, layer, rectangle), pin order and supply pins as the pin table of
+# 1.2's LEF. Release 1.2's supply pins are its M8 and M9 straps, and both layers are held.
+HANDOFF_PIN_TABLE := tests/fixtures/bafa_rld_1.2_pins.txt
+HANDOFF_BASE_RUN := run R15, the release run of release 1.2 (commit a36b3fe)
+HANDOFF_PINS := $(HANDOFF_WORK)/lef_pins.txt
+
+# The committed table is written again from the LEF of run R15, whose build folder must be given.
+handoff-pin-table:
+	@test -f "$(HANDOFF_BASE_LEF)" || { echo "HANDOFF_BASE_LEF must name build/handoff/bafa_rld.lef of $(HANDOFF_BASE_RUN)"; exit 1; }
+	$(PYTHON) flow/handoff_pin_table.py write --lef $(HANDOFF_BASE_LEF) \
+	  --source "build/handoff/bafa_rld.lef of $(HANDOFF_BASE_RUN)" --out $(HANDOFF_PIN_TABLE)
+
+$(HANDOFF_PINS): $(HANDOFF_LEF) flow/handoff_pin_table.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/handoff_pin_table.py write --lef $< --out $@
+
+# $(1): pin table of the new LEF, $(2): report.
+handoff_lef_compare = $(PYTHON) flow/handoff_pin_table.py compare --reference $(HANDOFF_PIN_TABLE) --label "release 1.2" \
+  --new $(1) --report $(2)
+
+# The report is written in the work folder first, so that it stays when the comparison fails.
+$(HANDOFF_LEF_COMPARE): $(HANDOFF_PINS) $(HANDOFF_PIN_TABLE) flow/handoff_pin_table.py
+	@rm -f $@
+	$(call handoff_lef_compare,$<,$(HANDOFF_WORK)/lef_compare.txt)
+	cp $(HANDOFF_WORK)/lef_compare.txt $@
+
+# The comparison must fail on a copy with one pin moved onto its neighbour, one with two pins
+# swapped in the file and nothing else changed, and one whose supply pins keep their M9 straps alone.
+# The table must not be written from a LEF with a shape that it can't read.
+HANDOFF_COMPARE_SELFTEST := $(HANDOFF_WORK)/compare_selftest
+
+handoff-lef-compare-selftest: $(HANDOFF_LEF) $(HANDOFF_PIN_TABLE) flow/handoff_pin_table.py flow/handoff_lef.py
+	@mkdir -p $(HANDOFF_COMPARE_SELFTEST)
+	$(PYTHON) flow/handoff_lef.py move-pin --pin sel_valid --onto sel_ready $< $(HANDOFF_COMPARE_SELFTEST)/moved.lef
+	$(PYTHON) flow/handoff_pin_table.py write --lef $(HANDOFF_COMPARE_SELFTEST)/moved.lef --out $(HANDOFF_COMPARE_SELFTEST)/moved_pins.txt
+	! $(call handoff_lef_compare,$(HANDOFF_COMPARE_SELFTEST)/moved_pins.txt,$(HANDOFF_COMPARE_SELFTEST)/moved.txt) > /dev/null
+	grep '^LEF FAIL pin sel_valid is at M4 .* in the new LEF, at M4 .* in release 1.2$$' $(HANDOFF_COMPARE_SELFTEST)/moved.txt
+	$(PYTHON) flow/handoff_lef.py swap-pins --first sel_valid --second sel_ready $< $(HANDOFF_COMPARE_SELFTEST)/swapped.lef
+	$(PYTHON) flow/handoff_pin_table.py write --lef $(HANDOFF_COMPARE_SELFTEST)/swapped.lef \
+	  --out $(HANDOFF_COMPARE_SELFTEST)/swapped_pins.txt
+	! $(call handoff_lef_compare,$(HANDOFF_COMPARE_SELFTEST)/swapped_pins.txt,$(HANDOFF_COMPARE_SELFTEST)/swapped.txt) > /dev/null
+	grep '^LEF FAIL the pin order differs at 2 of [0-9]* places: place [0-9]* holds sel_valid' $(HANDOFF_COMPARE_SELFTEST)/swapped.txt
+	test $$(wc -l < $(HANDOFF_COMPARE_SELFTEST)/swapped.txt) -eq 1
+	sed '/^  PIN VDD$$/,/^  END VSS$$/{/LAYER M8/,/LAYER M9/{/LAYER M9/!d}}' $< > $(HANDOFF_COMPARE_SELFTEST)/m9_only.lef
+	$(PYTHON) flow/handoff_pin_table.py write --lef $(HANDOFF_COMPARE_SELFTEST)/m9_only.lef \
+	  --out $(HANDOFF_COMPARE_SELFTEST)/m9_only_pins.txt
+	! $(call handoff_lef_compare,$(HANDOFF_COMPARE_SELFTEST)/m9_only_pins.txt,$(HANDOFF_COMPARE_SELFTEST)/m9_only.txt) > /dev/null
+	grep '^LEF FAIL supply pin VDD has 0 rectangles on M8 in the new LEF' $(HANDOFF_COMPARE_SELFTEST)/m9_only.txt
+	grep '^LEF FAIL supply pin VSS has 0 rectangles on M8 in the new LEF' $(HANDOFF_COMPARE_SELFTEST)/m9_only.txt
+	sed '/^  PIN tdi$$/,/^  END tdi$$/ s/^\( *\)RECT .*/&\n\1VIA 0.042 0.012 VIA45 ;/' $< > $(HANDOFF_COMPARE_SELFTEST)/via.lef
+	! $(PYTHON) flow/handoff_pin_table.py write --lef $(HANDOFF_COMPARE_SELFTEST)/via.lef \
+	  --out $(HANDOFF_COMPARE_SELFTEST)/via_pins.txt > $(HANDOFF_COMPARE_SELFTEST)/via.log
+	grep '^LEF FAIL .* pin tdi: unparsed port statement: VIA' $(HANDOFF_COMPARE_SELFTEST)/via.log
+
 # TIMING VIEWS
-# Each mode and corner is timed in sessions of its own, one corner loaded. The first reads the
-# release's constraints and writes them back as the timer holds them, with the clock arrival at
-# each register that a port budget counts from. The hand-off SDC then writes every budget as a
-# number. The Liberty view is written from it without the driving cells, which would otherwise
-# enter every arc, and is timed again in a context of its own to compare it with the block.
+# Each grade, mode and corner is timed in sessions of its own, one corner loaded and CLK_PERIOD_PS
+# set for the grade. The first reads the release's constraints and writes them back as the timer
+# holds them, with the clock arrival at each register that a port budget counts from. The hand-off
+# SDC then writes every budget as a number. The Liberty view is written from it without the driving
+# cells, which would otherwise enter every arc, and is timed again in a context of its own to
+# compare it with the block.
 HANDOFF_PORTS := s_chunk_tvalid s_chunk_tdata[0] s_chunk_tdata[255] s_chunk_tready \
   sel_valid sel_row_first[0] sel_row_last[31] sel_ready \
   m_val_tready m_val_tvalid m_val_tdata[0] m_val_tdata[511] m_val_tlast \
@@ -109,13 +203,15 @@ $(HANDOFF_CONSTRAINTS): $(wildcard $(HANDOFF_SDC_DIR)/*.sdc) FORCE
 	@sha256sum $(HANDOFF_SDC_DIR)/*.sdc > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-handoff_mode = $(word 1,$(subst _, ,$(1)))
-handoff_corner = $(word 2,$(subst _, ,$(1)))
+handoff_grade = $(word 1,$(subst _, ,$(1)))
+handoff_mode = $(word 2,$(subst _, ,$(1)))
+handoff_corner = $(word 3,$(subst _, ,$(1)))
+handoff_period = $(HANDOFF_PERIOD_$(call handoff_grade,$(1)))
 
-# $(1): mode and corner, $(2): name of the session's log, $(3): settings for the script.
+# $(1): view, $(2): name of the session's log, $(3): settings for the script.
 handoff_timing_run = $(call own_layout_run,flow/handoff_timing.tcl,$(HANDOFF_WORK)/$(1)/$(2).log, \
-  TIMING_CORNER=$(call handoff_corner,$(1)) TIMING_SPEF=$(HANDOFF_SPEF) TIMING_PORTS='$(HANDOFF_PORTS)' $(3)) \
-  || (tail -20 $(HANDOFF_WORK)/$(1)/$(2).log; exit 1)
+  CLK_PERIOD_PS=$(call handoff_period,$(1)) TIMING_CORNER=$(call handoff_corner,$(1)) TIMING_SPEF=$(HANDOFF_SPEF) \
+  TIMING_PORTS='$(HANDOFF_PORTS)' $(3)) || (tail -20 $(HANDOFF_WORK)/$(1)/$(2).log; exit 1)
 
 $(HANDOFF_WORK)/%/raw.sdc $(HANDOFF_WORK)/%/references.txt $(HANDOFF_WORK)/%/signoff_slacks.txt: \
   $(HANDOFF_TIMING_INPUTS) $(HANDOFF_CONSTRAINTS)
@@ -127,8 +223,20 @@ $(HANDOFF_WORK)/%/raw.sdc $(HANDOFF_WORK)/%/references.txt $(HANDOFF_WORK)/%/sig
 $(HANDOFF_DIR)/bafa_rld_%.sdc $(HANDOFF_WORK)/%/no_drive.sdc $(HANDOFF_WORK)/%/ports_only.sdc: \
   $(HANDOFF_WORK)/%/raw.sdc $(HANDOFF_WORK)/%/references.txt flow/handoff_sdc.py
 	$(PYTHON) flow/handoff_sdc.py --raw $(HANDOFF_WORK)/$*/raw.sdc --references $(HANDOFF_WORK)/$*/references.txt \
-	  --mode $(call handoff_mode,$*) --corner $(call handoff_corner,$*) --out $(HANDOFF_DIR)/bafa_rld_$*.sdc \
-	  --no-drive $(HANDOFF_WORK)/$*/no_drive.sdc --ports-only $(HANDOFF_WORK)/$*/ports_only.sdc
+	  --mode $(call handoff_mode,$*) --corner $(call handoff_corner,$*) --grade $(call handoff_grade,$*) \
+	  --grade-period $(call handoff_period,$*) $(if $(filter $(call handoff_mode,$*),$(HANDOFF_AT_SPEED_MODES)),--at-speed) \
+	  --out $(HANDOFF_DIR)/bafa_rld_$*.sdc --no-drive $(HANDOFF_WORK)/$*/no_drive.sdc --ports-only $(HANDOFF_WORK)/$*/ports_only.sdc
+
+# The SDC must fail when the constraints read at 1g2 are held to the period of 1g0.
+HANDOFF_SDC_SELFTEST := $(HANDOFF_WORK)/sdc_selftest
+
+handoff-sdc-selftest: $(HANDOFF_WORK)/1g2_func_ss/raw.sdc $(HANDOFF_WORK)/1g2_func_ss/references.txt flow/handoff_sdc.py
+	@mkdir -p $(HANDOFF_SDC_SELFTEST)
+	! $(PYTHON) flow/handoff_sdc.py --raw $< --references $(HANDOFF_WORK)/1g2_func_ss/references.txt --mode func --corner ss \
+	  --grade 1g0 --grade-period $(HANDOFF_PERIOD_1g0) --at-speed --out $(HANDOFF_SDC_SELFTEST)/func_ss.sdc \
+	  --no-drive $(HANDOFF_SDC_SELFTEST)/no_drive.sdc --ports-only $(HANDOFF_SDC_SELFTEST)/ports_only.sdc \
+	  > $(HANDOFF_SDC_SELFTEST)/sdc.log
+	grep '^SDC FAIL .* gives clk the periods \[833.0\], not the 1000 ps of grade 1g0' $(HANDOFF_SDC_SELFTEST)/sdc.log
 
 $(HANDOFF_WORK)/%/handoff_sdc_slacks.txt: $(HANDOFF_DIR)/bafa_rld_%.sdc $(HANDOFF_TIMING_INPUTS)
 	$(call handoff_timing_run,$*,handoff_sdc,TIMING_SDC=$< TIMING_SLACKS=$@)
@@ -142,16 +250,37 @@ $(HANDOFF_WORK)/context.v: $(HANDOFF_DIR)/bafa_rld.v flow/handoff_timing_check.p
 
 $(HANDOFF_WORK)/%/model_slacks.txt: $(HANDOFF_DIR)/bafa_rld_%.lib $(HANDOFF_WORK)/%/ports_only.sdc \
   $(HANDOFF_WORK)/context.v $(HANDOFF_LEF) flow/handoff_model_check.tcl flow/handoff_slacks.tcl
-	$(call own_layout_run,flow/handoff_model_check.tcl,$(HANDOFF_WORK)/$*/model.log,MODEL_LEF=$(HANDOFF_LEF) \
-	  MODEL_LIBERTY=$< MODEL_CONTEXT=$(HANDOFF_WORK)/context.v MODEL_SDC=$(HANDOFF_WORK)/$*/ports_only.sdc \
+	$(call own_layout_run,flow/handoff_model_check.tcl,$(HANDOFF_WORK)/$*/model.log,CLK_PERIOD_PS=$(call handoff_period,$*) \
+	  MODEL_LEF=$(HANDOFF_LEF) MODEL_LIBERTY=$< MODEL_CONTEXT=$(HANDOFF_WORK)/context.v MODEL_SDC=$(HANDOFF_WORK)/$*/ports_only.sdc \
 	  MODEL_SLACKS=$@ MODEL_PORTS='$(HANDOFF_PORTS)') || (tail -20 $(HANDOFF_WORK)/$*/model.log; exit 1)
 
 HANDOFF_SLACKS := $(foreach view,$(HANDOFF_VIEWS),$(foreach kind,signoff handoff_sdc full model, \
   $(HANDOFF_WORK)/$(view)/$(kind)_slacks.txt))
+handoff_timing_check = $(PYTHON) flow/handoff_timing_check.py report --work $(1) \
+  --grades '$(foreach grade,$(HANDOFF_GRADES),$(grade)=$(HANDOFF_PERIOD_$(grade)))' --modes '$(HANDOFF_MODES)' \
+  --corners '$(HANDOFF_CORNERS)' --ports '$(HANDOFF_PORTS)' --out $(2)
 
+# A model slack above the block's own fails the check, and the report stays in the work folder.
 $(HANDOFF_TIMING_CHECK): $(HANDOFF_SLACKS) flow/handoff_timing_check.py
-	$(PYTHON) flow/handoff_timing_check.py report --work $(HANDOFF_WORK) --modes '$(HANDOFF_MODES)' \
-	  --corners '$(HANDOFF_CORNERS)' --ports '$(HANDOFF_PORTS)' --out $@
+	@rm -f $@
+	$(call handoff_timing_check,$(HANDOFF_WORK),$(HANDOFF_WORK)/timing_check.txt)
+	cp $(HANDOFF_WORK)/timing_check.txt $@
+
+# The check must fail when one model slack of one view reads 5 ps above full timing.
+HANDOFF_TIMING_SELFTEST := $(HANDOFF_WORK)/timing_selftest
+HANDOFF_DAMAGED_VIEW := 1g2_func_ss
+
+handoff-timing-check-selftest: $(HANDOFF_SLACKS) flow/handoff_timing_check.py
+	@rm -rf $(HANDOFF_TIMING_SELFTEST)
+	@mkdir -p $(HANDOFF_TIMING_SELFTEST)
+	cd $(HANDOFF_WORK) && cp --parents $(patsubst $(HANDOFF_WORK)/%,%,$(HANDOFF_SLACKS)) $(abspath $(HANDOFF_TIMING_SELFTEST))
+	awk '$$2 == "sel_ready" && $$3 == "setup" { $$4 = sprintf("%.2f", $$4 + 5) } { print }' \
+	  $(HANDOFF_WORK)/$(HANDOFF_DAMAGED_VIEW)/model_slacks.txt > $(HANDOFF_TIMING_SELFTEST)/$(HANDOFF_DAMAGED_VIEW)/model_slacks.txt
+	! cmp -s $(HANDOFF_WORK)/$(HANDOFF_DAMAGED_VIEW)/model_slacks.txt $(HANDOFF_TIMING_SELFTEST)/$(HANDOFF_DAMAGED_VIEW)/model_slacks.txt
+	! $(call handoff_timing_check,$(HANDOFF_TIMING_SELFTEST),$(HANDOFF_TIMING_SELFTEST)/timing_check.txt) \
+	  > $(HANDOFF_TIMING_SELFTEST)/timing_check.log
+	grep '^TIMING VIEWS FAIL 1 optimistic model slacks, such as 1g2 func SS sel_ready setup' \
+	  $(HANDOFF_TIMING_SELFTEST)/timing_check.log
 
 # The session files stay for a look after the run.
 .SECONDARY: $(HANDOFF_SLACKS) $(foreach view,$(HANDOFF_VIEWS),$(addprefix $(HANDOFF_WORK)/$(view)/, \
@@ -162,8 +291,9 @@ $(HANDOFF_TIMING_CHECK): $(HANDOFF_SLACKS) flow/handoff_timing_check.py
 # target that builds it. It is written on every run, so that the commit is the current one.
 HANDOFF_ENTRIES := $(addprefix handoff-gds=,$(HANDOFF_GDS)) $(addprefix handoff-netlist=,$(HANDOFF_NETLISTS)) \
   $(addprefix handoff-spef=,$(HANDOFF_SPEF)) $(addprefix handoff-lef=,$(HANDOFF_LEF)) \
-  $(addprefix handoff-liberty=,$(HANDOFF_LIBERTY)) $(addprefix handoff-sdc=,$(HANDOFF_SDC)) \
-  $(addprefix handoff-lef-check=,$(HANDOFF_LEF_CHECK)) $(addprefix handoff-timing-check=,$(HANDOFF_TIMING_CHECK))
+  $(addprefix handoff-chains=,$(HANDOFF_CHAINS)) $(addprefix handoff-liberty=,$(HANDOFF_LIBERTY)) \
+  $(addprefix handoff-sdc=,$(HANDOFF_SDC)) $(addprefix handoff-lef-check=,$(HANDOFF_LEF_CHECK)) \
+  $(addprefix handoff-lef-compare=,$(HANDOFF_LEF_COMPARE)) $(addprefix handoff-timing-check=,$(HANDOFF_TIMING_CHECK))
 
 $(HANDOFF_DIR)/MANIFEST.csv: $(foreach entry,$(HANDOFF_ENTRIES),$(lastword $(subst =, ,$(entry)))) \
   flow/handoff_manifest.py FORCE

@@ -226,8 +226,8 @@ def write_lef(abstract, def_file, spacing_file, output):
           + ", ".join(f"{rail} {len(straps[rail])} straps" for rail in RAILS))
 
 
-# DAMAGED COPY
-# For the check's own test: one pin takes the shapes of another.
+# DAMAGED COPIES
+# For the checks' own tests. One pin takes the shapes of another.
 def move_pin(source, pin, onto, output):
     lines = Path(source).read_text().splitlines()
     blocks = {}
@@ -249,6 +249,23 @@ def move_pin(source, pin, onto, output):
     Path(output).write_text("\n".join(lines) + "\n")
 
 
+# Two pins trade places in the file, with their shapes unchanged.
+def swap_pins(source, first, second, output):
+    lines = Path(source).read_text().splitlines()
+    blocks = []
+    for name in (first, second):
+        start = next((at for at, line in enumerate(lines) if line.split() == ["PIN", name]), None)
+        if start is None:
+            raise LefError(f"{source} has no pin {name}")
+        end = next((at for at in range(start, len(lines)) if lines[at].split() == ["END", name]), None)
+        if end is None:
+            raise LefError(f"{source}: pin {name} has no END")
+        blocks.append((start, end + 1))
+    (start, end), (other_start, other_end) = sorted(blocks)
+    lines = lines[:start] + lines[other_start:other_end] + lines[end:other_start] + lines[start:end] + lines[other_end:]
+    Path(output).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the block's LEF abstract for the chip.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -262,12 +279,19 @@ def main():
     damage.add_argument("--onto", required=True)
     damage.add_argument("source")
     damage.add_argument("output")
+    swap = commands.add_parser("swap-pins")
+    swap.add_argument("--first", required=True)
+    swap.add_argument("--second", required=True)
+    swap.add_argument("source")
+    swap.add_argument("output")
     args = parser.parse_args()
     try:
         if args.command == "write":
             write_lef(args.abstract, args.def_file, args.spacings, args.out)
-        else:
+        elif args.command == "move-pin":
             move_pin(args.source, args.pin, args.onto, args.output)
+        else:
+            swap_pins(args.source, args.first, args.second, args.output)
     except (OSError, LefError) as error:
         print(f"LEF FAIL {error}")
         return 1

@@ -8,6 +8,7 @@ from pathlib import Path
 INNER_OBJECTS = ("get_pins", "get_cells", "get_nets", "get_lib_cells")
 PORT_DELAY = re.compile(r"^(set_input_delay|set_output_delay) (-?[\d.]+) (.*)-reference_pin \[get_pins \{([^}]+)\}\] (.*)$")
 CLOCK = re.compile(r"-clock \[get_clocks \{(\S+)\}\]")
+CLK_PERIOD = re.compile(r"^create_clock -name clk -period ([\d.]+) ")
 
 
 class SdcError(Exception):
@@ -63,6 +64,9 @@ def main():
     parser.add_argument("--references", required=True)
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--grade", required=True, help="the speed grade's name")
+    parser.add_argument("--grade-period", type=int, required=True, help="the grade's CLK_PERIOD_PS")
+    parser.add_argument("--at-speed", action="store_true", help="the mode runs clk at the grade's period")
     parser.add_argument("--out", required=True, help="the hand-off SDC")
     parser.add_argument("--no-drive", required=True, help="the same without the driving cells, for the timing model")
     parser.add_argument("--ports-only", required=True, help="the port constraints alone, for timing the model")
@@ -77,10 +81,15 @@ def main():
     if not any(line.startswith("create_clock") for line in lines):
         print(f"SDC FAIL {args.raw} creates no clock")
         return 1
+    periods = [float(found.group(1)) for found in map(CLK_PERIOD.match, lines) if found]
+    if len(periods) != 1 or (args.at_speed and abs(periods[0] - args.grade_period) > 1e-6):
+        print(f"SDC FAIL {args.raw} gives clk the periods {periods}, not the {args.grade_period} ps of grade {args.grade}")
+        return 1
 
     header = [
-        f"# Constraints of bafa_rld in the {args.mode} mode at {args.corner.upper()}, written by flow/handoff_sdc.py",
-        f"# from constraints/{args.mode}.sdc as the timer read it on the routed block.",
+        f"# Constraints of bafa_rld in the {args.mode} mode at {args.corner.upper()} for grade {args.grade} "
+        f"(CLK_PERIOD_PS {args.grade_period}),",
+        f"# written by flow/handoff_sdc.py from constraints/{args.mode}.sdc as the timer read it on the routed block.",
         "# The port budgets count from the mean clock arrival at the registers. Each delay below holds the",
         "# arrival at the register nearest that mean, late where it launches and early where it captures:",
     ]
@@ -92,7 +101,8 @@ def main():
     Path(args.no_drive).write_text("\n".join(header + without_drive) + "\n")
     ports_only = [line for line in without_drive if not any(name in line for name in INNER_OBJECTS)]
     Path(args.ports_only).write_text("\n".join(ports_only) + "\n")
-    print(f"{args.mode} {args.corner}: {len(lines)} constraints, {len(used)} reference arrivals resolved")
+    print(f"{args.mode} {args.corner} at {args.grade}: clk {periods[0]:g} ps, {len(lines)} constraints, "
+          f"{len(used)} reference arrivals resolved")
     return 0
 
 
