@@ -4,7 +4,7 @@ Bafa-RLD specification
 
 Bafa-RLD is one of the 32 column decode slices of a database scan accelerator.
 It decodes one column of a table at a time from chunks in the hybrid run-length and bit-packed encoding, keeps the rows that the predicate unit selects, and sends their values to the aggregation unit.
-The block is one flat level, ``bafa_rld``, built in ASAP7 for a 1.0 GHz clock.
+The block is one flat level, ``bafa_rld``, built in ASAP7 for a 1.0 GHz clock, and the same layout is also signed off at a 1.2 GHz grade.
 It holds about 28,000 standard cells and ten SRAM macros, and its supply comes only from the package bumps above it.
 
 Chunks arrive from the fetch engine on the south edge, selected row ranges arrive from the predicate unit on the west edge, and value beats leave on the north edge.
@@ -277,6 +277,8 @@ We place the walker at mid-height between the chunk buffer columns beside the ma
      - 185
 
 Its slack is reported from the first placement on.
+The layouts never showed that spare.
+On the flow's extraction the path to the address pins measured +26.9 ps in run R10 and +76.6 ps in run R15, so the 1.2 GHz grade budgets the loop from measured slack (section Speed grade at 1.2 GHz).
 
 Run index
 ---------
@@ -433,7 +435,8 @@ Memories
      - 361.2
      - 2
 
-The ten macros take 12,868 um\ :sup:`2` and 46 mW.
+The ten macros take 12,868 um\ :sup:`2` and 46 mW at 1.0 GHz.
+The 1.2 GHz grade scales the power estimates with the clock (section Speed grade at 1.2 GHz).
 Each is single-port, with every pin on its left edge on M4 and obstructions on M1 to M4 only, so signals cross them on M5 to M7.
 Read data appears after the clock edge that takes ``ce`` high and is valid for that cycle only, and a write cycle returns the old word.
 
@@ -464,7 +467,8 @@ Macros of one size are tested together, the six buffer macros first, then the tw
 Its controls come from the TAP through synchronizers, and its results go back the same way.
 The order of the macros in the mask and the fail bits is given with the TAP registers in the interface specification.
 From revision 2 on, the reported ``running`` is a register that covers the engine's hold of the macros and falls two cycles after their release, where ``done`` and ``refused`` are set, so that a read that shows ``running`` low also shows the run's outcome.
-The fail bits are set a cycle before ``done``, and their crossing is bounded to 500 ps against the others' 1,000 ps, so they settle at least 500 ps before ``done`` at the synchronizers.
+The fail bits are set a cycle before ``done``, and their crossing is bounded to half a ``clk`` period against the others' whole period, so they settle at least half a period before ``done`` at the synchronizers.
+The margins at each grade are given in section Speed grade at 1.2 GHz.
 
 * A run starts on a 0 to 1 change of the synchronized start bit.
   The history register resets to 1, so a start bit that is already high when ``rst_n`` ends starts nothing.
@@ -516,7 +520,7 @@ The units take one active-high synchronous reset, ``datapath_rst``, which is the
 Clocking and modes
 ==================
 
-``clk`` (1.0 ns) clocks every datapath register, the SRAMs and the BIST engine.
+``clk`` (1.0 ns, or 833 ps at the 1.2 GHz grade) clocks every datapath register, the SRAMs and the BIST engine.
 ``tck`` (20 ns) clocks only the TAP and is asynchronous to ``clk``.
 
 Pipeline stages are gated by ``clock_gate`` cells (ASAP7 ``ICGx1``), one for each group of registers that loads together, and ``scan_en`` drives their test enable.
@@ -531,7 +535,7 @@ They stand 50 to 60 ps after the mean arrival at FF (run R06), which gives the S
      - ``scan_en``
      - BIST select in the wrappers
    * - ``func``
-     - 1.0 ns
+     - 1.0 ns (833 ps at 1.2 GHz)
      - 0
      - 0
    * - ``shift``
@@ -539,11 +543,13 @@ They stand 50 to 60 ps after the mean arrival at FF (run R06), which gives the S
      - 1
      - not held
    * - ``mbist``
-     - 1.0 ns
+     - 1.0 ns (833 ps at 1.2 GHz)
      - 0
      - not held
 
-Full scan covers every ``clk`` register in eight chains stitched by placement, 6,804 flops in chains of 850 and 851.
+Full scan covers every ``clk`` register in eight chains stitched by placement.
+Release 1.1 has 6,804 flops in chains of 850 and 851, and release 1.2 adds two on chain 4.
+Each layout's chain order and lengths ship with its netlist.
 Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, and every clock gate opens on ``scan_en``.
 These registers stay out of the chains:
 
@@ -564,7 +570,7 @@ Each scan output is gated with ``scan_en`` and buffered at its port, so it stays
      - ``sync_bit``, two stages
    * - MBIST_CTRL mask and ``invert_expect``
      - ``tck`` to ``clk``
-     - held stable while start is high, copied at the start, path bounded to 1.0 ns
+     - held stable while start is high, copied at the start, path bounded to one ``clk`` period
    * - running, done, refused
      - ``clk`` to ``tck``
      - ``sync_bit``, two stages
@@ -573,7 +579,7 @@ Each scan output is gated with ``scan_en`` and buffered at its port, so it stays
      - ``sync_bit``, two stages, and stable once done is set
 
 The mask bits change at the same Update-DR as the start bit.
-The start bit needs at least two ``clk`` edges to reach the engine, so a 1.0 ns bound on the mask's path lets the copy see settled bits.
+The start bit needs at least two ``clk`` edges to reach the engine, so a bound of one ``clk`` period on the mask's path lets the copy see settled bits at either grade.
 
 Performance
 ===========
@@ -680,6 +686,8 @@ Port budgets
 
 Budgets count from the mean clock arrival at the registers, taken midway between each register's early and late arrival.
 We keep every port register within 30 ps of that mean and within a few microns of its pin.
+The table gives the 1.0 GHz budgets.
+At 1.2 GHz the selection link keeps its share of the period and the streams keep their delays outside (section Speed grade at 1.2 GHz).
 
 .. list-table::
    :header-rows: 1
@@ -730,7 +738,7 @@ Hold repair
 ===========
 
 Hold is repaired after setup at three stages: behind the clock tree on placement estimates, after global routing, and in the ECO round on extracted wires.
-Each stage repairs only the endpoints below its margin, up to that margin and no further, with the kit's delay cells (``HB1xp67`` to ``HB4xp67``) allowed for the repair alone.
+Each stage repairs only the endpoints below its margin, up to that margin and no further, with the kit's LVT delay cells (``HB1xp67`` to ``HB4xp67``) allowed for the repair alone.
 The margin of a stage covers the hold slack that an endpoint can lose at FF between that stage's estimate and the next, more exact timing, for 99% of endpoints.
 The few endpoints in the last percentile are left to the ECO round, which repairs them on extracted wires.
 
@@ -760,6 +768,7 @@ The median loss is under 1 ps at every stage, so a margin sized on the worst end
 Setup is repaired 40 ps past zero behind the tree and after global routing.
 The hold repair of the ECO round sizes cells on paths that have setup slack to spare, and gave back 23 ps of the worst setup slack in run R08.
 Without the margin the sign-off read +29.4 ps at SS, with it +79.0 ps, for 0.1% more cell area.
+Since run R16 the hold repair of every stage keeps that setup margin as well (section Speed grade at 1.2 GHz gives the reason).
 
 SRAM inputs
 -----------
@@ -781,6 +790,212 @@ The flow applies the 20 ps at both corners, and every SRAM input already had mor
 The flow sets the margin as a hold uncertainty of 8 + 20 ps on the macros' clock pins, in its own reading of the constraints alone.
 A pin's uncertainty takes the place of its clock's, so only the SRAM inputs see the extra 20 ps, and each stage repairs them to its own margin plus 20 ps.
 ``make sram-hold`` reports the hold slack of every SRAM input by class, in a session a mode and corner, and counts the pins under 20 ps at FF and 45 ps at SS.
+
+Speed grade at 1.2 GHz
+======================
+
+The accelerator's faster variant runs the block at 1.2 GHz, so the layout is closed for a ``clk`` period of 833 ps as well as 1,000 ps.
+It takes release 1.2's place in the chip.
+The frozen outline, every signal pin on its edge, layer and place, the pin order, the bump array and the M8 and M9 straps stay as they are, so the chip's floorplan, routing and bump map are unchanged.
+The function is revision 2's, with the IDCODE 32'h2BAF_A001, and the grade needed no RTL change.
+The version field counts functional revisions, so a new layout of the same function is told apart by its release and its scan chain file, which ship with it.
+
+Only the ``clk`` period in ``func`` and ``mbist`` differs between the grades.
+Scan shift at 10 ns, ``tck`` at 20 ns, the uncertainty, the 5% OCV derates and the corners are those of the sections above.
+
+.. list-table:: Grades
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz
+     - 1.2 GHz
+   * - sign-off level and configuration
+     - ``bafa_rld``, ``signoff/bafa_rld.toml``
+     - ``bafa_rld_1g2``, ``signoff/bafa_rld_1g2.toml``
+   * - limits
+     - ``signoff/bafa_rld.limits.toml``
+     - ``signoff/bafa_rld_1g2.limits.toml``
+   * - ``clk`` in ``func`` and ``mbist``
+     - 1,000 ps
+     - 833 ps
+   * - selection link, outside and inside
+     - 650 ps and 350 ps (65% of the period outside)
+     - 541 ps and 292 ps (65% of the period outside)
+   * - chunk stream, outside and inside
+     - 400 ps and 600 ps
+     - 400 ps and 433 ps
+   * - value stream, outside and inside
+     - 450 ps and 550 ps
+     - 450 ps and 383 ps
+   * - SRAM power estimates (64 x 256, 256 x 128, 128 x 64)
+     - 5, 6 and 2 mW
+     - 6.0, 7.2 and 2.4 mW, scaled with the clock
+   * - static drop at the workload's power
+     - 2.4%
+     - 2.4%, at the grade's workload power
+   * - cycle figures
+     - 3 cycles a run, 64 cycles per 1,024 values, at most 14 cycles of selection latency
+     - the same
+
+The predicate unit drives the selection link straight from its compare stage, so the link's delays are a share of the period.
+The fetch engine and the aggregation unit were given their budgets in picoseconds, so the streams keep 400 ps and 450 ps outside, and the block's side absorbs the shorter period.
+Each budget keeps the form in which it was given, and no neighbour's budget shrinks.
+
+One layout is signed off at both grades, as binned parts are.
+The flow builds it at the 1.2 GHz constraints (``flow/platform.tcl`` sets the period for synthesis and for every layout stage), and ``make signoff`` runs both configurations on the same GDS before the own checks.
+
+Path budgets at 833 ps
+----------------------
+
+At 833 ps a path between registers loses 167 ps, so a path class needs 167 ps less its slack at 1,000 ps.
+A port path loses what its inside budget loses.
+We take the needs from the slack measured on release 1.2's layout, which closed at 1,000 ps with +69.1 ps of setup slack at SS, and not from the paper budgets.
+The walker's third cycle shows why.
+Its budget (section Run walker) left 185 ps spare at 1,000 ps, which would still leave 18 ps at 833 ps, but no layout ever had that spare.
+
+The trial layouts of run R16 were built by the flow at 833 ps.
+A1 takes the cell flavours below, and A3 adds the hold repair rule below.
+Their slacks are the worst setup path of each class at SS (``make path-classes``), with estimated wires behind the clock tree and extracted wires on the filled layout.
+
+.. list-table:: Tight path classes at 833 ps (setup at SS)
+   :header-rows: 1
+
+   * - Class
+     - Need on release 1.2's layout
+     - R16 A1, filled
+     - R16 A3, behind the tree
+     - R16 A3, filled
+   * - walker address, ``groups_low`` through the third cycle to the chunk buffer address pins, 112 to 158 um of wire
+     - about 90 ps (+76.6 ps at 1,000 ps in run R15), and up to 140 ps on earlier layouts (+26.9 ps in run R10)
+     - +0.6 ps
+     - +54.1 ps
+     - +52.6 ps
+   * - walker loop, ``rows`` to ``over``
+     - about 111 ps
+     - +48.4 ps
+     - +66.3 ps
+     - +76.2 ps
+   * - skip unit cursor
+     - about 92 ps
+     - +77.1 ps
+     - +68.4 ps
+     - +94.3 ps
+   * - skip unit multiply stage
+     - about 84 ps
+     - +158.8 ps
+     - +143.7 ps
+     - +120.0 ps
+   * - selection FIFO and capture
+     - about 84 ps
+     - +62.7 ps
+     - +62.9 ps
+     - +72.5 ps
+   * - ``m_val_tready`` to the output clock gate's enable, 383 ps inside, the gate clocked 50 to 90 ps early
+     - about 85 ps
+     - +31.7 ps
+     - +62.8 ps
+     - +71.8 ps
+   * - ``sel_ready``, 292 ps inside
+     - none, met by about 14 ps
+     - +76.6 ps
+     - +74.3 ps
+     - +78.2 ps
+   * - SRAM read, 240 ps derated, each landing in a register
+     - none, about 480 ps left for the logic behind it
+     - +117.8 ps
+     - +80.1 ps
+     - +109.0 ps
+   * - clock insertion against the port budgets
+     - none, each port register within 30 ps of the mean arrival
+     - not reported
+     - not reported
+     - not reported
+
+Placed, before any timing repair, the selection FIFO and the skip unit's cursor are the worst classes, and the repair behind the tree closes both.
+
+The port budgets count from the mean clock arrival at the port registers, so the insertion delay of the tree does not come out of them.
+The block spends only each port register's offset from that mean, which is held to 30 ps.
+At 833 ps that is under an eighth of the selection link's 262 ps inside after uncertainty, against under a tenth of 320 ps at 1,000 ps.
+The new tree moves the insertion delay that the chip balances against, so the integration notes give it for each layout (section Figures).
+
+Cell flavours
+-------------
+
+At SS a two-input NAND is about 20% faster as LVT and about 31% faster as SLVT than as RVT, and the layouts of releases 1.0 to 1.2 are mostly RVT (93% of the cells in run R10).
+The grade therefore takes LVT as the base flavour and SLVT where timing asks for it.
+RVT is barred except for the spare cells, which keep their masters (section Spare cells).
+SLVT may take at most 32% of the instances, and the trials of run R16 used about 8%.
+Sizing and placement do the rest.
+
+The walker's address path gains least from faster cells.
+Its SRAM address setup, its setup uncertainty and OCV, and its 112 to 158 um of wire to the macro columns do not shrink with the flavour, and only the adder and the muxes do.
+It is therefore judged first, on a trial layout, and in run R16 the flavours gained only 13 ps on it at placement and 4 ps behind the tree.
+
+RTL changes are made only where a report at 833 ps shows a path that flavours, sizing and placement cannot close, and they keep the cycle figures and revision 2's function.
+Copying the read address into a register beside each macro column would add a stage to the walker's loop and break its three cycles a run.
+A change to the walker would instead move work from the third cycle into the second, or place the adder's last bits beside each column.
+Run R16 needed neither.
+
+Hold repair at the grade
+------------------------
+
+Every stage's hold repair takes only the LVT delay cells and keeps the 40 ps setup margin.
+In run R16 the repair was free to spend setup slack down to zero and took an RVT ``HB1xp67`` at a chunk buffer SRAM's address pin, behind the address mux.
+It was placed for the shortest branch into that pin, the buffer select from ``u_chunk_buffer.walk_ptr[0]``, which missed the SRAM inputs' hold margin by about 3 ps at FF.
+Every path to the pin then paid its 115 ps at SS, and the walker's address path kept +0.6 ps on the filled trial.
+With the rule the repair mends the short branches instead, the same path keeps +52.6 ps, every class keeps +52 ps or more, and hold at FF is +7.4 ps after the ECO round.
+
+Faster flavours also shorten the short paths, so hold at FF needs more repair than on the RVT layouts of the earlier releases.
+The SRAM inputs keep their own 20 ps margin on top of each stage's (``hold_margin_sram`` in the flow settings, section SRAM inputs), whose derivation already covers the LVT and SLVT views.
+
+Power and drop
+--------------
+
+The workload's power rises with the clock by about a fifth, to about 109 mW against 90.9 mW at 1.0 GHz.
+Leakage stays small at TT even with LVT as the base flavour.
+Each rail carries about 157 mA instead of 130 mA.
+With the same bumps the block's drop at the workload's power comes near 2.1% against the 2.4% limit.
+The chip's own drop above the landings grows by the same fifth, so the chip checks its drop and its clock balance again, with the grade's rail and bump currents and the new insertion delays that the integration notes give.
+The grid below M8 may change only if the drop needs it, and M8, M9 and the bumps stay fixed.
+
+Status crossing at 833 ps
+-------------------------
+
+The status crossing keeps its order at the faster clock, because its bounds follow the period.
+
+.. list-table:: Crossing bounds and margins
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz
+     - 1.2 GHz
+   * - bound on ``running``, ``done``, ``refused`` and the MBIST_CTRL bits (one ``clk`` period)
+     - 1,000 ps
+     - 833 ps
+   * - bound on the fail bits (half a period, rounded down)
+     - 500 ps
+     - 416 ps
+   * - fall of ``running`` after the release (two ``clk`` cycles)
+     - 2,000 ps
+     - 1,666 ps
+   * - lead of ``done`` over the fall of ``running`` at the synchronizers, at least
+     - 1,000 ps
+     - 833 ps
+   * - lead of the fail bits over ``done`` at the synchronizers, at least
+     - 500 ps
+     - 416 ps
+
+``done`` and ``refused`` are set at the release edge and arrive within one period, and ``running`` falls two cycles after it, so ``done`` leads the fall by at least a period.
+The fail bits are set one cycle before ``done`` and arrive within half a period, so they lead ``done`` by at least half a period.
+The fail paths of release 1.2 take 130 to 150 ps at SS, well inside 416 ps.
+
+The constraints derive these bounds from the period.
+``constraints/grade.sdc`` takes the period from ``CLK_PERIOD_PS``, which each sign-off configuration sets for every mode, and stops when it is missing or not a whole number of picoseconds.
+``constraints/tck_reset.sdc`` bounds both crossing directions to that period and the fail bits to half of it, and ``constraints/datapath.sdc`` sets the selection link's delays to 65% of it.
+Scan shift runs ``clk`` at 10 ns but keeps the grade's crossing bounds, since the crossing logic is the same as at speed.
+The assertion of ``rst_n`` keeps its 1,000 ps bound at both grades, because it only has to reach the two reset synchronizer stages.
+
+The spare groups and the revision ties are placed again on the new layout, under the same rules as before (section Metal-only changes).
 
 Size
 ====
@@ -929,10 +1144,10 @@ The limit is 3% of 0.7 V (21 mV) per rail at 1.25 times the power of the peak wo
 Static drop scales with current, so we hold the drop at the workload's own power to 21 / 1.25 = 16.8 mV, which is 2.4%.
 The peak workload is bit-packed chunks at width 16 with random values, every row selected and input at full rate.
 
-The SRAM estimates (46 mW for the ten macros) are added on top of the power that the macros' Liberty already charges, about 2.8 mW each.
+The SRAM estimates (46 mW for the ten macros at 1.0 GHz) are added on top of the power that the macros' Liberty already charges, about 2.8 mW each.
 The SRAM share is therefore overstated by up to about 28 mW.
 We keep that margin rather than subtract a figure that depends on activity.
-The workload's power in the release run R12 is 90.9 mW, 75.6 mW of it in the macros, or 130 mA a rail and 7.6 to 29.4 mA a bump, and the drop there is 1.72% on VDD and 1.69% on VSS.
+The workload's power at 1.0 GHz in the release run R12 is 90.9 mW, 75.6 mW of it in the macros, or 130 mA a rail and 7.6 to 29.4 mA a bump, and the drop there is 1.72% on VDD and 1.69% on VSS.
 
 Metal-only changes
 ==================
@@ -970,7 +1185,8 @@ A group holds the register, inverter, buffers and gates that the netlist uses mo
      - 1, 1
      - 649 and 569
 
-Every cell is the RVT flavour, as 93% of the netlist is.
+Every cell is the RVT flavour, as most cells of the released netlists are (93% in run R10).
+The 1.2 GHz layout bars RVT for every other cell but keeps it for the spares, so the delays below hold for both grades.
 The two-input NAND and NOR come twice, because any small function can be built from them.
 The scan flop is the netlist's only ``clk`` register, so a register added by a change can join a chain.
 A group is 16 cells and a tie cell, 42 input pins on one tie net.
@@ -1009,8 +1225,8 @@ Synthesis keeps both ties and the bit's net, so that the capture logic reads the
 
 A metal-only revision moves a bit's net from the output pin of ``u_tie`` to that of ``u_spare_tie`` and routes the few microns between them.
 No cell is added or moved.
-The field read 0x1 in release 1.1 and reads 0x2 in release 1.2.
-The four-state testbench reads the IDCODE after reset on the RTL and on the final netlist and fails unless it is 32'h1BAF_A001 (32'h2BAF_A001 with the patches of revision 2), and its self-test moves bit 28 to its open tie in a copy of the netlist and must read 32'h0BAF_A001.
+The field read 0x1 in release 1.1 and reads 0x2 from revision 2 on.
+The four-state testbench reads the IDCODE after reset on the RTL and on the final netlist and fails unless it is 32'h2BAF_A001, and its self-test moves bit 28 to its open tie in a copy of the netlist and must read 32'h3BAF_A001.
 
 Timing repair in the layout still gave one load of bit 29 and one of bit 30 a tie cell of their own, because the layout database did not keep synthesis's mark on the bit nets.
 A revision therefore takes the loads of each bit from the synthesized netlist and moves every one that left the bit's net back onto it.
@@ -1018,23 +1234,40 @@ A revision therefore takes the loads of each bit from the synthesized netlist an
 Revision 2
 ----------
 
-Revision 2 changes the status that the BIST engine reports to the TAP (section Memory BIST) and sets the version field to 2, on the metal layers of release 1.1's layout.
-Release 1.1's RTL, testbench, constraints and flow stay as they are, so that the release still builds and signs off on its own.
-The changes stand as patches in ``eco/rev2``, which the build applies to a copy of the sources, and the patched RTL is synthesized as the reference for the equivalence check.
+Revision 2 changes the status that the BIST engine reports to the TAP (section Memory BIST) and sets the version field to 2.
+Its RTL, testbench and constraint changes stand in the sources, so the flow builds revision 2 like any other netlist, and the equivalence check takes its synthesized netlist as the reference.
 
-The ECO script (``eco/rev2/eco.tcl``) starts from release 1.1's filled database:
+.. list-table:: Releases
+   :header-rows: 1
 
-* It takes the spare group nearest to the BIST hold register and the running synchronizer whose loss leaves every cell within reach of a full group, by the spare cells' own rule.
-  That is group 08, 3 um away.
-* It builds the stretch from two of the group's flops, two inverters and a NAND2, with each flop storing the value of the RTL register that it replaces.
-* It clocks the two flops from the free-running ``clk`` leaf that clocks the nearest scan register, takes the nearest net of the scan enable tree, and joins them to the chain ahead of that register.
-* It moves version bits 28 and 29 to their other ties, with their split loads.
-* It routes only the touched nets, on M1 to M4, in one incremental session of the global and detailed routers.
+   * - Release
+     - Commit
+     - Layout
+   * - 1.0
+     - ``aebed8f``
+     - first layout
+   * - 1.1
+     - ``3dc26c8``
+     - new layout with spare cells and revision ties
+   * - 1.2
+     - ``a36b3fe``
+     - revision 2, a metal-only change on release 1.1's layout
 
-The router still removes the whole branch of a net that lost a pin, and the old ``running`` net reached the synchronizer from an M7 trunk.
-The branch's wires on the held layers are therefore put back as a stub (``eco/rev2/held_wires.py``), with the via at its foot and a patch that gives that via's M4 pad the layer's minimum area.
-Held this way, the change alters M2 to M4 and V1 to V3 alone.
-The script then checks the wiring, writes the database, DEF, netlist and SPEF, and traces the scan chains from the layout.
+Each release is rebuilt from a checkout of its own commit.
+Release 2.0 is a new layout of revision 2, built from the sources and signed off at both grades (section Speed grade at 1.2 GHz).
 
-The hold into the new registers and their scan paths is met without spare buffers (run R15 in ``runs/``).
+Release 1.2 made the change on the metal layers of release 1.1's layout.
+Its change script started from release 1.1's filled database:
 
+* It took the spare group nearest to the BIST hold register and the running synchronizer whose loss left every cell within reach of a full group, by the spare cells' own rule.
+  That was group 08, 3 um away.
+* It built the stretch from two of the group's flops, two inverters and a NAND2, with each flop storing the value of the RTL register that it replaces.
+* It clocked the two flops from the free-running ``clk`` leaf that clocks the nearest scan register, took the nearest net of the scan enable tree, and joined them to the chain ahead of that register.
+* It moved version bits 28 and 29 to their other ties, with their split loads.
+* It routed only the touched nets, on M1 to M4, in one incremental session of the global and detailed routers.
+
+The router removes the whole branch of a net that lost a pin, and the old ``running`` net reached the synchronizer from an M7 trunk.
+The branch's wires on the held layers were therefore put back as a stub, with the via at its foot and a patch that gives that via's M4 pad the layer's minimum area.
+Held this way, the change altered M2 to M4 and V1 to V3 alone.
+The script then checked the wiring, wrote the database, DEF, netlist and SPEF, and traced the scan chains from the layout.
+The hold into the new registers and their scan paths was met without spare buffers (run R15).
