@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - block clock, 1.0 GHz (10 ns in scan shift)
+     - block clock, 1.0 GHz or 1.2 GHz by grade (10 ns in scan shift at both)
    * - ``rst_n``
      - in
      - 1
@@ -369,9 +369,30 @@ The status of a run follows this sequence on ``clk``.
      - ``running`` falls
      - ``running`` falls
 
-``done`` and ``refused`` therefore settle two ``clk`` cycles before ``running`` can fall, and each of these crossings is bounded to one ``clk`` cycle.
-The fail bits are set a cycle before ``done`` and their crossing is bounded to 500 ps, so they settle at the synchronizers at least 500 ps before ``done`` can arrive.
-Whatever value a synchronizer takes near a ``tck`` edge, a read that shows ``running`` low holds the outcome of the run.
+``done`` and ``refused`` are set two ``clk`` cycles before ``running`` falls.
+Each of these crossings is bounded to one ``clk`` period, so ``done`` and ``refused`` settle at the synchronizers at least a period before the fall of ``running`` arrives.
+The fail bits are set a cycle before ``done`` and their crossing is bounded to half a period, so they settle at least half a period before ``done`` can arrive.
+
+.. list-table:: Status crossing margins
+   :header-rows: 1
+
+   * - Grade
+     - Bound on ``running``, ``done`` and ``refused``
+     - Bound on the fail bits
+     - ``done`` ahead of the fall of ``running``, at least
+     - Fail bits ahead of ``done``, at least
+   * - 1.0 GHz
+     - 1,000 ps
+     - 500 ps
+     - 1,000 ps
+     - 500 ps
+   * - 1.2 GHz
+     - 833 ps
+     - 416 ps
+     - 833 ps
+     - 416 ps
+
+Whatever value a synchronizer takes near a ``tck`` edge, a read that shows ``running`` low holds the outcome of the run, at either grade.
 
 Integration and the tester read the result of a run with this poll:
 
