@@ -300,3 +300,61 @@ The faults below sit at the ``clk`` to ``tck`` status crossing and in the revisi
      - The ECO reads the loads of each version bit from the synthesized netlist and brings each one back to the bit's net, so that the split tie is left without load.
        Bit 30 has the same split and must be handled alike by a later revision.
      - ``make xcheck`` on the ECO netlist (32'h2BAF_A001), sign-off ``equiv`` of revision 2, run R14
+
+Release 2.0 review
+==================
+
+The plan for the 1.2 GHz grade was read against the released specification, constraints and run records, with every budget recomputed at 833 ps.
+Each finding is shown by a failing case against the plan or the released files, and the plan, the grade's limits and the constraints were changed for every one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G-1
+     - The plan gave the walker's third cycle 18 ps of spare at 833 ps, taken from the paper budget's 185 ps at 1,000 ps.
+       No layout ever had that spare.
+       The path from ``groups_low`` to the chunk buffer address pins measured +26.9 ps in run R10 and +76.6 ps in run R15 at 1,000 ps, so it needs 90 to 140 ps at 833 ps.
+       It is also the path that faster cells help least, because its SRAM setup, its uncertainty and its 112 to 158 um of wire do not shrink.
+       The only fallback on record, a copy of the read address beside each macro column, adds a stage to the loop and breaks three cycles a run.
+     - serious
+     - The specification now takes the need of every tight path class from measured slack.
+       The flavour plan is judged on this path first, on trial layouts, and any RTL change keeps the loop at three cycles, by moving work into the second cycle or placing the adder's last bits beside each column.
+       The trials traced the thin slack of the filled trial to a 115 ps RVT delay cell that hold repair had put at the SRAM address pin.
+       With LVT delay cells alone and the setup margin kept, the path keeps +52.6 ps on the filled trial, with no RTL change.
+     - run R16 (cause and fix), setup at SS at both grades in run R17 and the release run, bench ``walk_cycles_per_run`` = 3.0
+   * - G-2
+     - The plan turned the chunk and value delays into shares of the period (40% and 45%, so 333 and 375 ps at 833 ps), which cut the budgets given to the fetch engine and the aggregation unit by 67 and 75 ps.
+       The path from ``m_val_tready`` to the output clock gate's enable, whose gate is clocked 50 to 90 ps before the mean arrival, had +82.4 ps with 550 ps inside at 1.0 GHz and comes to about -85 ps with 383 ps inside at 833 ps, and it was not among the tight classes.
+     - moderate
+     - The grade keeps 400 ps and 450 ps outside, as the specification gives them, and only the selection link is a share of the period (65%).
+       The paths from ports to clock gate enables are a tight class of their own.
+     - the grade's limits, sign-off ``sdc`` (port budgets) and setup in ``func`` and ``mbist`` at SS at both grades in run R17 and the release run
+   * - G-3
+     - The released constraints wrote the port delays in picoseconds (650, 400 and 450 ps) and the crossing bounds as 1,000 ps, which their comments called one ``clk`` period.
+       With only the period changed, ``sel_ready`` goes from +72.7 ps to -94.3 ps, and no limit catches it, because the limits only ask the constraints for at least 541 ps outside.
+       The status bound would become 1.2 periods.
+     - moderate
+     - The constraints take the period from ``CLK_PERIOD_PS`` and derive from it the selection link's delays (65%) and the crossing bounds (one period, half a period on the fail bits).
+       The chunk and value delays stay in picoseconds, and the comments give the figures at both grades.
+     - sign-off ``sdc`` and ``exceptions`` at both grades in run R17 and the release run
+   * - G-4
+     - The drop-in claim left out the chip.
+       The same bumps carry about 21% more current, 157 mA a rail and about 36 mA on the largest VDD bump at the workload (44 mA at 1.25 times), so the chip's own drop above the landings grows as well.
+       The new clock tree also moves the insertion delay that the chip balances against, 237 ps at SS and 147 ps at FF in release 1.2.
+     - moderate
+     - The integration notes give the grade's rail and bump currents and the new layout's insertion delays, and state that the chip checks its drop and its clock balance again.
+     - bump currents and drop maps at the grade's power in run R17, the clock figures of the release run
+   * - G-5
+     - With the released bounds the status crossing keeps its order at 833 ps, but its stated margins are wrong.
+       Under the 500 ps bound the fail bits settle only 333 ps, not 500 ps, before ``done`` can arrive, and under the 1,000 ps bound ``done`` leads the fall of ``running`` by 666 ps, not a whole period.
+     - minor
+     - The bounds follow the period, one period on ``done``, ``refused`` and the control bits and half a period on the fail bits, which gives 833 and 416 ps at 1.2 GHz.
+       The fail paths take about 148 ps at 1.0 GHz.
+       The interface specification (section Test access port) and the constraints restate the margins at each grade.
+     - ``make status-poll`` (the status poll with the random-resolution synchronizer model at both grades, on the RTL and the final netlist), sign-off ``crossings`` and setup in ``shift`` at both grades in run R17 and the release run
