@@ -36,7 +36,7 @@ HANDOFF_TIMING_CHECK := $(HANDOFF_DIR)/timing_check.txt
 .PHONY: handoff handoff-gds handoff-netlist handoff-spef handoff-lef handoff-chains handoff-liberty \
   handoff-sdc handoff-lef-check handoff-lef-compare handoff-timing-check handoff-lef-selftest \
   handoff-lef-compare-selftest handoff-timing-check-selftest handoff-chains-selftest handoff-sdc-selftest \
-  handoff-pin-table
+  handoff-selftest handoff-pin-table
 handoff: $(HANDOFF_DIR)/MANIFEST.csv
 handoff-gds: $(HANDOFF_GDS)
 handoff-netlist: $(HANDOFF_NETLISTS)
@@ -48,6 +48,8 @@ handoff-sdc: $(HANDOFF_SDC)
 handoff-lef-check: $(HANDOFF_LEF_CHECK)
 handoff-lef-compare: $(HANDOFF_LEF_COMPARE)
 handoff-timing-check: $(HANDOFF_TIMING_CHECK)
+handoff-selftest: handoff-lef-selftest handoff-lef-compare-selftest handoff-timing-check-selftest handoff-chains-selftest \
+  handoff-sdc-selftest
 
 # GDS
 # The merged layout that the sign-off reads, with the SRAMs as the kit's abstracts.
