@@ -29,8 +29,8 @@ set scan_chains 8
 set scan_enable_fanout 24
 
 # SETUP MARGIN
-# Setup is repaired 40 ps past zero behind the tree and after global routing, since the ECO round's
-# hold repair gives back up to 25 ps of it on extracted wires.
+# Setup is repaired 40 ps past zero behind the tree and after global routing, and hold repair keeps
+# that margin, since extracted wires take back part of it.
 set setup_margin 40.0             ;# ps
 
 # HOLD MARGINS
