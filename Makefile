@@ -31,7 +31,7 @@ endef
 $(SYNTH_DIR)/inputs.sum: design.json $(RTL_FILES) tools/synth.tcl $(SDC_FILES) flow/platform.tcl FORCE
 	$(inputs_digest)
 
-$(FLOW_DIR)/floorplan.sum: $(SYNTH_DIR)/bafa_rld.v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES) FORCE
+$(FLOW_DIR)/floorplan.sum: $(SYNTH_DIR)/bafa_rld.v flow/floorplan.tcl tests/fixtures/bafa_rld_1.2_pins.txt $(SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
 
 $(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(SETTINGS) FORCE

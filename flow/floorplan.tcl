@@ -143,7 +143,8 @@ check_macros
 # PINS
 # Chunk beats enter from the south and value beats leave to the north, both between the chunk
 # columns. The selection link faces the selection FIFO on the west edge, with the test, clock and
-# reset pins north of it.
+# reset pins north of it. The layout is a drop-in for release 1.2, so every signal pin takes the
+# layer and rectangle that release 1.2's abstract gives it, from the pin table of that abstract.
 proc port_names {args} {
   set names {}
   foreach pattern $args {
@@ -154,23 +155,22 @@ proc port_names {args} {
   return $names
 }
 
-set stream_left [expr {$even_column_left + $chunk_width + $macro_halo}]
-set stream_right [expr {$odd_column_left - $macro_halo}]
-set west_pins_bottom [expr {$core_bottom + $page_height + $macro_halo}]
-set_io_pin_constraint -pin_names [port_names s_chunk_*] -region bottom:$stream_left-$stream_right
-set_io_pin_constraint -pin_names [port_names m_val_*] -region top:$stream_left-$stream_right
-set_io_pin_constraint -pin_names [port_names sel_*] -region left:$west_pins_bottom-$fifo_top
-set_io_pin_constraint -pin_names [port_names clk rst_n tck tms tdi tdo trst_n scan_*] \
-  -region left:$fifo_top-$core_top
-
-# The scan pins go in chain order, each input beside its output, since chain k is stitched in the
-# k-th band from the south.
-set scan_pins {}
-foreach input [lsort -dictionary [port_names scan_in*]] output [lsort -dictionary [port_names scan_out*]] {
-  lappend scan_pins $input $output
+set plan [open $pin_plan]
+set planned {}
+while {[gets $plan line] >= 0} {
+  if {[lindex $line 0] ne "pin"} {
+    continue
+  }
+  lassign $line - order name direction use layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  lappend planned $name
 }
-set_io_pin_constraint -pin_names $scan_pins -group -order
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+close $plan
+set ports [lsort [port_names *]]
+if {[lsort $planned] ne $ports} {
+  error "the pin plan names [llength $planned] pins, the netlist has [llength $ports] ports, and the two differ"
+}
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

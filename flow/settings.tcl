@@ -13,6 +13,7 @@ set tap_distance 25.0
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_plan tests/fixtures/bafa_rld_1.2_pins.txt  ;# release 1.2's pins, which a drop-in keeps
 
 # ROUTING
 set signal_layers M1-M7
@@ -66,6 +67,8 @@ set spare_reach_weighted 20.0        ;# um, for the units most likely to change
 set spare_weighted_units {u_walker u_skip u_value_out u_tap u_mbist}
 set spare_bin 3.0                    ;# um, the grid on which group sites are chosen
 set spare_spread 5.0                 ;# um, how far legalization and later repairs may move a group or a cell
-set spare_bin_fill 0.75              ;# most cell area in a bin that takes a group
+set spare_bin_fill 0.80              ;# most cell area in a bin that takes a group
+# At 0.75 the TAP and BIST cells between release 1.2's west pins and the macros found no bin with
+# room within their 20 um, once the pins stood where release 1.2 has them.
 set spare_crossbar_unit u_unpacker
 set spare_crossbar_share 0.25        ;# crossbar cell area above which a bin takes no group
