@@ -181,6 +181,25 @@ Area is that of cells, taps and macros, with the utilization of the core where i
      - 0
      - 0
      - 18,421 (51.5%)
+   * - R16 trial layouts at 833 ps
+     - ``04edf3a``, ``c3212f0``
+     - filled layouts of four trials at 833 ps, the flow's own reading
+     - +52.6 (A3; +0.6 in A1)
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 18,648 (52.1%)
+   * - R17 the 1.2 GHz grade's layout
+     - ``c3212f0``
+     - GDS, full sign-off at 833 ps (FAIL: the locked testbench's status poll, record row missing) and
+       at 1,000 ps, own checks
+     - +67.6 at 833 ps
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 18,544 (52.1%)
 
 Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
 R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``, R06 ``r06_hold_baseline.rst``,
@@ -188,4 +207,5 @@ R07 ``r07_hold_by_margin.rst``, R08 ``r08_setup_margin.rst``, R09 ``r09_closure_
 R10 ``r10_release.rst`` with ``r10_worst_paths.txt`` and ``r10_bump_current.txt``, R11
 ``r11_spares_and_sram_hold.rst``, R12 ``r12_release.rst`` with ``r12_worst_paths.txt``,
 ``r12_bump_current.txt`` and the drop maps ``ir_vdd.png`` and ``ir_vss.png``, R13 ``r13_status_poll_on_1_1.rst``, R14 ``r14_rev2_eco.rst``, R15 ``r15_release.rst`` with
-``r15_worst_paths.txt``, ``r15_masks.txt``, ``r15_bump_current.txt`` and the drop maps.
+``r15_worst_paths.txt``, ``r15_masks.txt``, ``r15_bump_current.txt`` and the drop maps, R16
+``r16_grade_trials.rst``, R17 ``r17_grade_layout.rst`` with ``r17_bump_current.txt``.
