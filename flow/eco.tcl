@@ -24,6 +24,28 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
   [sta::max_fanout_violation_count]}]
+# SIGN-OFF HOLD PINS
+# The sign-off of run R18 read hold at FF below the flow's reading at two register inputs fed
+# from input ports: -2.4 ps from sel_valid, where the flow read +10.8 ps, and +0.1 ps from
+# scan_in[4]. With both corners loaded, the flow counts the port budgets from a register picked by
+# its arrival at SS, which stands later at FF than the one that the sign-off picks. Each pin gets
+# one LVT delay cell in front of it, once.
+set signoff_hold_pins {
+  {u_select_in.capture_valid$_SDFF_PP0_/D}
+  {u_select_in.capture_range\[1\]$_DFF_P_/SI}
+}
+set hold_pins_to_pad {}
+foreach name $signoff_hold_pins {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    error "sign-off hold pin $name is not in the layout"
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![string match signoff_hold* [get_full_name [get_cells -of_objects $driver]]]} {
+    lappend hold_pins_to_pad $pin
+  }
+}
+
 set repair_setup [expr {$setup_slack < 0}]
 set repair_hold_needed [expr {$hold_slack < $hold_margin_eco}]
 set repair_limits [expr {$limit_misses > 0}]
@@ -58,7 +80,7 @@ proc cell_masters {} {
 }
 
 set changed_nets 0
-if {$repair_setup || $repair_hold_needed || $repair_limits} {
+if {$repair_setup || $repair_hold_needed || $repair_limits || [llength $hold_pins_to_pad] > 0} {
   set start_pins [net_pins]
   set start_masters [cell_masters]
 
@@ -72,6 +94,9 @@ if {$repair_setup || $repair_hold_needed || $repair_limits} {
   }
   if {$repair_hold_needed} {
     repair_hold $hold_margin_eco
+  }
+  foreach pin $hold_pins_to_pad {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name signoff_hold -net_name signoff_hold
   }
 
   # LEGALIZATION
