@@ -27,9 +27,9 @@ set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_
 # SIGN-OFF HOLD PINS
 # The sign-off of run R18 read hold at FF below the flow's reading at two register inputs fed
 # from input ports: -2.4 ps from sel_valid, where the flow read +10.8 ps, and +0.1 ps from
-# scan_in[4]. With both corners loaded, the flow counts the port budgets from a register picked by
-# its arrival at SS, which stands later at FF than the one that the sign-off picks. Each pin gets
-# one LVT delay cell in front of it, once.
+# scan_in[4]. With both corners loaded, the flow counts the port budgets from a register that
+# stands about 7 ps later at FF than the one that the sign-off picks. Each pin gets one LVT delay
+# cell in front of it, once.
 set signoff_hold_pins {
   {u_select_in.capture_valid$_SDFF_PP0_/D}
   {u_select_in.capture_range\[1\]$_DFF_P_/SI}
