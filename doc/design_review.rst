@@ -327,14 +327,14 @@ Each finding is shown by a failing case against the plan or the released files, 
        The flavour plan is judged on this path first, on trial layouts, and any RTL change keeps the loop at three cycles, by moving work into the second cycle or placing the adder's last bits beside each column.
        The trials traced the thin slack of the filled trial to a 115 ps RVT delay cell that hold repair had put at the SRAM address pin.
        With LVT delay cells alone and the setup margin kept, the path keeps +52.6 ps on the filled trial, with no RTL change.
-     - run R16 (cause and fix), setup at SS at both grades in run R17 and the release run, bench ``walk_cycles_per_run`` = 3.0
+     - run R16 (cause and fix), setup at SS at both grades in runs R18 and R19 (the release run), bench ``walk_cycles_per_run`` = 3.0
    * - G-2
      - The plan turned the chunk and value delays into shares of the period (40% and 45%, so 333 and 375 ps at 833 ps), which cut the budgets given to the fetch engine and the aggregation unit by 67 and 75 ps.
        The path from ``m_val_tready`` to the output clock gate's enable, whose gate is clocked 50 to 90 ps before the mean arrival, had +82.4 ps with 550 ps inside at 1.0 GHz and comes to about -85 ps with 383 ps inside at 833 ps, and it was not among the tight classes.
      - moderate
      - The grade keeps 400 ps and 450 ps outside, as the specification gives them, and only the selection link is a share of the period (65%).
        The paths from ports to clock gate enables are a tight class of their own.
-     - the grade's limits, sign-off ``sdc`` (port budgets) and setup in ``func`` and ``mbist`` at SS at both grades in run R17 and the release run
+     - the grade's limits, sign-off ``sdc`` (port budgets) and setup in ``func`` and ``mbist`` at SS at both grades in runs R18 and R19 (the release run)
    * - G-3
      - The released constraints wrote the port delays in picoseconds (650, 400 and 450 ps) and the crossing bounds as 1,000 ps, which their comments called one ``clk`` period.
        With only the period changed, ``sel_ready`` goes from +72.7 ps to -94.3 ps, and no limit catches it, because the limits only ask the constraints for at least 541 ps outside.
@@ -342,14 +342,14 @@ Each finding is shown by a failing case against the plan or the released files, 
      - moderate
      - The constraints take the period from ``CLK_PERIOD_PS`` and derive from it the selection link's delays (65%) and the crossing bounds (one period, half a period on the fail bits).
        The chunk and value delays stay in picoseconds, and the comments give the figures at both grades.
-     - sign-off ``sdc`` and ``exceptions`` at both grades in run R17 and the release run
+     - sign-off ``sdc`` and ``exceptions`` at both grades in runs R18 and R19 (the release run)
    * - G-4
      - The drop-in claim left out the chip.
        The same bumps carry about 21% more current, 157 mA a rail and about 36 mA on the largest VDD bump at the workload (44 mA at 1.25 times), so the chip's own drop above the landings grows as well.
        The new clock tree also moves the insertion delay that the chip balances against, 237 ps at SS and 147 ps at FF in release 1.2.
      - moderate
      - The integration notes give the grade's rail and bump currents and the new layout's insertion delays, and state that the chip checks its drop and its clock balance again.
-     - bump currents and drop maps at the grade's power in run R17, the clock figures of the release run
+     - bump currents and drop maps at the grade's power and the clock figures of release run R19
    * - G-5
      - With the released bounds the status crossing keeps its order at 833 ps, but its stated margins are wrong.
        Under the 500 ps bound the fail bits settle only 333 ps, not 500 ps, before ``done`` can arrive, and under the 1,000 ps bound ``done`` leads the fall of ``running`` by 666 ps, not a whole period.
@@ -357,4 +357,26 @@ Each finding is shown by a failing case against the plan or the released files, 
      - The bounds follow the period, one period on ``done``, ``refused`` and the control bits and half a period on the fail bits, which gives 833 and 416 ps at 1.2 GHz.
        The fail paths take about 148 ps at 1.0 GHz.
        The interface specification (section Test access port) and the constraints restate the margins at each grade.
-     - ``make status-poll`` (the status poll with the random-resolution synchronizer model at both grades, on the RTL and the final netlist), sign-off ``crossings`` and setup in ``shift`` at both grades in run R17 and the release run
+     - ``make status-poll`` (the status poll with the random-resolution synchronizer model at both grades, on the RTL and the final netlist), sign-off ``crossings`` and setup in ``shift`` at both grades in runs R18 and R19 (the release run)
+   * - G-6
+     - Found by the first sign-off at 833 ps (run R17).
+       The locked testbench's status poll aborts a BIST run of mask 0x300 by lowering ``start`` and expects an abort, but that run lasts 1,291 ``clk`` cycles, so at 833 ps it ends 113 ns before the abort is even written, and the block rightly reports a finished run.
+       The testbench also runs ``clk`` at 834 ps, since its time precision is 1 ps.
+     - moderate
+     - The testbench is locked and misstates the grade, so its status poll stands open for the 1.2 GHz configuration in ``signoff/pending`` (bench, coverage, mutants and both gate-level runs).
+       The own status poll at 833 ps runs on a copy with the abort round's mask and the time precision corrected, and keeps the locked testbench's run as a listed miss that must fail with exactly that line.
+     - ``make status-poll`` at 833 ps on the RTL and the final netlist, runs R17 to R19
+   * - G-7
+     - Found by the hand-off's pin comparison on the layout of run R17.
+       The floorplan placed the pins afresh within each interface's span, so with a new netlist most of them moved along their edges, and the layout was no drop-in for release 1.2.
+     - serious
+     - The floorplan places every signal pin on the layer and rectangle of release 1.2's pin table and fails when the table and the ports differ.
+       Spare groups may take bins up to 80% full, so that the TAP and BIST cells beside those pins keep a group within 20 um.
+     - ``make handoff-lef-compare`` against the committed pin table of release 1.2, runs R18 and R19
+   * - G-8
+     - Found by the sign-off at 833 ps of run R18.
+       The sign-off read -2.4 ps of hold at FF from ``sel_valid`` into ``u_select_in.capture_valid`` where the flow read +10.8 ps, because the flow, with both corners in one session, counted the port budget from a register that arrives about 7 ps later at FF than the sign-off's reference.
+     - moderate
+     - The ECO round puts one LVT delay cell in front of each of the two pins that the sign-off read below +1 ps, once, so that the round run again changes nothing.
+       The cause in the flow's session was not traced further, and port paths elsewhere keep less hold at FF than the flow reads.
+     - sign-off hold at FF at both grades in run R19, ``make own-checks`` (``eco-noop``)

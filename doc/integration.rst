@@ -8,6 +8,13 @@ Ports and their rules are given in the Bafa-RLD interface specification, and the
 
 The die is 235.170 x 156.600 um, frozen at RTL freeze.
 We deliver it for placement in R0 only.
+
+Release 2.0 is a new layout of revision 2's function, closed for two speed grades: 1.0 GHz, the
+specification's, and 1.2 GHz.
+It is a drop-in replacement of release 1.2: the die, every signal pin's edge, layer and rectangle,
+the pin order, the bump array and the M8 and M9 straps are those of release 1.2, so the chip's
+floorplan, routing and bump map stay as they are.
+The chip must still check its drop and its clock balance again (section Checks for the chip).
 Every position below counts from the die's lower-left corner in that orientation, and a mirrored or rotated copy would need the bump origin and the pin edges worked out again.
 
 Pins
@@ -113,7 +120,8 @@ Clocks
 
 The block has two clocks, with no phase or frequency relation between them.
 
-* ``clk`` runs at 1.0 GHz in functional and BIST operation and at 100 MHz (10 ns) in scan shift.
+* ``clk`` runs at 1.0 GHz, or 1.2 GHz (833 ps) in the faster grade, in functional and BIST operation,
+  and at 100 MHz (10 ns) in scan shift at both grades.
   The chunk stream, the value stream, the selection link and the scan ports are timed to it, and the block has no internal divider.
 * ``tck`` runs at up to 50 MHz and is asynchronous to ``clk``.
   Only the test access port uses it.
@@ -126,6 +134,30 @@ Port budgets
 
 The external delays of the port budgets (Bafa-RLD specification, section Port budgets) count from the mean arrival of ``clk`` at the block's registers, not from the ``clk`` pin.
 The outside share of each budget is the neighbour's, from that instant to its pin, and the block's side is the rest of the period.
+The selection link's share follows the period, and the stream delays stay in picoseconds at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside, 1.0 GHz
+     - Outside, 1.2 GHz
+     - Inside, 1.2 GHz
+   * - selection link (``sel_*``), 65% of the period
+     - 650 ps
+     - 541 ps
+     - 292 ps
+   * - chunk stream (``s_chunk_*``)
+     - 400 ps
+     - 400 ps
+     - 433 ps
+   * - value stream (``m_val_*``)
+     - 450 ps
+     - 450 ps
+     - 383 ps
+
+A part run at 1.2 GHz therefore asks nothing more of the fetch engine and the aggregation unit, and
+the predicate unit keeps 65% of the shorter period.
 
 The chip must clock the neighbours' port registers at that mean arrival.
 Its clock tree treats the block's ``clk`` pin as a sink whose insertion delay is the block's own (section Figures), and balances the neighbours' registers against the block's registers.
@@ -184,9 +216,13 @@ When the block's ``tdo`` drives the ``tdi`` of another TAP in a chain, both act 
 The chain must then either check hold on that path or retime ``tdo`` on the falling edge of ``tck`` at chip level.
 ``tdo`` has no high-impedance state, so it cannot share a wire with another ``tdo``.
 
-The IDCODE reads 32'h2BAF_A001 in release 1.2 and 32'h1BAF_A001 in release 1.1.
+The IDCODE reads 32'h2BAF_A001 in releases 1.2 and 2.0 and 32'h1BAF_A001 in releases 1.0 and 1.1.
 Its version field (bits 31 to 28) is driven by four tie cells, so that a later revision can change it on the metal layers alone (section Metal-only changes).
 A chip that identifies the block's revision reads those four bits.
+The version field counts functional revisions, so releases 1.2 and 2.0 read the same IDCODE.
+A tester tells their layouts apart by the release that the chip was built with and by the scan
+chain file that ships with each (``bafa_rld_scan_chains.txt``): release 2.0's chains are of other
+registers in another order, and chain 4 is 850 registers long against 852 in release 1.2.
 
 A BIST start is taken only while the datapath is idle, and a column's closing range counts as held until the next configuration beat.
 After traffic, a test program therefore sends a configuration beat for an empty column, with no range, before it sets the start bit, or MBIST_STATUS reports the start refused.
@@ -207,7 +243,7 @@ Predicate unit
 ==============
 
 The selection link has no register on the predicate unit's side.
-The predicate unit drives ranges straight from its compare stage and takes ``sel_ready`` into the same cycle, with 650 ps of the period on its side each way.
+The predicate unit drives ranges straight from its compare stage and takes ``sel_ready`` into the same cycle, with 65% of the period on its side each way (650 ps at 1.0 GHz, 541 ps at 1.2 GHz).
 The block holds up to 256 ranges, so the predicate unit can run that far ahead of the value stream.
 Its duties are:
 
@@ -250,8 +286,7 @@ Their lengths are in section Figures.
   It must be 0 in functional and BIST operation, and it needs a buffer tree at chip level like any high-fanout test signal.
 * Each ``scan_out`` is gated with ``scan_en`` and stays low outside shift.
 * The TAP registers, the reset synchronizer and the synchronizers with an asynchronous reset are not on the chains.
-* The unused spare flops (section Metal-only changes) are not on the chains either, since every input of a spare is tied low.
-  The two spare flops that revision 2 uses are on chain 4 (section Revision 2).
+* The spare flops (section Metal-only changes) are not on the chains either, since every input of a spare is tied low.
 
 The scan flops have only an inverted output, and each passes it to the next, so a chain of odd length comes out inverted.
 The tester must expect:
@@ -262,17 +297,20 @@ The tester must expect:
    * - Chains
      - Flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 6
+   * - 0, 4
      - 850 each
      - true
-   * - 4
-     - 852 (850 in release 1.1)
-     - true
-   * - 1, 3, 5, 7
+   * - 1, 2, 3, 5, 6, 7
      - 851 each
      - inverted
 
-The shift simulation on the final netlist of run R15 (``make rev2-own-checks``, check ``scan-sim``) loads a pattern into every chain at 10 ns with ``scan_en`` at 1 and finds it at ``scan_out`` after 850, 851 or 852 shifts, with the inversions above.
+The order of the registers in each chain is release 2.0's own and is delivered with the netlist
+(``bafa_rld_scan_chains.txt``).
+Release 1.2's chains had chain 4 of 852 registers and chains 2 and 6 of 850, so its patterns do
+not apply to release 2.0.
+The shift simulation on the final netlist of the release run (``make own-checks``, check
+``scan-sim``) loads a pattern into every chain at 10 ns with ``scan_en`` at 1 and finds it at
+``scan_out`` after 850 or 851 shifts, with the inversions above.
 
 Metal-only changes
 ==================
@@ -298,24 +336,25 @@ The IDCODE version field is set by four ``revision_bit`` cells in the TAP, one a
      - Driving tie
      - Unused tie beside it
      - Value
-   * - 28
-     - ``u_tap.g_revision[0].u_revision.g_high.u_tie`` (``TIEHIx1``)
-     - ``u_tap.g_revision[0].u_revision.g_high.u_spare_tie`` (``TIELOx1``)
+   * - 29
+     - ``u_tap.g_revision[1].u_revision.g_high.u_tie`` (``TIEHIx1``)
+     - ``u_tap.g_revision[1].u_revision.g_high.u_spare_tie`` (``TIELOx1``)
      - 1
-   * - 29 to 31
+   * - 28, 30 and 31
      - ``u_tap.g_revision[i].u_revision.g_low.u_tie`` (``TIELOx1``)
      - ``u_tap.g_revision[i].u_revision.g_low.u_spare_tie`` (``TIEHIx1``)
      - 0
 
 A metal-only revision sets a bit by moving its net (``u_tap.revision[i]``) from the output of the driving tie to that of the unused tie beside it.
 No cell is added or moved, and the IDCODE then reads the new version after the next Capture-DR.
-Timing repair gave one load of bit 29 (``u_tap._355_``, pin A2) and one of bit 30 (``u_tap._357_``, pin A3) a tie cell of their own, so a revision that changes those bits must move these pins to the bit's net as well.
+In release 2.0 every load of a version bit hangs on that bit's net, as synthesis left it: no repair
+gave a load a tie cell of its own, unlike release 1.1's layout.
 
 Revision 2
 ==========
 
-Release 1.2 is revision 2, a metal-only change on the layout of release 1.1.
-It changes what MBIST_STATUS shows around the end of a run, so that a poll that waits for ``running`` to fall always reads the run's outcome, and it sets the IDCODE to 32'h2BAF_A001.
+Releases 1.2 and 2.0 are revision 2.
+It changed what MBIST_STATUS shows around the end of a run, so that a poll that waits for ``running`` to fall always reads the run's outcome, and it set the IDCODE to 32'h2BAF_A001.
 The interface specification gives the status sequence of a run.
 A test program and the tester read a run's result with this poll:
 
@@ -326,49 +365,43 @@ A test program and the tester read a run's result with this poll:
 
 ``running`` is 1 from one ``clk`` cycle after the start until two cycles after the macros are released, and a refused start holds it for only about two cycles, so the first read usually shows it low.
 A test program written for release 1.1 that waits for ``done`` still works, since ``done`` still marks a finished run with valid fail bits.
+A program that aborts a run by lowering ``start`` must allow for the run ending first: a BIST run lasts a fixed number of ``clk`` cycles (from 651 to 2,571 for the masks that the testbench uses), so at 1.2 GHz a short run can finish within the TAP writes of the abort, and the poll then rightly reads a finished run.
 
-The change uses spare group 08, beside the TAP and the BIST engine:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare cell
-     - Takes the place of
-   * - ``spare_08_0`` (``SDFHx1``)
-     - register ``u_mbist.hold_delayed``, the engine's hold a cycle late
-   * - ``spare_08_1`` (``SDFHx1``)
-     - register ``u_mbist.running``, the reported ``running``
-   * - ``spare_08_2`` (``INVx1``)
-     - the hold register's true output
-   * - ``spare_08_8`` (``NAND2x1``)
-     - the next state of ``running``
-   * - ``spare_08_3`` (``INVx1``)
-     - the true ``running``, into the first stage of the status synchronizer
-
-Both registers are clocked by the free-running ``clk`` leaf ``clknet_leaf_39_clk`` and take ``scan_en`` from the net ``scan_en_0_91``.
-They stand on scan chain 4, ahead of ``u_select_in.u_fifo_even.bist_fail``, which now takes its scan input from ``spare_08_1``.
-Chain 4 is therefore 852 registers long and still comes out true, since it gained two inversions.
-The order of every chain is delivered with the netlist (``bafa_rld_scan_chains.txt``).
-Bits 28 and 29 of the IDCODE moved to their unused ties, and pin A2 of ``u_tap._355_`` moved with bit 29.
-
-The change was routed on M1 to M4 alone, and the masks of M5 to M9 and of the vias V4 to V8 are those of release 1.1.
-The branch of the old ``running`` net that led down to the synchronizer kept its wires from M4 up, so it ends as a stub above the pin.
-The masks that changed and the figures of the change are in section Figures.
-The LEF abstract of release 1.2 equals that of release 1.1 in size, pins and supply pins.
+Release 1.2 made the change as a metal-only ECO on release 1.1's layout, with spare group 08 and chain 4 of 852 registers.
+Release 2.0 was built from the changed RTL, so its registers are ordinary cells of the layout and no spare group is used.
 
 Power and drop
 ==============
 
 Power is measured on the specification's peak workload, which sends bit-packed chunks at width 16 with random values at full rate and selects every row.
-It is taken at the typical corner with the SRAM estimates added (5 mW per ``fakeram7_64x256``, 6 mW per ``fakeram_256x128``, 2 mW per ``fakeram7_128x64``).
+It is taken at the typical corner with the SRAM estimates added, which scale with the clock: 5, 6
+and 2 mW per ``fakeram7_64x256``, ``fakeram_256x128`` and ``fakeram7_128x64`` at 1.0 GHz, and 6.0,
+7.2 and 2.4 mW at 1.2 GHz.
+A part run at 1.2 GHz draws about a fifth more power and current than at 1.0 GHz, on the same bumps.
 
 The block's drop limit is 3% of 0.7 V (21 mV) per rail, from the bump landings down to the cells, at 1.25 times the workload power.
 Static drop scales with current, so the block is held to 2.4% at the workload power itself.
-Its measured drop and the drop scaled to 1.25 times are in section Figures.
+The limit is the same at both grades, and each grade's measured drop and the drop scaled to 1.25
+times are in section Figures.
 
 Drops in a hierarchy add up.
 The chip's grid above the landings (package, bumps and any redistribution layer) must therefore keep its own drop to the chip's total budget at the cells less the block's 21 mV per rail, at the same 1.25 times the workload power.
 We ask the chip to budget against the 21 mV limit, not against the measured drop, because the measured figure will move with the closure run.
+
+Checks for the chip
+===================
+
+Release 2.0 keeps every pin, bump and top strap of release 1.2, so the chip's floorplan, routing
+and bump map stand.
+A chip that takes the 1.2 GHz grade must still check again:
+
+* its own drop above the landings, since each rail carries about 157 mA at the workload instead of
+  130 mA, and the largest bump about 35 mA instead of 29 mA (section Figures), and
+* its clock balance against the block's ``clk`` insertion delay, which the new clock tree moved
+  (section Figures), at SS and at FF.
+
+A chip that stays at 1.0 GHz draws the currents of the 1.0 GHz column, close to release 1.2's, and
+must still balance its tree against the new insertion delay.
 
 Figures
 =======
@@ -433,7 +466,13 @@ The SRAM inputs have +22.6 ps of hold at FF at the least, above the 20 ps margin
 Hand-off views
 ==============
 
-``make handoff`` builds every view of release 1.2 from a clean checkout into ``build/handoff/``, with the order of the scan chains (``bafa_rld_scan_chains.txt``), and ``make handoff-1.1`` those of release 1.1 into ``build/handoff_1.1/``.
+``make handoff`` builds every view of release 2.0 from a clean checkout into ``build/handoff/``,
+with the order of the scan chains (``bafa_rld_scan_chains.txt``).
+The timing views come for each grade: ``1g0`` at 1,000 ps and ``1g2`` at 833 ps, with ``shift`` at
+10 ns in both.
+The LEF is held to a pin table of release 1.2's abstract (``lef_compare.txt``): the same size, every
+signal pin with the same name, direction, layer and rectangle in the same order, and the same M8 and
+M9 supply rectangles.
 
 .. list-table::
    :header-rows: 1
@@ -454,13 +493,13 @@ Hand-off views
      - outline, signal pins on the south, north and west edges, supply pins on the M8 and M9 straps under each bump landing, obstructions elsewhere
      - place the block on the bump grid, route the neighbours to its pins and join the bumps to its supply pins
    * - Liberty
-     - one view a mode (``func``, ``shift``, ``mbist``) at SS and one at FF, with the clock insertion delay in the arcs, each written with one corner loaded and without the driving cells
+     - one view a grade and mode (``func``, ``shift``, ``mbist``) at SS and one at FF, with the clock insertion delay in the arcs, each written with one corner loaded and without the driving cells
      - time the chip in each mode at both corners
    * - SPEF
      - parasitics extracted from the final layout, one file for both corners, since the kit has one set of extraction rules
      - time the block flat inside the chip with the netlist, where hold across the boundary shows
    * - SDC
-     - the constraints of each mode at SS and at FF, each one file that reads on its own, with the port budgets as numbers that hold that corner's clock arrival at the reference register
+     - the constraints of each grade and mode at SS and at FF, each one file that reads on its own, with the port budgets as numbers that hold that corner's clock arrival at the reference register
      - re-time the block in place and read the port budgets and exceptions with their reasons
 
 The Liberty views' input checks already hold the block's 5% derates, but their clock-to-output arcs do not, so the chip applies its own 5% cell derate to the block as to its other cells.

@@ -856,6 +856,7 @@ Its budget (section Run walker) left 185 ps spare at 1,000 ps, which would still
 The trial layouts of run R16 were built by the flow at 833 ps.
 A1 takes the cell flavours below, and A3 adds the hold repair rule below.
 Their slacks are the worst setup path of each class at SS (``make path-classes``), with estimated wires behind the clock tree and extracted wires on the filled layout.
+Run R18 is the layout built with both and with release 1.2's pins, read the same way.
 
 .. list-table:: Tight path classes at 833 ps (setup at SS)
    :header-rows: 1
@@ -865,51 +866,61 @@ Their slacks are the worst setup path of each class at SS (``make path-classes``
      - R16 A1, filled
      - R16 A3, behind the tree
      - R16 A3, filled
+     - R18, filled
    * - walker address, ``groups_low`` through the third cycle to the chunk buffer address pins, 112 to 158 um of wire
      - about 90 ps (+76.6 ps at 1,000 ps in run R15), and up to 140 ps on earlier layouts (+26.9 ps in run R10)
      - +0.6 ps
      - +54.1 ps
      - +52.6 ps
+     - +56.9 ps
    * - walker loop, ``rows`` to ``over``
      - about 111 ps
      - +48.4 ps
      - +66.3 ps
      - +76.2 ps
+     - +55.8 ps
    * - skip unit cursor
      - about 92 ps
      - +77.1 ps
      - +68.4 ps
      - +94.3 ps
+     - +71.2 ps
    * - skip unit multiply stage
      - about 84 ps
      - +158.8 ps
      - +143.7 ps
      - +120.0 ps
+     - +77.0 ps
    * - selection FIFO and capture
      - about 84 ps
      - +62.7 ps
      - +62.9 ps
      - +72.5 ps
+     - +51.0 ps
    * - ``m_val_tready`` to the output clock gate's enable, 383 ps inside, the gate clocked 50 to 90 ps early
      - about 85 ps
      - +31.7 ps
      - +62.8 ps
      - +71.8 ps
+     - +62.3 ps
    * - ``sel_ready``, 292 ps inside
      - none, met by about 14 ps
      - +76.6 ps
      - +74.3 ps
      - +78.2 ps
+     - +70.9 ps
    * - SRAM read, 240 ps derated, each landing in a register
      - none, about 480 ps left for the logic behind it
      - +117.8 ps
      - +80.1 ps
      - +109.0 ps
+     - +91.7 ps
    * - clock insertion against the port budgets
      - none, each port register within 30 ps of the mean arrival
      - not reported
      - not reported
      - not reported
+     - port registers within 12.4 ps of the mean at SS
 
 Placed, before any timing repair, the selection FIFO and the skip unit's cursor are the worst classes, and the repair behind the tree closes both.
 

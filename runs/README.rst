@@ -192,14 +192,24 @@ Area is that of cells, taps and macros, with the utilization of the core where i
      - 18,648 (52.1%)
    * - R17 the 1.2 GHz grade's layout
      - ``c3212f0``
-     - GDS, full sign-off at 833 ps (FAIL: the locked testbench's status poll, record row missing) and
-       at 1,000 ps, own checks
+     - GDS, full sign-off at 833 ps (FAIL: the locked testbench's status poll, record row missing),
+       own checks, hand-off (FAIL: pins moved)
      - +67.6 at 833 ps
      - 0
      - +4.5
      - 0
      - 0
      - 18,544 (52.1%)
+   * - R18 the drop-in layout
+     - ``1c01228``
+     - GDS, full sign-off at both grades with ``--record`` (FAIL: hold at FF -2.4 ps on one port
+       path; the testbench's status poll open at 833 ps), own checks, hand-off
+     - +53.2 at 833 ps
+     - 0
+     - -2.4
+     - 0
+     - 0
+     - 18,547 (52.1%)
 
 Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
 R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``, R06 ``r06_hold_baseline.rst``,
@@ -208,4 +218,5 @@ R10 ``r10_release.rst`` with ``r10_worst_paths.txt`` and ``r10_bump_current.txt`
 ``r11_spares_and_sram_hold.rst``, R12 ``r12_release.rst`` with ``r12_worst_paths.txt``,
 ``r12_bump_current.txt`` and the drop maps ``ir_vdd.png`` and ``ir_vss.png``, R13 ``r13_status_poll_on_1_1.rst``, R14 ``r14_rev2_eco.rst``, R15 ``r15_release.rst`` with
 ``r15_worst_paths.txt``, ``r15_masks.txt``, ``r15_bump_current.txt`` and the drop maps, R16
-``r16_grade_trials.rst``, R17 ``r17_grade_layout.rst`` with ``r17_bump_current.txt``.
+``r16_grade_trials.rst``, R17 ``r17_grade_layout.rst`` with ``r17_bump_current.txt``, R18
+``r18_dropin_layout.rst``.
