@@ -319,7 +319,7 @@ def run_checks(floorplan, placed, settings, halo):
 # The check must fail on a layout with one chunk pin moved to the west edge, and on one whose
 # first spare flop is clocked by the clock net of a working flop.
 def move_pin(text, layout):
-    pattern = r"(- s_chunk_tvalid \+ NET s_chunk_tvalid[^;]*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )\S+"
+    pattern = r"(- s_chunk_tvalid \+ NET s_chunk_tvalid[^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )\S+"
     moved, count = re.subn(pattern, r"\g<1>12 60000\g<4>N", text, count=1, flags=re.DOTALL)
     return moved if count == 1 else None
 
