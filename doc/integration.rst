@@ -395,7 +395,7 @@ Release 2.0 keeps every pin, bump and top strap of release 1.2, so the chip's fl
 and bump map stand.
 A chip that takes the 1.2 GHz grade must still check again:
 
-* its own drop above the landings, since each rail carries about 157 mA at the workload instead of
+* its own drop above the landings, since each rail carries about 156 mA at the workload instead of
   130 mA, and the largest bump about 35 mA instead of 29 mA (section Figures), and
 * its clock balance against the block's ``clk`` insertion delay, which the new clock tree moved
   (section Figures), at SS and at FF.
@@ -407,61 +407,73 @@ Figures
 =======
 
 Every measured figure that integration uses stands here, with the run that gave it, and the rest of these notes refer to this table.
-The figures of release 1.2 come from its release run R15 on commit ``a36b3fe``, recorded in ``runs/``, and release 1.1's from run R12 on commit ``3dc26c8`` where they differ.
+The figures of release 2.0 come from its release run R19, recorded in ``runs/``, with one layout timed at both grades.
+Release 1.2's figures are in run R15.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 1.0 GHz
+     - 1.2 GHz
    * - ``clk`` insertion delay, the mean arrival at the registers
-     - 237 ps at SS, 179 ps at TT, 147 ps at FF
+     - 237 ps at SS, 178 ps at TT, 145 ps at FF (release 1.2: 237, 179 and 147 ps)
+     - the same layout and tree
    * - ``tck`` insertion delay
-     - 99 ps at SS, 75 ps at TT, 62 ps at FF
+     - 96 ps at SS, 73 ps at TT, 60 ps at FF
+     - the same
    * - ``clk`` port registers from the mean arrival
-     - 13.8 ps at most (SS)
+     - 13.1 ps at most (SS)
+     - the same
    * - worst setup slack at SS, ``func`` and ``mbist``
-     - +69.1 ps
+     - +131.7 ps
+     - +53.2 ps
    * - worst setup slack at SS, ``shift``
-     - +323.0 ps, on the fail bits' 500 ps crossing bound (+618.3 ps in release 1.1)
+     - +379.7 ps, on the fail bits' 500 ps crossing bound
+     - +295.7 ps, on the fail bits' 416 ps crossing bound
    * - worst hold slack, FF and SS
-     - +5.9 ps and +25.2 ps (+6.0 ps and +25.2 ps in release 1.1)
-   * - worst hold slack at the SRAM inputs, FF and SS
-     - +22.6 ps and +111.9 ps (run R12, on release 1.1, whose SRAM inputs revision 2 does not touch)
+     - +2.5 ps and +17.2 ps
+     - +2.5 ps and +17.2 ps
    * - power at the workload, SRAM estimates included
-     - 90.9 mW
-   * - of which the ten macros
-     - 75.6 mW
+     - 91.9 mW, of which the ten macros 75.5 mW
+     - 109.5 mW, of which the ten macros 90.3 mW
    * - supply current at the workload, per rail
-     - 130 mA
-   * - largest bump current, VDD
-     - 29.4 mA at the workload and 36.7 mA at 1.25 times, row 1, column 1 (67.5, 67.5 um)
-   * - largest bump current, VSS
-     - 26.2 mA at the workload and 32.8 mA at 1.25 times, row 1, column 0 (22.5, 67.5 um)
-   * - static drop at the workload, VDD
-     - 1.72% (12.0 mV), worst at a clock buffer beside the even-word SRAM column (87.4, 55.6 um)
-   * - static drop at the workload, VSS
-     - 1.69% (11.8 mV), worst at ``u_select_in.u_fifo_odd.u_macro``
+     - 131 mA
+     - 156 mA
+   * - largest bump current, VDD, at the workload and at 1.25 times
+     - 29.41 mA and 36.77 mA
+     - 35.13 mA and 43.91 mA, row 1, column 1 (67.5, 67.5 um)
+   * - largest bump current, VSS, at the workload and at 1.25 times
+     - 26.21 mA and 32.76 mA
+     - 31.34 mA and 39.18 mA, row 1, column 0 (22.5, 67.5 um)
+   * - static drop at the workload, VDD and VSS
+     - 1.57% (11.0 mV) and 1.69% (11.8 mV)
+     - 1.88% (13.2 mV) and 2.02% (14.1 mV), worst at ``sram_clock3985`` and ``u_select_in.u_fifo_odd.u_macro``
    * - static drop at 1.25 times the workload, VDD and VSS
-     - 2.15% (15.0 mV) and 2.11% (14.8 mV), against 3% (21 mV)
+     - 1.96% and 2.11%, against 3%
+     - 2.35% and 2.52%, against 3%
    * - bumps used
-     - 15 (8 VDD, 7 VSS)
+     - 15 (8 VDD, 7 VSS), as in release 1.2
+     - the same
    * - scan chains
-     - eight, of 850 and 851 registers and chain 4 of 852 (6,806 in all; 6,804 in release 1.1)
+     - eight, of 850 and 851 registers (6,804 in all)
+     - the same
    * - spare cells
-     - 61 groups, 1,037 instances (2.9% of the 35,525 standard cells), group 08 used by revision 2
+     - 62 groups, 1,054 instances (2.71% of the standard cells), none used
+     - the same
    * - largest distance from a cell to a full spare group
-     - 23.8 um (30 um allowed), 18.2 um in the weighted units (20 um allowed)
-   * - masks changed by revision 2
-     - M1, M2, M3, M4, V1, V2, V3; 14 nets rerouted, no cell added, removed, resized or moved
+     - 23.90 um (30 um allowed), 15.07 um in the weighted units (20 um allowed)
+     - the same
+   * - SLVT share of the standard cells
+     - 6.04% (2,355 of 38,960, 32% allowed)
+     - the same
 
 Each bump's current is the sum of the drop analysis's segment currents that leave its feed points.
-``make ir-maps`` (or ``make bump-current`` alone) writes every bump's current at the workload and at 1.25 times, with its share of the rail, to ``runs/r15_bump_current.txt`` and ``runs/r15_bump_current.csv`` for run R15.
-The bumps do not share the current evenly.
-Those at x = 22.5, 67.5 and 202.5 um stand over or beside the SRAMs and carry the most, while those over the standard cells at x = 112.5 and 157.5 um carry as little as 7.6 mA (VDD) and 8.2 mA (VSS).
+``make ir-maps`` writes every bump's current at the 1.2 GHz workload and at 1.25 times, with its share of the rail, to ``runs/r19_bump_current.txt`` and ``.csv``, and ``make bump-current SIGNOFF_FULL=build/signoff/full`` those of the 1.0 GHz run (``runs/r19_1g0_bump_current.txt``).
+The bumps do not share the current evenly: those at x = 22.5, 67.5 and 202.5 um stand over or beside the SRAMs and carry the most.
 
-The worst hold path at FF runs from ``scan_in[6]`` into a scan input in shift, and a chip that times the block flat with its own netlist can read it a few picoseconds worse than the block alone.
-The SRAM inputs have +22.6 ps of hold at FF at the least, above the 20 ps margin for their typical-only views.
+A chip that times the block flat with its own netlist can read the worst hold a few picoseconds worse than the block alone.
+The SRAM inputs have +27.5 ps of hold at FF at the least (``make sram-hold``), above the 20 ps margin for their typical-only views.
 
 Hand-off views
 ==============
@@ -504,8 +516,8 @@ M9 supply rectangles.
 
 The Liberty views' input checks already hold the block's 5% derates, but their clock-to-output arcs do not, so the chip applies its own 5% cell derate to the block as to its other cells.
 The views leave out the exceptions that name inner pins, which are the bounds on the ``clk`` and ``tck`` crossings, so they can only be tighter than the block.
-Against full timing of the routed block, the views' slack at sample ports of every interface is within 0.8 ps and never larger (``build/handoff/timing_check.txt``).
-The stand-alone SDC can't give an output the credit for the clock path that its register shares with the reference register, so output slacks read 6 to 20 ps lower with it than with the constraints in ``constraints/``.
+Against full timing of the routed block, the views' slack at sample ports of every interface, at each grade, mode and corner, lies from 0.8 ps below to 0.2 ps above it (``build/handoff/timing_check.txt``, run R19).
+The stand-alone SDC can't give an output the credit for the clock path that its register shares with the reference register, so output slacks read 6 to 22 ps lower with it than with the constraints in ``constraints/``.
 
 The SRAMs' simulation models stay in ``tb/models/``, since the kit has none for ``fakeram7_64x256`` and ``fakeram7_128x64``.
 

@@ -210,6 +210,16 @@ Area is that of cells, taps and macros, with the utilization of the core where i
      - 0
      - 0
      - 18,547 (52.1%)
+   * - R19 release 2.0
+     - ``7d6fb34``
+     - GDS, ECO, full sign-off at both grades (1.0 GHz PASS, 1.2 GHz OPEN on the locked testbench's
+       five pending items; lock and record applied), own checks and self-tests, hand-off views
+     - +53.2 at 833 ps, +131.7 at 1,000 ps
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 18,547 (52.1%)
 
 Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
 R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``, R06 ``r06_hold_baseline.rst``,
@@ -219,4 +229,5 @@ R10 ``r10_release.rst`` with ``r10_worst_paths.txt`` and ``r10_bump_current.txt`
 ``r12_bump_current.txt`` and the drop maps ``ir_vdd.png`` and ``ir_vss.png``, R13 ``r13_status_poll_on_1_1.rst``, R14 ``r14_rev2_eco.rst``, R15 ``r15_release.rst`` with
 ``r15_worst_paths.txt``, ``r15_masks.txt``, ``r15_bump_current.txt`` and the drop maps, R16
 ``r16_grade_trials.rst``, R17 ``r17_grade_layout.rst`` with ``r17_bump_current.txt``, R18
-``r18_dropin_layout.rst``.
+``r18_dropin_layout.rst``, R19 ``r19_release.rst`` with ``r19_worst_paths.txt``,
+``r19_bump_current.txt``, ``r19_1g0_bump_current.txt`` and the drop maps.
