@@ -20,6 +20,60 @@ SETTINGS := flow/platform.tcl flow/settings.tcl flow/load.tcl
 .PHONY: all synth floorplan pdn scan place stitch spares detail check check-selftest picture clean-flow FORCE
 all: spares check
 
+# ONE MAKE AT A TIME
+# Two makes in one build folder race on the content stamps, so the outermost make locks the folder,
+# and the makes that it starts find the folder in MAKE_LOCKED_DIRS. A watcher in the background holds
+# the lock until that make exits. A make that has just ended holds it a moment longer, until its
+# watcher sees it gone, so a lock whose holder has ended is awaited for up to 2 s. A dry run takes no
+# lock.
+define make_lock
+dir=$$(mkdir -p $(BUILD_DIR) && cd $(BUILD_DIR) && pwd -P) || exit;
+case " $(MAKE_LOCKED_DIRS) " in *" $$dir "*) echo held $$dir; exit;; esac;
+command -v flock > /dev/null || { echo flock not found; exit; };
+lock=$$dir/.make.lock;
+exec 9<> $$lock || exit;
+if ! flock -n 9; then
+  if kill -0 "$$(cat $$lock)" 2> /dev/null || ! flock -w 2 9; then echo busy $$(cat $$lock); exit; fi;
+fi;
+echo $$PPID > $$lock;
+tail --pid=$$PPID -s 0.2 -f /dev/null < /dev/null > /dev/null 2>&1 &
+echo held $$dir
+endef
+
+ifeq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+MAKE_LOCK := $(shell $(make_lock))
+ifeq ($(firstword $(MAKE_LOCK)),busy)
+$(error another make is running in $(BUILD_DIR) (pid $(word 2,$(MAKE_LOCK))); run one make at a time)
+else ifneq ($(firstword $(MAKE_LOCK)),held)
+$(error no lock on $(BUILD_DIR): $(or $(MAKE_LOCK),the lock command failed))
+endif
+export MAKE_LOCKED_DIRS := $(sort $(MAKE_LOCKED_DIRS) $(word 2,$(MAKE_LOCK)))
+endif
+
+# A make started from this one and a make on another folder must run, and a second make on either
+# folder must stop. A make that failed or was killed must leave its folder free.
+LOCK_TEST_DIR := $(BUILD_DIR)/lock_selftest
+LOCK_OTHER_DIR := $(LOCK_TEST_DIR)/other
+lock_test_make = env -u MAKE_LOCKED_DIRS $(MAKE) --no-print-directory
+
+.PHONY: make-lock-selftest
+make-lock-selftest:
+	@mkdir -p $(LOCK_TEST_DIR)
+	$(MAKE) --no-print-directory FORCE
+	! $(lock_test_make) FORCE > $(LOCK_TEST_DIR)/second.log 2>&1
+	grep 'another make is running in $(BUILD_DIR) (pid [0-9][0-9]*); run one make at a time' $(LOCK_TEST_DIR)/second.log
+	$(lock_test_make) BUILD_DIR=$(LOCK_OTHER_DIR) FORCE
+	! $(lock_test_make) BUILD_DIR=$(LOCK_OTHER_DIR) --eval 'lock-fail: ; @false' lock-fail
+	$(lock_test_make) BUILD_DIR=$(LOCK_OTHER_DIR) FORCE
+	$(lock_test_make) BUILD_DIR=$(LOCK_OTHER_DIR) --eval 'lock-hold: ; @sleep 60' lock-hold > $(LOCK_TEST_DIR)/hold.log 2>&1 & \
+	holder=$$!; \
+	for step in $$(seq 50); do [ "$$(cat $(LOCK_OTHER_DIR)/.make.lock)" = $$holder ] && break; sleep 0.1; done; \
+	! $(lock_test_make) BUILD_DIR=$(LOCK_OTHER_DIR) FORCE > $(LOCK_TEST_DIR)/second_other.log 2>&1 \
+	  && grep "another make is running in $(LOCK_OTHER_DIR) (pid $$holder)" $(LOCK_TEST_DIR)/second_other.log; \
+	status=$$?; \
+	kill -TERM $$holder; wait $$holder; \
+	[ $$status = 0 ] && $(lock_test_make) BUILD_DIR=$(LOCK_OTHER_DIR) FORCE
+
 # CONTENT STAMPS
 # A stage runs again only when the digest of its inputs changes; the digest file keeps its date otherwise.
 define inputs_digest
