@@ -146,7 +146,16 @@ def main():
     vector = args.png + ".mvg"
     with open(vector, "w") as out:
         out.write("\n".join(drawing) + "\n")
-    subprocess.run(["convert", f"mvg:{vector}", args.png], check=True)
+
+    # The 8-bit palette holds the map's own colours and the commonest blends at cell edges, so the legend
+    # keeps its exact colours in a file of about a seventh of the 16-bit RGBA size. The blends are
+    # rounded to 8 bits first, because the PNG writer truncates and would shift a unit's colour by a step.
+    swatches = [f"xc:{colour}" for colour in ["white", CLOCK, FILL, MACRO, SPARE] + [colour for _, colour, _ in UNITS]]
+    subprocess.run(["convert", "-limit", "thread", "4", f"mvg:{vector}", "-alpha", "off",
+                    "(", "+clone", "+dither", "-colors", "240", "-unique-colors", "-fx", "round(u*255)/255",
+                    "(", "-size", "1x1", *swatches, "+append", ")", "+append", "-unique-colors", "-write", "mpr:palette", "+delete", ")",
+                    "+dither", "-remap", "mpr:palette", "-define", "png:exclude-chunks=date,time", f"PNG8:{args.png}"],
+                   check=True)
     print(f"unit map: {sum(counts.values())} cells and {macros} macros drawn into {args.png}")
     for key in sorted(counts, key=counts.get, reverse=True):
         print(f"unit map: {key} {counts[key]}")
