@@ -25,28 +25,8 @@ status_grade_args = +period_ns=$(status_period_ns_$(1))
 status_model_args = $(call status_grade_args,$(1)) +seed=$(STATUS_SEED) +status_rounds=$(STATUS_ROUNDS) \
   +sync_bound_ps=$(1) +sync_fail_bound_ps=$(status_fail_bound_$(1))
 
-# GRADE-CORRECTED TESTBENCH
-# The locked testbench misstates the 1.2 GHz grade in two places, so the 833 ps runs take a copy
-# made here with two edits, and the 1000 ps runs keep the locked one. Each edit must apply exactly once.
-# The locked precision of 1 ps rounds the half period to 417 ps, so clk runs at 834 ps. The copy
-# takes 100 fs, which holds 416.5 ps exactly.
-# The locked abort by start releases the macros about 1,180 ns after the start edge (1,417 clk
-# cycles at 833 ps), but its run of mask 0x300 ends after 1,291 cycles. The copy aborts a run of
-# mask 0x0C0 (2,571 cycles) instead, which outlasts the abort by 1,154 cycles (961 ns).
-STATUS_LOCKED_TB := $(SRC)tb/bafa_rld_tb.sv
-STATUS_GRADED_TB := $(STATUS_DIR)/graded_bench/bafa_rld_tb.sv
-STATUS_GRADED_GRADES := 833
-
-$(STATUS_GRADED_TB): $(STATUS_LOCKED_TB) status.mk
-	@mkdir -p $(dir $@)
-	perl -0pe '(s{\A`timescale 1ns / 1ps\n}{`timescale 1ns / 100fs\n}) == 1 or die "no 1 ps timescale\n";' \
-	  -e '(s{(task automatic status_aborted\(.*\n    logic \[9:0\]  mask = )STATUS_MASKS\[1 \+ 2 \* \(run % 2\)\];}' \
-	  -e '{$${1}by_reset ? STATUS_MASKS[1 + 2 * (run % 2)] : 10\x27h0C0;}) == 1 or die "no abort mask\n";' $< > $@
-
-status_tb = $(if $(filter $(STATUS_GRADED_GRADES),$(1)),$(STATUS_GRADED_TB),$(STATUS_LOCKED_TB))
-status_bench = $(MACRO_MODELS) $(SRC)model/bafa_model_pkg.sv $(call status_tb,$(1))
-
-STATUS_BENCH_FILES = $(MACRO_MODELS) $(SRC)model/bafa_model_pkg.sv $(STATUS_LOCKED_TB) $(STATUS_GRADED_TB)
+# BENCH AND BINDS
+STATUS_BENCH_FILES = $(MACRO_MODELS) $(SRC)model/bafa_model_pkg.sv $(SRC)tb/bafa_rld_tb.sv
 STATUS_MODEL = $(SRC)tests/status_sync_model.sv
 STATUS_RTL_BINDS = $(STATUS_MODEL) $(SRC)tests/status_sync_rtl_binds.sv
 STATUS_CELL_BINDS = $(STATUS_MODEL) $(SRC)tests/status_sync_cell_binds.sv
@@ -66,46 +46,28 @@ endef
 # RUNS
 $(STATUS_DIR)/timeline_%.log: $(STATUS_RTL_INPUTS)
 	@mkdir -p $(dir $@)
-	$(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(OWN_RTL_FILES) $(call status_bench,$*) +test=status \
+	$(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(OWN_RTL_FILES) $(STATUS_BENCH_FILES) +test=status \
 	  $(call status_grade_args,$*),$@.run) || (tail -20 $@.run; exit 1)
 	@grep -q '^BENCH PASS$$' $@.run || (tail -20 $@.run; exit 1)
 	@mv $@.run $@
 
 $(STATUS_DIR)/rtl_%.log: $(STATUS_RTL_INPUTS)
 	@mkdir -p $(dir $@)
-	$(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(OWN_RTL_FILES) $(call status_bench,$*) $(STATUS_RTL_BINDS) +test=status \
+	$(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(OWN_RTL_FILES) $(STATUS_BENCH_FILES) $(STATUS_RTL_BINDS) +test=status \
 	  $(call status_model_args,$*),$@.run) || (tail -20 $@.run; exit 1)
 	$(call status_model_verdict,$@.run,$*)
 	@mv $@.run $@
 
 $(STATUS_DIR)/netlist_%.log: $(STATUS_NETLIST_INPUTS)
 	@mkdir -p $(dir $@)
-	$(call own_simulation,bafa_rld_tb,-f $(GATE_MODEL_LIST) $(SRC)rtl/bafa_pkg.sv $(STATUS_NETLIST) $(call status_bench,$*) \
+	$(call own_simulation,bafa_rld_tb,-f $(GATE_MODEL_LIST) $(SRC)rtl/bafa_pkg.sv $(STATUS_NETLIST) $(STATUS_BENCH_FILES) \
 	  $(STATUS_CELL_BINDS) +test=status $(call status_model_args,$*),$@.run) || (tail -20 $@.run; exit 1)
 	$(call status_model_verdict,$@.run,$*)
 	@mv $@.run $@
 
 STATUS_LOGS := $(foreach grade,$(STATUS_GRADES),$(addprefix $(STATUS_DIR)/,timeline_$(grade).log rtl_$(grade).log netlist_$(grade).log))
 
-# LISTED MISS
-# The locked testbench at 833 ps, without the model, must still fail with the misread of round 5.
-# A pass or any other failure fails status-poll, so that the listing can't go stale.
-STATUS_LOCKED_LOG := $(STATUS_DIR)/locked_timeline_833.log
-STATUS_LOCKED_MISREAD := ^BENCH FAIL status: an aborted run read as finished with fail bits 0000000000 \
-  (expected 0000000000000, sampled [0-9.]* ns after the release edge, round 5) (cycle [0-9]*, time [0-9]*)$$
-STATUS_LOCKED_REASON := the locked testbench misstates the 1.2 GHz grade, because it lowers start about \
-  1,180 ns into a run of mask 0x300, which has finished after 1,291 clk cycles at 833 ps, so the finished \
-  run that the block reports is called a misread
-
-$(STATUS_LOCKED_LOG): $(STATUS_RTL_INPUTS)
-	@mkdir -p $(dir $@)
-	! $(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(OWN_RTL_FILES) $(call status_bench,locked) +test=status \
-	  $(call status_grade_args,833),$@.run)
-	@! grep -q '^BENCH PASS$$' $@.run || (tail -3 $@.run; exit 1)
-	@grep -m1 '^BENCH FAIL' $@.run | grep -q '$(STATUS_LOCKED_MISREAD)' || (tail -3 $@.run; exit 1)
-	@mv $@.run $@
-
-# Every run goes ahead when one before it fails, and the summary gives each result and the counts.
+# Every run goes ahead when one before it fails, and the summary gives each result.
 .PHONY: status-poll status-poll-selftest mutants-status mutants-status-selftest
 status-poll:
 	@failed=0; \
@@ -114,13 +76,6 @@ status-poll:
 	  echo "STATUS $$result $$(basename $$log)"; \
 	  grep -h '^status\|^BENCH FAIL' $$log 2>/dev/null | sed 's/^/  /'; \
 	done; \
-	log=$(STATUS_LOCKED_LOG); \
-	if $(MAKE) --no-print-directory $$log; then \
-	  echo "LISTED MISS $$(basename $$log): $(STATUS_LOCKED_REASON)"; \
-	else \
-	  echo "STATUS FAIL $$(basename $$log), not the listed miss"; failed=1; log=$$log.run; \
-	fi; \
-	grep -h '^BENCH' $$log 2>/dev/null | sed 's/^/  /'; \
 	exit $$failed
 
 # SELF-TEST
@@ -156,19 +111,19 @@ $(STATUS_SELFTEST_DIR)/no_stretch/final.v: $(STATUS_NETLIST)
 selftest_rtl_files = $(subst $(SRC)rtl/mbist.sv,$(STATUS_SELFTEST_DIR)/$(1)/mbist.sv,$(OWN_RTL_FILES))
 
 $(STATUS_SELFTEST_DIR)/short_stretch_%.log: $(STATUS_SELFTEST_DIR)/short_stretch/mbist.sv $(STATUS_RTL_INPUTS)
-	! $(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(call selftest_rtl_files,short_stretch) $(call status_bench,$*) \
+	! $(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(call selftest_rtl_files,short_stretch) $(STATUS_BENCH_FILES) \
 	  +test=status $(call status_grade_args,$*),$@.run)
 	grep '$(SHORT_STRETCH_MISREAD)' $@.run || (tail -3 $@.run; exit 1)
 	@mv $@.run $@
 
 $(STATUS_SELFTEST_DIR)/no_stretch_rtl_%.log: $(STATUS_SELFTEST_DIR)/no_stretch/mbist.sv $(STATUS_RTL_INPUTS)
-	! $(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(call selftest_rtl_files,no_stretch) $(call status_bench,$*) \
+	! $(call own_simulation,bafa_rld_tb,$(KIT_CELLS) $(call selftest_rtl_files,no_stretch) $(STATUS_BENCH_FILES) \
 	  $(STATUS_RTL_BINDS) +test=status $(call status_model_args,$*),$@.run)
 	grep '$(NO_STRETCH_MISREAD)' $@.run || (tail -3 $@.run; exit 1)
 	@mv $@.run $@
 
 $(STATUS_SELFTEST_DIR)/no_stretch_netlist_%.log: $(STATUS_SELFTEST_DIR)/no_stretch/final.v $(STATUS_NETLIST_INPUTS)
-	! $(call own_simulation,bafa_rld_tb,-f $(GATE_MODEL_LIST) $(SRC)rtl/bafa_pkg.sv $< $(call status_bench,$*) \
+	! $(call own_simulation,bafa_rld_tb,-f $(GATE_MODEL_LIST) $(SRC)rtl/bafa_pkg.sv $< $(STATUS_BENCH_FILES) \
 	  $(STATUS_CELL_BINDS) +test=status $(call status_model_args,$*),$@.run)
 	grep '$(NO_STRETCH_MISREAD)' $@.run || (tail -3 $@.run; exit 1)
 	@mv $@.run $@
@@ -187,7 +142,7 @@ status-poll-selftest:
 
 # MUTANTS OF THE STATUS STRETCH AND THE REVISION FIELD
 # Each mutant changes one line of the status stretch in mbist.sv or of the revision in tap.sv, runs
-# at MUTANT_GRADE on that grade's testbench, and is killed when a run fails on it that passes on the unchanged copy: the status
+# at MUTANT_GRADE, and is killed when a run fails on it that passes on the unchanged copy: the status
 # poll without the model (the timeline), the poll with the model, the bench's BIST run, and the
 # four-state test, which also reads the IDCODE. The unchanged copy must pass all four.
 # A survivor listed in STATUS_EQUIVALENT is accepted with its reason below. Any other survivor, or a
@@ -237,9 +192,9 @@ $(MUTANT_DIR)/%/verdict.txt: $(MUTANT_DIR)/%/changed $(STATUS_RTL_INPUTS) $(XCHE
 	@for run in $(MUTANT_RUNS); do \
 	  log=$(MUTANT_DIR)/$*/$$run.log; \
 	  case $$run in \
-	    timeline) top=bafa_rld_tb; args="$(call status_bench,$(MUTANT_GRADE)) +test=status $(call status_grade_args,$(MUTANT_GRADE))" ;; \
-	    model) top=bafa_rld_tb; args="$(call status_bench,$(MUTANT_GRADE)) $(STATUS_RTL_BINDS) +test=status $(call status_model_args,$(MUTANT_GRADE))" ;; \
-	    bist) top=bafa_rld_tb; args="$(call status_bench,$(MUTANT_GRADE)) +test=bist $(call status_grade_args,$(MUTANT_GRADE))" ;; \
+	    timeline) top=bafa_rld_tb; args="$(STATUS_BENCH_FILES) +test=status $(call status_grade_args,$(MUTANT_GRADE))" ;; \
+	    model) top=bafa_rld_tb; args="$(STATUS_BENCH_FILES) $(STATUS_RTL_BINDS) +test=status $(call status_model_args,$(MUTANT_GRADE))" ;; \
+	    bist) top=bafa_rld_tb; args="$(STATUS_BENCH_FILES) +test=bist $(call status_grade_args,$(MUTANT_GRADE))" ;; \
 	    xcheck) top=xcheck_tb; args="$(filter-out %.svh,$(XCHECK_SOURCES))" ;; \
 	  esac; \
 	  if $(call own_simulation,$$top,$(KIT_CELLS) $(MUTANT_RTL_FILES) $$args,$$log) \
