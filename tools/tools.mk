@@ -29,6 +29,16 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	FLOW_DIR=$(FLOW_DIR) STAGE=$* QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/$*_picture.log 2>&1
 
+# EXTRACTION AND EXTRACTED TIMING
+# OpenROAD extracts each routed stage from its DEF, as the sign-off does, and laypnr times the stage
+# on that SPEF. laypnr's own extraction read about 11% more capacitance, and hold at FF up to 6.5 ps
+# better, than the sign-off on release 2.0's layout.
+extract_run = FLOW_DIR=$(1) STAGE=$(2) $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/extract.tcl \
+  > $(1)/$(2)_extract.log 2>&1 || (tail -20 $(1)/$(2)_extract.log; exit 1)
+timing_run = FLOW_DIR=$(FLOW_DIR) STAGE=$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/$(1)_timing.log flow/timing.tcl > /dev/null \
+  || (tail -20 $(FLOW_DIR)/$(1)_timing.log; exit 1)
+
 # OWN CHECKS
 include tools/checks.mk
 
