@@ -182,17 +182,28 @@ $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/spares.odb flow/cts.tcl $(ROUTED_SETTINGS) $(SD
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb flow/route.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
 
-$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb flow/eco.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
 
 $(FLOW_DIR)/fill.sum: $(FLOW_DIR)/eco.odb flow/fill.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
 
+# EXTRACTION
+# Each routed stage is extracted from its DEF as the sign-off extracts, and timed on that SPEF.
+ROUTED_TIMING := $(FLOW_DIR)/route_timing.rpt $(FLOW_DIR)/eco_timing.rpt $(FLOW_DIR)/fill_timing.rpt
+.PRECIOUS: $(FLOW_DIR)/%.spef
+
+$(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/platform.tcl
+	$(call extract_run,$(FLOW_DIR),$*)
+
+$(FLOW_DIR)/%_timing.rpt: $(FLOW_DIR)/%.spef flow/timing.tcl $(ROUTED_SETTINGS) $(SDC_FILES)
+	$(call timing_run,$*)
+
 .PHONY: cts route eco fill gds signoff signoff-slack paths hold-cells ir-maps
 cts: $(FLOW_DIR)/cts.odb
-route: $(FLOW_DIR)/route.odb
-eco: $(FLOW_DIR)/eco.odb
-fill: $(FLOW_DIR)/fill.odb
+route: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route_timing.rpt
+eco: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco_timing.rpt
+fill: $(FLOW_DIR)/fill.odb $(FLOW_DIR)/fill_timing.rpt
 gds: $(FLOW_DIR)/bafa_rld.gds $(FLOW_DIR)/bumps.csv
 
 # GDS
@@ -210,7 +221,7 @@ SIGNOFF_JOBS ?= 8
 # The one layout is signed off at both grades, 1.0 GHz and then 1.2 GHz, and its own checks run
 # after. Any failure fails the target, after every step has run.
 .PHONY: signoff-1g0 signoff-1g2
-signoff: $(FLOW_DIR)/bafa_rld.gds check
+signoff: $(FLOW_DIR)/bafa_rld.gds $(ROUTED_TIMING) check
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1g0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1g2 || status=1; \
@@ -285,7 +296,7 @@ ci-layout:
 # figures that sign-off does not measure. Each *-selftest target damages a copy made at run time,
 # and passes only when the check fails on it.
 OWN_DIR := $(BUILD_DIR)/own
-OWN_CHECKS := scan-sim xcheck bist-sim bist-select figures eco-noop status-poll mutants-status
+OWN_CHECKS := scan-sim xcheck bist-sim bist-select figures eco-noop status-poll mutants-status hold-correlation
 KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS := $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)
 MACRO_MODELS := $(sort $(wildcard $(SRC)tb/models/*.sv))
@@ -467,7 +478,7 @@ bist-sim-selftest: $(OWN_DIR)/final.v $(BIST_SOURCES) $(SRC)tests/tap_tasks.svh 
 
 # FIGURES
 # The floorplan and the final layout are read in sessions of their own.
-FIGURES_INPUTS := $(FINAL_DIR)/floorplan.odb $(FINAL_DIR)/fill.odb checks/figures.tcl checks/spare_distance.py flow/settings.tcl
+FIGURES_INPUTS := $(FINAL_DIR)/floorplan.odb $(FINAL_DIR)/fill.odb $(FINAL_DIR)/fill.spef checks/figures.tcl checks/spare_distance.py flow/settings.tcl
 SPARE_CHECK = $(PYTHON) checks/spare_distance.py --settings flow/settings.tcl \
   --lef-dir $(FLOW_HOME)/platforms/asap7/lef --models $(KIT_CELLS)
 
@@ -513,9 +524,9 @@ figures-selftest: $(FIGURES_INPUTS) spares-selftest
 ECO_CHECK_DIR := $(OWN_DIR)/eco
 ECO_RUN = FLOW_DIR=$(ECO_CHECK_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-eco-noop: $(FLOW_DIR)/eco.odb
+eco-noop: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef
 	@mkdir -p $(ECO_CHECK_DIR)
-	cp $(FLOW_DIR)/eco.odb $(ECO_CHECK_DIR)/eco.odb
+	cp $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef $(ECO_CHECK_DIR)/
 	$(ECO_RUN) ECO_INPUT=eco ECO_OUTPUT=eco_again $(LAYOUT) -threads $(THREADS) -no_splash -exit flow/eco.tcl \
 	  > $(ECO_CHECK_DIR)/eco_again.log 2>&1
 	cat $(ECO_CHECK_DIR)/eco_again_changes.rpt
@@ -526,6 +537,7 @@ eco-noop-selftest: $(FLOW_DIR)/eco.odb
 	@mkdir -p $(ECO_CHECK_DIR)
 	cp $(FLOW_DIR)/eco.odb $(ECO_CHECK_DIR)/eco.odb
 	$(ECO_RUN) $(LAYOUT) -threads $(THREADS) -no_splash -exit flow/eco_damage.tcl > $(ECO_CHECK_DIR)/eco_damage.log 2>&1
+	$(call extract_run,$(ECO_CHECK_DIR),eco_damaged)
 	$(ECO_RUN) ECO_INPUT=eco_damaged ECO_OUTPUT=eco_repaired $(LAYOUT) -threads $(THREADS) -no_splash -exit flow/eco.tcl \
 	  > $(ECO_CHECK_DIR)/eco_repaired.log 2>&1
 	cat $(ECO_CHECK_DIR)/eco_repaired_changes.rpt
@@ -542,7 +554,7 @@ CLK_PERIOD_PS ?= 833
 # passes and the distance that it covers, in a session a mode.
 PATH_MODES := func shift mbist
 
-paths: $(FINAL_DIR)/fill.odb checks/worst_paths.tcl
+paths: $(FINAL_DIR)/fill.odb $(FINAL_DIR)/fill.spef checks/worst_paths.tcl
 	@mkdir -p $(OWN_DIR)
 	@for mode in $(PATH_MODES); do \
 	  $(call own_layout_run,checks/worst_paths.tcl,$(OWN_DIR)/paths_$$mode.log,MODE=$$mode CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
@@ -557,7 +569,7 @@ paths: $(FINAL_DIR)/fill.odb checks/worst_paths.tcl
 CLASS_STAGE ?= fill
 
 .PHONY: path-classes
-path-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb checks/path_classes.tcl
+path-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb $(if $(filter fill,$(CLASS_STAGE)),$(FINAL_DIR)/fill.spef) checks/path_classes.tcl
 	@mkdir -p $(OWN_DIR)
 	$(call own_layout_run,checks/path_classes.tcl,$(OWN_DIR)/classes_$(CLASS_STAGE).log,STAGE=$(CLASS_STAGE) \
 	  CLK_PERIOD_PS=$(CLK_PERIOD_PS) REPORT=$(OWN_DIR)/classes_$(CLASS_STAGE).txt \
@@ -591,6 +603,22 @@ sram-hold-selftest: $(SRAM_HOLD_INPUTS)
 	! $(call own_layout_run,checks/sram_hold.tcl,$(OWN_DIR)/selftest/sram_hold.log,MODE=func CORNER=FF HOLD_MARGIN=20 CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
 	  REPORT=$(OWN_DIR)/selftest/sram_hold.rpt DAMAGE_SRAM_PIN='u_run_index.g_page[1].u_page.u_macro/wd_in[62]')
 	grep 'no hold path to 1 SRAM pins' $(OWN_DIR)/selftest/sram_hold.log
+
+# HOLD CORRELATION
+# The flow's hold slack on the filled layout at FF and SS against the sign-off's at 833 ps, on the
+# ten worst endpoints of each corner and the ten worst behind input ports. Every gap must be 1 ps or
+# less. The SRAM inputs are left out, because the flow repairs them to a margin of its own.
+HOLD_CORRELATION_SIGNOFF ?= $(BUILD_DIR)/signoff/full_1g2
+HOLD_CORRELATION = $(PYTHON) checks/hold_correlation.py --flow-dir $(FLOW_DIR) --stage fill \
+  --signoff-dir $(HOLD_CORRELATION_SIGNOFF)
+
+.PHONY: hold-correlation hold-correlation-selftest
+hold-correlation: $(FLOW_DIR)/fill_timing.rpt checks/hold_correlation.py
+	@mkdir -p $(OWN_DIR)
+	$(HOLD_CORRELATION) > $(OWN_DIR)/hold_correlation.txt; status=$$?; cat $(OWN_DIR)/hold_correlation.txt; exit $$status
+
+hold-correlation-selftest: $(FLOW_DIR)/fill_timing.rpt checks/hold_correlation.py
+	$(HOLD_CORRELATION) --self-test $(OWN_DIR)/selftest/hold_correlation
 
 # HOLD CELLS
 # The hold cells that each stage added, by the kind of endpoint that they delay, with their area.

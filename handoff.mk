@@ -57,8 +57,14 @@ $(HANDOFF_GDS): $(FINAL_DIR)/bafa_rld.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# NETLISTS, PARASITICS AND THE TOOL'S ABSTRACT
-HANDOFF_LAYOUT_FILES := $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/spacings.txt
+# PARASITICS
+# The final layout's extraction, which equals the sign-off's.
+$(HANDOFF_SPEF): $(FINAL_DIR)/fill.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# NETLISTS AND THE TOOL'S ABSTRACT
+HANDOFF_LAYOUT_FILES := $(HANDOFF_NETLISTS) $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/spacings.txt
 
 $(HANDOFF_LAYOUT_FILES) &: $(FINAL_DIR)/fill.odb flow/handoff_layout.tcl flow/platform.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF_WORK)

@@ -37,7 +37,7 @@ if {$stage eq "floorplan"} {
   set previous_stage fill
   set clock_tree_built 1
   source flow/load_corners.tcl
-  read_spef $flow_dir/fill.spef
+  constrain_on read_stage_spef $flow_dir/fill.spef
 
   # UTILIZATION
   figure utilization_final_pct [format %.2f [utilization $block]]

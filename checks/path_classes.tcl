@@ -9,13 +9,19 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 read_db $::env(FLOW_DIR)/$stage.odb
 set ::clock_tree_built [expr {$stage ni {floorplan pdn scan_swap place scan_stitch detail spares}}]
-read_sdc constraints/func.sdc
 source [file join $platform_dir setRC.tcl]
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-} else {
-  estimate_parasitics -placement
+
+# The port budgets follow the parasitics, so they come before the constraints and again after.
+proc parasitics {} {
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
 }
+parasitics
+read_sdc constraints/func.sdc
+parasitics
 
 # PATH CLASSES
 # The tight classes of the specification's timing plan, each with its worst setup path at SS.

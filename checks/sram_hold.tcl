@@ -40,7 +40,9 @@ if {[info exists ::env(DAMAGE_SRAM_PIN)]} {
   $iterm disconnect
 }
 
+# The port budgets follow the parasitics, so they come before the constraints and again after.
 set ::clock_tree_built 1
+read_spef $::env(FLOW_DIR)/fill.spef
 read_sdc constraints/$mode.sdc
 read_spef $::env(FLOW_DIR)/fill.spef
 

@@ -16,9 +16,17 @@ foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner fast $lib
 }
 read_db $::env(FLOW_DIR)/fill.odb
+
+# The port budgets follow the parasitics, so they come before the constraints and again after.
+proc parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_DIR)/fill.spef
+  }
+}
 set ::clock_tree_built 1
+parasitics
 read_sdc constraints/$mode.sdc
-read_spef $::env(FLOW_DIR)/fill.spef
+parasitics
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

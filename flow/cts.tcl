@@ -112,11 +112,10 @@ foreach {pin source} $sram_clocks {
 close $report
 
 # REPAIR BEHIND THE TREE
-# The constraints are read again now that the tree stands. Setup is repaired at SS, and hold at
+# The constraints are read again on the tree's estimated wires. Setup is repaired at SS, and hold at
 # both corners with the margin that covers the placement estimate's error against extraction.
 set ::clock_tree_built 1
-read_flow_constraints
-estimate_parasitics -placement
+constrain_on estimate_parasitics -placement
 repair_design
 hold_census cts_before_repair
 repair_timing -setup -setup_margin $setup_margin

@@ -9,43 +9,19 @@ set_global_routing_layer_adjustment M1 1.0
 set_dont_use $dont_use_cells
 
 # EXTRACTED PARASITICS
-set rules [file join $platform_dir rcx_patterns.rules]
-extract_parasitics -ext_model_file $rules
-write_spef $flow_dir/${eco_output}_start.spef
-read_spef $flow_dir/${eco_output}_start.spef
+# The round reads the sign-off's extraction of the routed layout, made from its DEF.
+constrain_on read_stage_spef $flow_dir/$eco_input.spef
 stage_report ${eco_output}_start
 hold_census ${eco_output}_start
 
 # WHAT EXTRACTION SHOWS
-# The round repairs only what misses on extracted wires: setup below 0, hold below the margin that
-# covers extraction against the sign-off's timing, and slew, capacitance or fanout limits. A
-# database that misses nothing is written back unchanged.
+# The round repairs only what misses on extracted wires: setup below 0, hold below the round's
+# margin, and slew, capacitance or fanout limits. A database that misses nothing is written back
+# unchanged.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
   [sta::max_fanout_violation_count]}]
-# SIGN-OFF HOLD PINS
-# The sign-off of run R18 read hold at FF below the flow's reading at two register inputs fed
-# from input ports: -2.4 ps from sel_valid, where the flow read +10.8 ps, and +0.1 ps from
-# scan_in[4]. With both corners loaded, the flow counts the port budgets from a register that
-# stands about 7 ps later at FF than the one that the sign-off picks. Each pin gets one LVT delay
-# cell in front of it, once.
-set signoff_hold_pins {
-  {u_select_in.capture_valid$_SDFF_PP0_/D}
-  {u_select_in.capture_range\[1\]$_DFF_P_/SI}
-}
-set hold_pins_to_pad {}
-foreach name $signoff_hold_pins {
-  set pin [get_pins $name]
-  if {[llength $pin] != 1} {
-    error "sign-off hold pin $name is not in the layout"
-  }
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {![string match signoff_hold* [get_full_name [get_cells -of_objects $driver]]]} {
-    lappend hold_pins_to_pad $pin
-  }
-}
-
 set repair_setup [expr {$setup_slack < 0}]
 set repair_hold_needed [expr {$hold_slack < $hold_margin_eco}]
 set repair_limits [expr {$limit_misses > 0}]
@@ -80,7 +56,7 @@ proc cell_masters {} {
 }
 
 set changed_nets 0
-if {$repair_setup || $repair_hold_needed || $repair_limits || [llength $hold_pins_to_pad] > 0} {
+if {$repair_setup || $repair_hold_needed || $repair_limits} {
   set start_pins [net_pins]
   set start_masters [cell_masters]
 
@@ -94,9 +70,6 @@ if {$repair_setup || $repair_hold_needed || $repair_limits || [llength $hold_pin
   }
   if {$repair_hold_needed} {
     repair_hold $hold_margin_eco
-  }
-  foreach pin $hold_pins_to_pad {
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name signoff_hold -net_name signoff_hold
   }
 
   # LEGALIZATION
@@ -159,10 +132,3 @@ puts "nets routed again: $changed_nets"
 
 write_db $flow_dir/$eco_output.odb
 write_def $flow_dir/$eco_output.def
-
-# TIMING AFTER THE ROUND
-extract_parasitics -ext_model_file $rules
-write_spef $flow_dir/$eco_output.spef
-read_spef $flow_dir/$eco_output.spef
-stage_report $eco_output
-hold_census $eco_output

@@ -45,3 +45,4 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
 
 write_db $flow_dir/eco_damaged.odb
+write_def $flow_dir/eco_damaged.def

@@ -16,10 +16,3 @@ check_placement -verbose
 
 write_db $flow_dir/fill.odb
 write_def $flow_dir/fill.def
-
-# FINAL TIMING
-# Both corners read the same extraction, since the kit has one set of rules.
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $flow_dir/fill.spef
-read_spef $flow_dir/fill.spef
-stage_report fill

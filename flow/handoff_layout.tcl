@@ -19,11 +19,6 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $handoff_dir/bafa_rld.v
 write_verilog -include_pwr_gnd $handoff_dir/bafa_rld_lvs.v
 
-# PARASITICS
-# The kit has one set of extraction rules, so one SPEF serves both corners.
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $handoff_dir/bafa_rld.spef
-
 # ABSTRACT
 # The signal pins are taken from the layout tool's abstract. The supply pins and obstructions are
 # written afresh from the DEF afterwards, with a gap of each layer's minimum spacing around a pin.

@@ -34,9 +34,31 @@ proc read_flow_constraints {} {
   set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin_sram}] $macro_clocks
 }
 
-set ::clock_tree_built $clock_tree_built
-read_flow_constraints
 source [file join $platform_dir setRC.tcl]
+set ::clock_tree_built $clock_tree_built
+if {!$clock_tree_built} {
+  read_flow_constraints
+}
+
+# PARASITICS FIRST
+# Behind a built tree each port budget counts from the register nearest the mean clock arrival,
+# and that register is chosen when the constraints are read. The parasitics therefore come first,
+# as in the sign-off's sessions. Read before them, the constraints took a register about 7 ps late
+# at FF, so the flow read hold on port paths that much better than the sign-off. The parasitics
+# are given again after the constraints, because the timer keeps the reduced load of every net
+# that the constraints have timed.
+proc constrain_on {args} {
+  uplevel #0 $args
+  read_flow_constraints
+  uplevel #0 $args
+}
+
+# Each corner reads the extraction by name. With one read for both, OpenROAD's timer read hold at
+# FF 1.4 ps worse than the sign-off on the skip unit's worst path.
+proc read_stage_spef {file} {
+  read_spef -corner slow $file
+  read_spef -corner fast $file
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -50,8 +50,9 @@ proc checked_global_route {step args} {
 checked_global_route "first route" -congestion_report_file $flow_dir/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
-# Each repair is legalized and its nets routed again before the next one.
-estimate_parasitics -global_routing
+# The constraints come once the global routes stand. Each repair is legalized and its nets routed
+# again before the next one.
+constrain_on estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -86,11 +87,3 @@ detailed_route -output_drc $flow_dir/route_drc.rpt -bottom_routing_layer M2 -top
 
 write_db $flow_dir/route.odb
 write_def $flow_dir/route.def
-
-# TIMING ON EXTRACTED WIRES
-# Extraction comes after the database is written, because it drops the router's patches.
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $flow_dir/route.spef
-read_spef $flow_dir/route.spef
-stage_report route
-hold_census route

@@ -36,7 +36,9 @@ set setup_margin 40.0             ;# ps
 
 # HOLD MARGINS
 # Each covers the loss of hold slack at FF between that stage's estimate and extraction for 99% of
-# endpoints; the ECO round's covers extraction against the sign-off's timing.
+# endpoints. The ECO round reads the sign-off's own extraction, and its margin covers the register
+# that the port budgets count from, which two loaded corners choose apart from the sign-off's one, and
+# the estimated wires of the cells that the round adds.
 set hold_margin_placement 9.0     ;# ps
 set hold_margin_global_route 8.0  ;# ps
 set hold_margin_eco 7.0           ;# ps
