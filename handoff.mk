@@ -5,7 +5,7 @@
 
 # RELEASE
 # The views belong to the layout that FINAL_DIR names, timed with the committed constraints.
-HANDOFF_RELEASE := 2.0
+HANDOFF_RELEASE := 2.1
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SDC_DIR := constraints
@@ -135,7 +135,7 @@ handoff-lef-selftest: $(HANDOFF_LEF) $(HANDOFF_LEF_CHECK_INPUTS)
 	  $(HANDOFF_SELFTEST)/rails.txt
 
 # LEF AGAINST RELEASE 1.2
-# Release 2.0 replaces release 1.2 in the chip as it stands, so its LEF must give the same size,
+# Releases 2.0 and 2.1 replace release 1.2 in the chip as it stands, so the LEF must give the same size,
 # signal pins (name, direction, layer, rectangle), pin order and supply pins as the pin table of
 # 1.2's LEF. Release 1.2's supply pins are its M8 and M9 straps, and both layers are held.
 HANDOFF_PIN_TABLE := tests/fixtures/bafa_rld_1.2_pins.txt

@@ -363,9 +363,10 @@ Each finding is shown by a failing case against the plan or the released files, 
        The locked testbench's status poll aborts a BIST run of mask 0x300 by lowering ``start`` and expects an abort, but that run lasts 1,291 ``clk`` cycles, so at 833 ps it ends 113 ns before the abort is even written, and the block rightly reports a finished run.
        The testbench also runs ``clk`` at 834 ps, since its time precision is 1 ps.
      - moderate
-     - The testbench is locked and misstates the grade, so its status poll stands open for the 1.2 GHz configuration in ``signoff/pending`` (bench, coverage, mutants and both gate-level runs).
-       The own status poll at 833 ps runs on a copy with the abort round's mask and the time precision corrected, and keeps the locked testbench's run as a listed miss that must fail with exactly that line.
-     - ``make status-poll`` at 833 ps on the RTL and the final netlist, runs R17 to R19
+     - In release 2.0 the status poll stood open for the 1.2 GHz configuration in ``signoff/pending``.
+       The locked testbench now has 100 fs precision, so ``clk`` runs at 833 ps, and its abort by ``start`` takes the run of mask 0x0C0, whose 2,571 cycles outlast the abort write at both grades.
+       ``tb/`` holds that file, ``signoff/pending`` is empty, and ``make status-poll`` runs both grades on the testbench as it stands.
+     - sign-off ``bench``, ``coverage``, ``mutants`` and ``gatesim`` at 1.2 GHz in run R20 (the release run), ``make status-poll`` and ``make mutants-status`` at both grades (R20)
    * - G-7
      - Found by the hand-off's pin comparison on the layout of run R17.
        The floorplan placed the pins afresh within each interface's span, so with a new netlist most of them moved along their edges, and the layout was no drop-in for release 1.2.
@@ -375,8 +376,14 @@ Each finding is shown by a failing case against the plan or the released files, 
      - ``make handoff-lef-compare`` against the committed pin table of release 1.2, runs R18 and R19
    * - G-8
      - Found by the sign-off at 833 ps of run R18.
-       The sign-off read -2.4 ps of hold at FF from ``sel_valid`` into ``u_select_in.capture_valid`` where the flow read +10.8 ps, because the flow, with both corners in one session, counted the port budget from a register that arrives about 7 ps later at FF than the sign-off's reference.
+       The sign-off read -2.4 ps of hold at FF from ``sel_valid`` into ``u_select_in.capture_valid`` where the flow read +10.8 ps.
+       On release 2.0's layout (run R19) the flow read the ten worst hold endpoints at FF 4.3 to 12.8 ps better than the sign-off, for two causes.
+       First, the flow's sessions read the constraints before the parasitics, so the port budgets counted from a register chosen on bare clock wires (``u_skip.row[16]``), which stands about 7 ps later at FF than the sign-off's (``u_unpacker.beat_lanes[246]``).
+       Second, the layout tool's own extraction gave a median of 11% more capacitance per net than the sign-off's, and ``u_skip.next[22]`` read +9.03 ps against +2.51 ps, mostly in its capture clock's branch.
      - moderate
-     - The ECO round puts one LVT delay cell in front of each of the two pins that the sign-off read below +1 ps, once, so that the round run again changes nothing.
-       The cause in the flow's session was not traced further, and port paths elsewhere keep less hold at FF than the flow reads.
-     - sign-off hold at FF at both grades in run R19, ``make own-checks`` (``eco-noop``)
+     - Behind the tree every flow session reads its parasitics, then the constraints, then the parasitics again, as the sign-off does, and each corner reads the SPEF by name.
+       The routed stages are extracted from their DEF with the kit's rules and cut resistances, and the SPEF equals the sign-off's.
+       The ECO round starts from that extraction, and its two fixed pads were removed because no report of the corrected flow needs them.
+       On the new layout the round repaired hold at FF to its 7 ps margin, and the sign-off's worst hold at FF is +7.35 ps.
+       With both corners loaded, the flow still counts the port budgets from a register chosen across both corners, so port paths read up to 0.95 ps better at FF than in the sign-off.
+     - ``make hold-correlation`` (the ten worst endpoints and the ten worst port endpoints at FF and SS, each within 1 ps of the sign-off), ``eco-noop``, runs R20 (trial and release)

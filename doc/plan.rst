@@ -765,6 +765,11 @@ The few endpoints in the last percentile are left to the ECO round, which repair
 The losses were measured endpoint by endpoint over the 12,000 endpoints with under 60 ps of hold slack, the first two on the layout of run R06 and the last on that of run R07.
 The median loss is under 1 ps at every stage, so a margin sized on the worst endpoint would pad thousands of endpoints that never need it.
 
+Since release 2.1 the routed stages are extracted from their DEF as the sign-off extracts, and every session behind the tree reads its parasitics before the constraints (design review G-8).
+The ECO round therefore reads hold within 1 ps of the sign-off (``make hold-correlation``), and its 7 ps margin is kept as headroom for the round's own estimated wires.
+On the layout of run R20 the global route estimate lost 10.8 ps at the 1st percentile against that extraction, more than its 8 ps margin.
+The two estimate margins were not derived again, and the ECO round repaired the rest with 23 cells.
+
 Setup is repaired 40 ps past zero behind the tree and after global routing.
 The hold repair of the ECO round sizes cells on paths that have setup slack to spare, and gave back 23 ps of the worst setup slack in run R08.
 Without the margin the sign-off read +29.4 ps at SS, with it +79.0 ps, for 0.1% more cell area.
