@@ -9,9 +9,11 @@ Ports and their rules are given in the Bafa-RLD interface specification, and the
 The die is 235.170 x 156.600 um, frozen at RTL freeze.
 We deliver it for placement in R0 only.
 
-Release 2.0 is a new layout of revision 2's function, closed for two speed grades: 1.0 GHz, the
+Release 2.1 is a layout of revision 2's function, signed off at two speed grades: 1.0 GHz, the
 specification's, and 1.2 GHz.
-It is a drop-in replacement of release 1.2: the die, every signal pin's edge, layer and rectangle,
+It keeps release 2.0's floorplan, placement, spare cells and scan chains, and its clock tree,
+routing and hold repair were built again by the corrected flow.
+Like release 2.0, it is a drop-in replacement of release 1.2: the die, every signal pin's edge, layer and rectangle,
 the pin order, the bump array and the M8 and M9 straps are those of release 1.2, so the chip's
 floorplan, routing and bump map stay as they are.
 The chip must still check its drop and its clock balance again (section Checks for the chip).
@@ -216,13 +218,14 @@ When the block's ``tdo`` drives the ``tdi`` of another TAP in a chain, both act 
 The chain must then either check hold on that path or retime ``tdo`` on the falling edge of ``tck`` at chip level.
 ``tdo`` has no high-impedance state, so it cannot share a wire with another ``tdo``.
 
-The IDCODE reads 32'h2BAF_A001 in releases 1.2 and 2.0 and 32'h1BAF_A001 in releases 1.0 and 1.1.
+The IDCODE reads 32'h2BAF_A001 in releases 1.2, 2.0 and 2.1 and 32'h1BAF_A001 in releases 1.0 and 1.1.
 Its version field (bits 31 to 28) is driven by four tie cells, so that a later revision can change it on the metal layers alone (section Metal-only changes).
 A chip that identifies the block's revision reads those four bits.
-The version field counts functional revisions, so releases 1.2 and 2.0 read the same IDCODE.
-A tester tells their layouts apart by the release that the chip was built with and by the scan
-chain file that ships with each (``bafa_rld_scan_chains.txt``): release 2.0's chains are of other
+The version field counts functional revisions, so releases 1.2, 2.0 and 2.1 read the same IDCODE.
+A tester tells the layouts of 1.2 and 2.x apart by the release that the chip was built with and by the scan
+chain file that ships with each (``bafa_rld_scan_chains.txt``): the chains of releases 2.0 and 2.1 are of other
 registers in another order, and chain 4 is 850 registers long against 852 in release 1.2.
+Releases 2.0 and 2.1 have the same chains, so the same patterns serve both.
 
 A BIST start is taken only while the datapath is idle, and a column's closing range counts as held until the next configuration beat.
 After traffic, a test program therefore sends a configuration beat for an empty column, with no range, before it sets the start bit, or MBIST_STATUS reports the start refused.
@@ -304,10 +307,10 @@ The tester must expect:
      - 851 each
      - inverted
 
-The order of the registers in each chain is release 2.0's own and is delivered with the netlist
+The order of the registers in each chain is that of releases 2.0 and 2.1 and is delivered with the netlist
 (``bafa_rld_scan_chains.txt``).
 Release 1.2's chains had chain 4 of 852 registers and chains 2 and 6 of 850, so its patterns do
-not apply to release 2.0.
+not apply to releases 2.0 and 2.1.
 The shift simulation on the final netlist of the release run (``make own-checks``, check
 ``scan-sim``) loads a pattern into every chain at 10 ns with ``scan_en`` at 1 and finds it at
 ``scan_out`` after 850 or 851 shifts, with the inversions above.
@@ -347,13 +350,13 @@ The IDCODE version field is set by four ``revision_bit`` cells in the TAP, one a
 
 A metal-only revision sets a bit by moving its net (``u_tap.revision[i]``) from the output of the driving tie to that of the unused tie beside it.
 No cell is added or moved, and the IDCODE then reads the new version after the next Capture-DR.
-In release 2.0 every load of a version bit hangs on that bit's net, as synthesis left it: no repair
+In releases 2.0 and 2.1 every load of a version bit hangs on that bit's net, as synthesis left it: no repair
 gave a load a tie cell of its own, unlike release 1.1's layout.
 
 Revision 2
 ==========
 
-Releases 1.2 and 2.0 are revision 2.
+Releases 1.2, 2.0 and 2.1 are revision 2.
 It changed what MBIST_STATUS shows around the end of a run, so that a poll that waits for ``running`` to fall always reads the run's outcome, and it set the IDCODE to 32'h2BAF_A001.
 The interface specification gives the status sequence of a run.
 A test program and the tester read a run's result with this poll:
@@ -368,7 +371,7 @@ A test program written for release 1.1 that waits for ``done`` still works, sinc
 A program that aborts a run by lowering ``start`` must allow for the run ending first: a BIST run lasts a fixed number of ``clk`` cycles (from 651 to 2,571 for the masks that the testbench uses), so at 1.2 GHz a short run can finish within the TAP writes of the abort, and the poll then rightly reads a finished run.
 
 Release 1.2 made the change as a metal-only ECO on release 1.1's layout, with spare group 08 and chain 4 of 852 registers.
-Release 2.0 was built from the changed RTL, so its registers are ordinary cells of the layout and no spare group is used.
+Releases 2.0 and 2.1 were built from the changed RTL, so its registers are ordinary cells of the layout and no spare group is used.
 
 Power and drop
 ==============
@@ -391,14 +394,15 @@ We ask the chip to budget against the 21 mV limit, not against the measured drop
 Checks for the chip
 ===================
 
-Release 2.0 keeps every pin, bump and top strap of release 1.2, so the chip's floorplan, routing
+Release 2.1 keeps every pin, bump and top strap of release 1.2, so the chip's floorplan, routing
 and bump map stand.
 A chip that takes the 1.2 GHz grade must still check again:
 
-* its own drop above the landings, since each rail carries about 156 mA at the workload instead of
+* its own drop above the landings, since each rail carries about 157 mA at the workload instead of
   130 mA, and the largest bump about 35 mA instead of 29 mA (section Figures), and
 * its clock balance against the block's ``clk`` insertion delay, which the new clock tree moved
   (section Figures), at SS and at FF.
+  Release 2.1's is 2 to 3 ps below release 2.0's.
 
 A chip that stays at 1.0 GHz draws the currents of the 1.0 GHz column, close to release 1.2's, and
 must still balance its tree against the new insertion delay.
@@ -407,8 +411,8 @@ Figures
 =======
 
 Every measured figure that integration uses stands here, with the run that gave it, and the rest of these notes refer to this table.
-The figures of release 2.0 come from its release run R19, recorded in ``runs/``, with one layout timed at both grades.
-Release 1.2's figures are in run R15.
+The figures of release 2.1 come from its release run R20, recorded in ``runs/``, with one layout timed at both grades.
+Release 2.0's figures are in run R19, and release 1.2's in run R15.
 
 .. list-table::
    :header-rows: 1
@@ -417,59 +421,59 @@ Release 1.2's figures are in run R15.
      - 1.0 GHz
      - 1.2 GHz
    * - ``clk`` insertion delay, the mean arrival at the registers
-     - 237 ps at SS, 178 ps at TT, 145 ps at FF (release 1.2: 237, 179 and 147 ps)
+     - 234 ps at SS, 175 ps at TT, 143 ps at FF (release 2.0: 237, 178 and 145 ps; release 1.2: 237, 179 and 147 ps)
      - the same layout and tree
    * - ``tck`` insertion delay
-     - 96 ps at SS, 73 ps at TT, 60 ps at FF
+     - 97 ps at SS, 73 ps at TT, 61 ps at FF
      - the same
    * - ``clk`` port registers from the mean arrival
-     - 13.1 ps at most (SS)
+     - 10.4 ps at most (SS)
      - the same
    * - worst setup slack at SS, ``func`` and ``mbist``
-     - +131.7 ps
-     - +53.2 ps
+     - +136.1 ps
+     - +48.3 ps
    * - worst setup slack at SS, ``shift``
-     - +379.7 ps, on the fail bits' 500 ps crossing bound
-     - +295.7 ps, on the fail bits' 416 ps crossing bound
+     - +380.3 ps, on the fail bits' 500 ps crossing bound
+     - +296.3 ps, on the fail bits' 416 ps crossing bound
    * - worst hold slack, FF and SS
-     - +2.5 ps and +17.2 ps
-     - +2.5 ps and +17.2 ps
+     - +7.3 ps and +20.9 ps
+     - +7.3 ps and +20.9 ps
    * - power at the workload, SRAM estimates included
-     - 91.9 mW, of which the ten macros 75.5 mW
-     - 109.5 mW, of which the ten macros 90.3 mW
+     - 92.0 mW, of which the ten macros 75.5 mW
+     - 109.7 mW, of which the ten macros 90.3 mW
    * - supply current at the workload, per rail
      - 131 mA
-     - 156 mA
+     - 157 mA
    * - largest bump current, VDD, at the workload and at 1.25 times
-     - 29.41 mA and 36.77 mA
-     - 35.13 mA and 43.91 mA, row 1, column 1 (67.5, 67.5 um)
+     - 29.44 mA and 36.80 mA
+     - 35.18 mA and 43.97 mA, row 1, column 1 (67.5, 67.5 um)
    * - largest bump current, VSS, at the workload and at 1.25 times
-     - 26.21 mA and 32.76 mA
-     - 31.34 mA and 39.18 mA, row 1, column 0 (22.5, 67.5 um)
+     - 26.21 mA and 32.77 mA
+     - 31.36 mA and 39.20 mA, row 1, column 0 (22.5, 67.5 um)
    * - static drop at the workload, VDD and VSS
-     - 1.57% (11.0 mV) and 1.69% (11.8 mV)
-     - 1.88% (13.2 mV) and 2.02% (14.1 mV), worst at ``sram_clock3985`` and ``u_select_in.u_fifo_odd.u_macro``
+     - 1.81% (12.7 mV) and 1.69% (11.8 mV)
+     - 2.17% (15.2 mV) and 2.02% (14.1 mV), worst at ``sram_clock3985`` and ``u_select_in.u_fifo_odd.u_macro``
    * - static drop at 1.25 times the workload, VDD and VSS
-     - 1.96% and 2.11%, against 3%
-     - 2.35% and 2.52%, against 3%
+     - 2.26% and 2.11%, against 3%
+     - 2.71% and 2.52%, against 3%
    * - bumps used
      - 15 (8 VDD, 7 VSS), as in release 1.2
      - the same
    * - scan chains
-     - eight, of 850 and 851 registers (6,804 in all)
+     - eight, of 850 and 851 registers (6,806 in all)
      - the same
    * - spare cells
-     - 62 groups, 1,054 instances (2.71% of the standard cells), none used
+     - 62 groups, 1,054 instances (2.63% of the standard cells), none used
      - the same
    * - largest distance from a cell to a full spare group
      - 23.90 um (30 um allowed), 15.07 um in the weighted units (20 um allowed)
      - the same
    * - SLVT share of the standard cells
-     - 6.04% (2,355 of 38,960, 32% allowed)
+     - 6.50% (2,605 of 40,096, 32% allowed)
      - the same
 
 Each bump's current is the sum of the drop analysis's segment currents that leave its feed points.
-``make ir-maps`` writes every bump's current at the 1.2 GHz workload and at 1.25 times, with its share of the rail, to ``runs/r19_bump_current.txt`` and ``.csv``, and ``make bump-current SIGNOFF_FULL=build/signoff/full`` those of the 1.0 GHz run (``runs/r19_1g0_bump_current.txt``).
+``make ir-maps`` writes every bump's current at the 1.2 GHz workload and at 1.25 times, with its share of the rail, to ``runs/r20_bump_current.txt`` and ``.csv``, and ``make bump-current SIGNOFF_FULL=build/signoff/full`` those of the 1.0 GHz run (``runs/r20_1g0_bump_current.txt``).
 The bumps do not share the current evenly: those at x = 22.5, 67.5 and 202.5 um stand over or beside the SRAMs and carry the most.
 
 A chip that times the block flat with its own netlist can read the worst hold a few picoseconds worse than the block alone.
@@ -478,7 +482,7 @@ The SRAM inputs have +27.5 ps of hold at FF at the least (``make sram-hold``), a
 Hand-off views
 ==============
 
-``make handoff`` builds every view of release 2.0 from a clean checkout into ``build/handoff/``,
+``make handoff`` builds every view of release 2.1 from a clean checkout into ``build/handoff/``,
 with the order of the scan chains (``bafa_rld_scan_chains.txt``).
 The timing views come for each grade: ``1g0`` at 1,000 ps and ``1g2`` at 833 ps, with ``shift`` at
 10 ns in both.
@@ -508,7 +512,7 @@ M9 supply rectangles.
      - one view a grade and mode (``func``, ``shift``, ``mbist``) at SS and one at FF, with the clock insertion delay in the arcs, each written with one corner loaded and without the driving cells
      - time the chip in each mode at both corners
    * - SPEF
-     - parasitics extracted from the final layout, one file for both corners, since the kit has one set of extraction rules
+     - parasitics extracted from the final layout as the sign-off extracts them, one file for both corners, since the kit has one set of extraction rules
      - time the block flat inside the chip with the netlist, where hold across the boundary shows
    * - SDC
      - the constraints of each grade and mode at SS and at FF, each one file that reads on its own, with the port budgets as numbers that hold that corner's clock arrival at the reference register
@@ -516,8 +520,8 @@ M9 supply rectangles.
 
 The Liberty views' input checks already hold the block's 5% derates, but their clock-to-output arcs do not, so the chip applies its own 5% cell derate to the block as to its other cells.
 The views leave out the exceptions that name inner pins, which are the bounds on the ``clk`` and ``tck`` crossings, so they can only be tighter than the block.
-Against full timing of the routed block, the views' slack at sample ports of every interface, at each grade, mode and corner, lies from 0.8 ps below to 0.2 ps above it (``build/handoff/timing_check.txt``, run R19).
-The stand-alone SDC can't give an output the credit for the clock path that its register shares with the reference register, so output slacks read 6 to 22 ps lower with it than with the constraints in ``constraints/``.
+Against full timing of the routed block, the views' slack at sample ports of every interface, at each grade, mode and corner, lies from 0.5 ps below it to equal (``build/handoff/timing_check.txt``, run R20).
+The stand-alone SDC can't give an output the credit for the clock path that its register shares with the reference register, so output slacks read 6 to 29 ps lower with it than with the constraints in ``constraints/``.
 
 The SRAMs' simulation models stay in ``tb/models/``, since the kit has none for ``fakeram7_64x256`` and ``fakeram7_128x64``.
 

@@ -1271,6 +1271,7 @@ Its RTL, testbench and constraint changes stand in the sources, so the flow buil
 
 Each release is rebuilt from a checkout of its own commit.
 Release 2.0 is a new layout of revision 2, built from the sources and signed off at both grades (section Speed grade at 1.2 GHz).
+Release 2.1 keeps its placement and rebuilds it from the clock tree on with the flow that reads hold as the sign-off does (section Hold repair).
 
 Release 1.2 made the change on the metal layers of release 1.1's layout.
 Its change script started from release 1.1's filled database:

@@ -220,6 +220,18 @@ Area is that of cells, taps and macros, with the utilization of the core where i
      - 0
      - 0
      - 18,547 (52.1%)
+   * - R20 release 2.1
+     - ``d0044f4``
+     - trace of the flow's hold gap on R19's layout, the corrected flow's layout with a full sign-off
+       at both grades and ``--record``, then the release run on a clean checkout: GDS, full sign-off
+       at both grades (PASS at both, lock and record applied, no pending item), own checks and
+       self-tests, hand-off views, hold cells
+     - +48.3 at 833 ps, +136.1 at 1,000 ps
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,612 (52.3%)
 
 Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
 R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``, R06 ``r06_hold_baseline.rst``,
@@ -230,4 +242,6 @@ R10 ``r10_release.rst`` with ``r10_worst_paths.txt`` and ``r10_bump_current.txt`
 ``r15_worst_paths.txt``, ``r15_masks.txt``, ``r15_bump_current.txt`` and the drop maps, R16
 ``r16_grade_trials.rst``, R17 ``r17_grade_layout.rst`` with ``r17_bump_current.txt``, R18
 ``r18_dropin_layout.rst``, R19 ``r19_release.rst`` with ``r19_worst_paths.txt``,
-``r19_bump_current.txt``, ``r19_1g0_bump_current.txt`` and the drop maps.
+``r19_bump_current.txt``, ``r19_1g0_bump_current.txt`` and the drop maps, R20 ``r20_release.rst`` with
+``r20_worst_paths.txt``, ``r20_hold_correlation.txt``, ``r20_bump_current.txt``,
+``r20_1g0_bump_current.txt``, the drop maps and the unit map ``layout_units.png``.
