@@ -39,6 +39,11 @@ timing_run = FLOW_DIR=$(FLOW_DIR) STAGE=$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/$(1)_timing.log flow/timing.tcl > /dev/null \
   || (tail -20 $(FLOW_DIR)/$(1)_timing.log; exit 1)
 
+# A layout script that writes reports alone, named without its .tcl: $(1).
+layout_script_run = FLOW_DIR=$(FLOW_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null \
+  || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
+
 # OWN CHECKS
 include tools/checks.mk
 
