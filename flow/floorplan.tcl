@@ -143,8 +143,9 @@ check_macros
 # PINS
 # Chunk beats enter from the south and value beats leave to the north, both between the chunk
 # columns. The selection link faces the selection FIFO on the west edge, with the test, clock and
-# reset pins north of it. The layout is a drop-in for release 1.2, so every signal pin takes the
-# layer and rectangle that release 1.2's abstract gives it, from the pin table of that abstract.
+# reset pins north of it. A layout that is a drop-in for an earlier release names that release's
+# pin table in its settings, and every signal pin takes the layer and rectangle that the table gives
+# it. Otherwise the pins are placed afresh inside these regions, each where its logic stands.
 proc port_names {args} {
   set names {}
   foreach pattern $args {
@@ -155,21 +156,48 @@ proc port_names {args} {
   return $names
 }
 
-set plan [open $pin_plan]
-set planned {}
-while {[gets $plan line] >= 0} {
-  if {[lindex $line 0] ne "pin"} {
-    continue
+if {$pin_plan ne ""} {
+  set plan [open $pin_plan]
+  set planned {}
+  while {[gets $plan line] >= 0} {
+    if {[lindex $line 0] ne "pin"} {
+      continue
+    }
+    lassign $line - order name direction use layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    lappend planned $name
   }
-  lassign $line - order name direction use layer x1 y1 x2 y2
-  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
-    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-  lappend planned $name
-}
-close $plan
-set ports [lsort [port_names *]]
-if {[lsort $planned] ne $ports} {
-  error "the pin plan names [llength $planned] pins, the netlist has [llength $ports] ports, and the two differ"
+  close $plan
+  set ports [lsort [port_names *]]
+  if {[lsort $planned] ne $ports} {
+    error "the pin plan names [llength $planned] pins, the netlist has [llength $ports] ports, and the two differ"
+  }
+} else {
+  # REGIONS
+  # | pins                               | edge  | from                    | to                     |
+  # | s_chunk_*                          | south | even column's halo      | odd column's halo      |
+  # | m_val_*                            | north | even column's halo      | odd column's halo      |
+  # | sel_*                              | west  | east page's halo        | selection FIFO's top   |
+  # | clk rst_n tck tms tdi tdo trst_n   | west  | selection FIFO's top    | core top               |
+  # | scan_in*, scan_out*                | west  | selection FIFO's top    | core top               |
+  set stream_left [expr {$even_column_left + $chunk_width + $macro_halo}]
+  set stream_right [expr {$odd_column_left - $macro_halo}]
+  set west_pins_bottom [expr {$core_bottom + $page_height + $macro_halo}]
+  set_io_pin_constraint -pin_names [port_names s_chunk_*] -region bottom:$stream_left-$stream_right
+  set_io_pin_constraint -pin_names [port_names m_val_*] -region top:$stream_left-$stream_right
+  set_io_pin_constraint -pin_names [port_names sel_*] -region left:$west_pins_bottom-$fifo_top
+  set_io_pin_constraint -pin_names [port_names clk rst_n tck tms tdi tdo trst_n scan_*] \
+    -region left:$fifo_top-$core_top
+
+  # The scan pins go in chain order, each input beside its output, since chain k is stitched in the
+  # k-th band from the south.
+  set scan_pins {}
+  foreach input [lsort -dictionary [port_names scan_in*]] output [lsort -dictionary [port_names scan_out*]] {
+    lappend scan_pins $input $output
+  }
+  set_io_pin_constraint -pin_names $scan_pins -group -order
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
 
 # TAPS

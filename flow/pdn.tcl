@@ -11,13 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The bumps land on M9, so M9 and M8 carry wide interleaved straps that pass both rails under every
 # landing. No signal routes there, so their width is set by the drop alone, at 1.8 um per rail every
 # 6 um within the kit's 2 um limit. M7 to M5 only step down to the rails, and stay sparse since the
-# unpacker's crossbar routes on them.
+# unpacker's crossbar routes on them; each layout sets their widths and pitches.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
+foreach {layer width pitch offset} $grid_straps {
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+}
 
 # A VDD strap every 6 um stands under the centre of each bump in an even column, and a VSS strap
 # under each in an odd one, since the bump pitch is seven and a half strap pitches. Every 20 um

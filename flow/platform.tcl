@@ -1,6 +1,7 @@
 # SPEED GRADE
-# The layout is built for the 1.2 GHz grade and signed off at both grades. The constraints take the
-# grade's clk period from CLK_PERIOD_PS, which synthesis and every layout stage set to this one.
+# Synthesis is built for the 1.2 GHz grade, and both layouts take its netlist. The constraints take
+# the grade's clk period from CLK_PERIOD_PS, which synthesis sets to this one and every layout stage
+# to the period in its layout's settings.
 set flow_clk_period_ps 833
 proc use_flow_grade {} {
   set ::env(CLK_PERIOD_PS) $::flow_clk_period_ps

@@ -2,9 +2,6 @@ set flow_dir $::env(FLOW_DIR)
 
 # FLOORPLAN
 set core_margin 1.35         ;# five rows, so the core corner stays on the site grid
-# Frozen at RTL freeze: a die of 235.170 x 156.600 um
-set frozen_core_width 232.470
-set frozen_core_height 153.900
 set west_strip_width 50.0    ;# index pages, selection FIFO, TAP and BIST west of the even-word column
 set macro_halo 2.16          ;# eight rows of keep-out around every macro
 set macro_gap 2.16           ;# between the west strip's macros and the even-word column
@@ -13,7 +10,6 @@ set tap_distance 25.0
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set pin_plan tests/fixtures/bafa_rld_1.2_pins.txt  ;# release 1.2's pins, which a drop-in keeps
 
 # ROUTING
 set signal_layers M1-M7
@@ -21,9 +17,6 @@ set signal_layers M1-M7
 # POWER GRID
 set bump_pitch 45.0
 set bump_landing 20.0
-
-# PLACEMENT
-set place_density 0.62
 
 # SCAN
 set scan_chains 8
@@ -35,16 +28,9 @@ set scan_enable_fanout 24
 set setup_margin 40.0             ;# ps
 
 # HOLD MARGINS
-# Each covers the loss of hold slack at FF between that stage's estimate and extraction for 99% of
-# endpoints. The ECO round reads the sign-off's own extraction, and its margin covers the register
-# that the port budgets count from, which two loaded corners choose apart from the sign-off's one, and
-# the estimated wires of the cells that the round adds.
-set hold_margin_placement 9.0     ;# ps
-set hold_margin_global_route 8.0  ;# ps
-set hold_margin_eco 7.0           ;# ps
-
-# The flow adds this to every stage's margin at the SRAM inputs, since their views are typical only.
-# The constraints' hold uncertainty is repeated here, because the pins' own uncertainty replaces it.
+# Each layout sets the margins of its stages. The flow adds the SRAM margin to every stage's margin
+# at the SRAM inputs, since their views are typical only. The constraints' hold uncertainty is
+# repeated here, because the pins' own uncertainty replaces it.
 set hold_margin_sram 20.0         ;# ps
 set hold_uncertainty 8.0          ;# ps
 
@@ -74,3 +60,11 @@ set spare_bin_fill 0.80              ;# most cell area in a bin that takes a gro
 # room within their 20 um, once the pins stood where release 1.2 has them.
 set spare_crossbar_unit u_unpacker
 set spare_crossbar_share 0.25        ;# crossbar cell area above which a bin takes no group
+
+# LAYOUT
+# Each layout has a file of its own settings in flow/layouts, which LAYOUT_SETTINGS names: its
+# outline, pins, grid straps, placement density, hold margins and the grade that it is built at.
+if {![info exists ::env(LAYOUT_SETTINGS)] || ![file isfile $::env(LAYOUT_SETTINGS)]} {
+  error "LAYOUT_SETTINGS must name a layout's settings in flow/layouts"
+}
+source $::env(LAYOUT_SETTINGS)

@@ -1,0 +1,42 @@
+# COMPACT DERIVATIVE LAYOUT
+# Signed off as bafa_rld_compact at 1.0 GHz, in both bump phases. The same RTL and synthesized
+# netlist as release 2.1, in the outline that the tallest macro stack allows.
+set layout_name bafa_rld_compact
+
+# OUTLINE
+# The chunk buffer stacks are three macros high, 142.56 um with their gaps, so 530 rows leave two
+# rows above them inside the top macros' halo. 4,000 sites make the die 1.5 times as wide as it is
+# high: 218.700 x 145.800 um.
+set frozen_core_width 216.000
+set frozen_core_height 143.100
+set target_utilization 56.0      ;# percent of the core, cells, taps and macros
+set utilization_tolerance 1.0    ;# percent
+
+# PINS
+# Placed afresh from the data flow by the regions in the floorplan script.
+set pin_plan ""
+
+# GRID STRAPS
+# M5 to M7 step down from the top straps to the rails: layer, width, pitch and offset in um.
+set grid_straps {
+  M5 0.12 10.8 2.7
+  M6 0.288 10.8 2.7
+  M7 0.544 10.8 5.4
+}
+
+# BUMP PHASES
+# The phase names the rail of the bump at the lower-left corner: even is VDD, odd is VSS. Copies
+# 225 um apart alternate, so the layout is signed off in both.
+set bump_phases {even odd}
+
+# PLACEMENT
+set place_density 0.62
+
+# GRADE
+# Built and signed off at the specification's 1.0 GHz alone.
+set flow_clk_period_ps 1000
+
+# HOLD MARGINS
+set hold_margin_placement 9.0     ;# ps
+set hold_margin_global_route 8.0  ;# ps
+set hold_margin_eco 7.0           ;# ps
