@@ -6,8 +6,6 @@ import sys
 import tempfile
 from pathlib import Path
 
-TARGET_UTILIZATION = 48.0
-UTILIZATION_TOLERANCE = 1.0
 SCAN_CHAINS = 8
 SLVT_SHARE = 32.0
 TOP_SIGNAL_LAYER = "M7"
@@ -96,11 +94,14 @@ def read_def(path):
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
 
 
+# The core is the die inset by the settings' core margin. The rows can't give it, since the macros
+# against the core's edges cut them short.
+CORE_MARGIN = None
+
+
 def core_box(layout):
-    rows = layout["rows"]
-    height = 0.27
-    return (min(row[0] for row in rows), min(row[1] for row in rows),
-            max(row[2] for row in rows), max(row[1] for row in rows) + height)
+    left, bottom, right, top = layout["die"]
+    return (left + CORE_MARGIN, bottom + CORE_MARGIN, right - CORE_MARGIN, top - CORE_MARGIN)
 
 
 def area(sizes, master):
@@ -108,14 +109,23 @@ def area(sizes, master):
     return width * height
 
 
-def check_utilization(layout, sizes, faults):
+# Each layout's settings give its starting utilization and the band around it.
+def layout_setting(path, name):
+    match = re.search(rf"^set {name} (\S+)", Path(path).read_text(), re.MULTILINE)
+    if not match:
+        raise SystemExit(f"LAYOUT CHECK FAIL {path} sets no {name}")
+    return float(match.group(1))
+
+
+def check_utilization(layout, sizes, band, faults):
+    target, tolerance = band
     left, bottom, right, top = core_box(layout)
     core = (right - left) * (top - bottom)
     used = sum(area(sizes, part["master"]) for part in layout["components"].values())
     utilization = 100 * used / core
     print(f"floorplan utilization {utilization:.2f}% of a {right - left:.3f} x {top - bottom:.3f} um core")
-    if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {TARGET_UTILIZATION}%")
+    if abs(utilization - target) > tolerance:
+        faults.append(f"utilization {utilization:.2f}% is not within {tolerance} of {target}%")
 
 
 def macro_boxes(layout, sizes):
@@ -302,10 +312,10 @@ def check_layers(settings, flow_folder, faults):
                 faults.append(f"{script.name} sets routing layers of its own: {line.strip()}")
 
 
-def run_checks(floorplan, placed, settings, halo):
+def run_checks(floorplan, placed, settings, halo, band):
     sizes = lef_sizes(Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef")
     faults = []
-    check_utilization(read_def(floorplan), sizes, faults)
+    check_utilization(read_def(floorplan), sizes, band, faults)
     layout = read_def(placed)
     check_keepouts(layout, sizes, halo, faults)
     check_pins(layout, faults)
@@ -316,8 +326,9 @@ def run_checks(floorplan, placed, settings, halo):
     return faults
 
 
-# The check must fail on a layout with one chunk pin moved to the west edge, and on one whose
-# first spare flop is clocked by the clock net of a working flop.
+# The check must fail on a layout with one chunk pin moved to the west edge, on one whose first spare
+# flop is clocked by the clock net of a working flop, and on a floorplan whose die lost the height of
+# its 30 northmost rows, so that its utilization leaves the layout's band.
 def move_pin(text, layout):
     pattern = r"(- s_chunk_tvalid \+ NET s_chunk_tvalid[^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )\S+"
     moved, count = re.subn(pattern, r"\g<1>12 60000\g<4>N", text, count=1, flags=re.DOTALL)
@@ -339,22 +350,34 @@ def clock_spare(text, layout):
     return text[:start] + nets if removed == 1 and added == 1 else None
 
 
-def self_test(floorplan, placed, settings, halo):
-    text = Path(placed).read_text()
-    layout = read_def(placed)
-    damages = [(move_pin, "s_chunk_tvalid moved to the west edge", r"pin s_chunk_tvalid "),
-               (clock_spare, "a spare flop on a clock net", r"spare flop \S+ is clocked by ")]
+def cut_rows(text, layout):
+    match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not match:
+        return None
+    x1, y1, x2, y2 = (int(value) for value in match.groups())
+    row = 270 * int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)) // 1000
+    return text.replace(match.group(0), f"DIEAREA ( {x1} {y1} ) ( {x2} {y2 - 30 * row} )", 1)
+
+
+def self_test(floorplan, placed, settings, halo, band):
+    texts = {"placed": Path(placed).read_text(), "floorplan": Path(floorplan).read_text()}
+    layouts = {"placed": read_def(placed), "floorplan": read_def(floorplan)}
+    damages = [(move_pin, "placed", "s_chunk_tvalid moved to the west edge", r"pin s_chunk_tvalid "),
+               (clock_spare, "placed", "a spare flop on a clock net", r"spare flop \S+ is clocked by "),
+               (cut_rows, "floorplan", f"30 rows cut off, against the band {band[0]} +- {band[1]}%",
+                rf"utilization \S+% is not within {band[1]} of {band[0]}%")]
     status = 0
     with tempfile.TemporaryDirectory() as folder:
-        for damage, description, expected in damages:
+        for damage, kind, description, expected in damages:
             broken = Path(folder) / f"{damage.__name__}.def"
-            changed = damage(text, layout)
+            changed = damage(texts[kind], layouts[kind])
             if changed is None:
                 print(f"self-test could not make a layout with {description}")
                 status = 1
                 continue
             broken.write_text(changed)
-            caught = [fault for fault in run_checks(floorplan, broken, settings, halo) if re.match(expected, fault)]
+            inputs = (broken, placed) if kind == "floorplan" else (floorplan, broken)
+            caught = [fault for fault in run_checks(*inputs, settings, halo, band) if re.match(expected, fault)]
             if caught:
                 print(f"FAIL {caught[0]}")
                 print(f"self-test: the check fails on a layout with {description}")
@@ -369,13 +392,17 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--layout", required=True, help="the layout's own settings, with its utilization band")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     text = Path(args.settings).read_text()
     halo = float(re.search(r"^set macro_halo (\S+)", text, re.MULTILINE).group(1))
+    global CORE_MARGIN
+    CORE_MARGIN = float(re.search(r"^set core_margin (\S+)", text, re.MULTILINE).group(1))
+    band = (layout_setting(args.layout, "target_utilization"), layout_setting(args.layout, "utilization_tolerance"))
     if args.self_test:
-        return self_test(args.floorplan, args.placed, args.settings, halo)
-    faults = run_checks(args.floorplan, args.placed, args.settings, halo)
+        return self_test(args.floorplan, args.placed, args.settings, halo, band)
+    faults = run_checks(args.floorplan, args.placed, args.settings, halo, band)
     for fault in faults:
         print(f"FAIL {fault}")
     print("LAYOUT CHECK " + ("FAIL" if faults else "PASS"))
