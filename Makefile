@@ -6,14 +6,56 @@ FINAL_DIR ?= $(FLOW_DIR)
 SRC ?=
 OWN_RTL_FILES = $(addprefix $(SRC),$(RTL_FILES))
 
+# LAYOUTS
+# One set of layout scripts serves two layouts of the same netlist, each with its own settings in
+# flow/layouts and its own build folder: release 2.1's (bafa_rld, in build/) and the compact
+# derivative's (bafa_rld_compact, in build/compact/). The compact-% targets run a target on the
+# derivative: make compact-fill, make compact-signoff.
+LAYOUT_NAME ?= bafa_rld
+LAYOUT_SETTINGS := flow/layouts/$(LAYOUT_NAME).tcl
+export LAYOUT_SETTINGS
+COMPACT_BUILD_DIR := $(BUILD_DIR)/compact
+COMPACT = $(MAKE) --no-print-directory LAYOUT_NAME=bafa_rld_compact BUILD_DIR=$(COMPACT_BUILD_DIR)
+
+ifeq ($(LAYOUT_NAME),bafa_rld)
+# Release 2.1: one layout signed off at two grades, its bumps in the even phase.
+SIGNOFF_RUNS := 1g0 1g2
+BUMP_PHASES := even
+BUMP_FILE_even := signoff/bafa_rld.bumps.toml
+LAYOUT_OWN_CHECKS := scan-sim xcheck bist-sim bist-select figures eco-noop status-poll mutants-status hold-correlation
+# The reports time the layout at the 1.2 GHz grade, and the drop maps and hold correlation read its
+# sign-off run.
+LAYOUT_PERIOD_PS := 833
+LAYOUT_SIGNOFF_RUN := full_1g2
+STATUS_GRADES := 1000 833
+else ifeq ($(LAYOUT_NAME),bafa_rld_compact)
+# The compact derivative: one layout at 1.0 GHz, signed off in both bump phases. The checks on the
+# RTL alone (BIST select, status mutants) are release 2.1's and are not run again here.
+SIGNOFF_RUNS := even odd
+BUMP_PHASES := even odd
+BUMP_FILE_even := signoff/bafa_rld_compact.bumps-even.toml
+BUMP_FILE_odd := signoff/bafa_rld_compact.bumps-odd.toml
+LAYOUT_OWN_CHECKS := scan-sim xcheck bist-sim figures eco-noop status-poll hold-correlation
+LAYOUT_PERIOD_PS := 1000
+LAYOUT_SIGNOFF_RUN := full_even
+STATUS_GRADES := 1000
+else
+$(error LAYOUT_NAME must be bafa_rld or bafa_rld_compact, not $(LAYOUT_NAME))
+endif
+
+.PHONY: compact-%
+compact-%:
+	+$(COMPACT) $*
+
 include tools/tools.mk
 include handoff.mk
+include trial.mk
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # Synthesis and layout time the func constraints and the files that they source; the other modes are
 # only the sign-off's.
 SDC_FILES := constraints/func.sdc constraints/common.sdc constraints/datapath.sdc constraints/tck_reset.sdc constraints/grade.sdc
-SETTINGS := flow/platform.tcl flow/settings.tcl flow/load.tcl
+SETTINGS := flow/platform.tcl flow/settings.tcl $(LAYOUT_SETTINGS) flow/load.tcl
 
 .DELETE_ON_ERROR:
 
@@ -40,7 +82,10 @@ tail --pid=$$PPID -s 0.2 -f /dev/null < /dev/null > /dev/null 2>&1 &
 echo held $$dir
 endef
 
+# A make whose goals are all compact-% targets only starts makes on the derivative's folder, which
+# lock that folder, so it takes no lock of its own.
 ifeq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+ifneq ($(if $(MAKECMDGOALS),$(filter-out compact-%,$(MAKECMDGOALS)),all),)
 MAKE_LOCK := $(shell $(make_lock))
 ifeq ($(firstword $(MAKE_LOCK)),busy)
 $(error another make is running in $(BUILD_DIR) (pid $(word 2,$(MAKE_LOCK))); run one make at a time)
@@ -48,6 +93,7 @@ else ifneq ($(firstword $(MAKE_LOCK)),held)
 $(error no lock on $(BUILD_DIR): $(or $(MAKE_LOCK),the lock command failed))
 endif
 export MAKE_LOCKED_DIRS := $(sort $(MAKE_LOCKED_DIRS) $(word 2,$(MAKE_LOCK)))
+endif
 endif
 
 # A make started from this one and a make on another folder must run, and a second make on either
@@ -119,39 +165,53 @@ picture: $(FLOW_DIR)/detail.png $(FLOW_DIR)/fill_units.png
 
 # BUMP FEED POINTS
 # The drop analysis feeds each rail at points on the M9 straps under its bumps, taken from the grid
-# stage. Sign-off includes a committed copy, which must equal the one made here.
-BUMP_SOURCES := signoff/bafa_rld.bumps.toml
+# stage, for each bump phase that the layout is signed off in. Sign-off includes a committed copy of
+# each phase's points, which must equal the one made here. bumps.csv is the even phase's list.
+BUMP_SOURCES := $(BUMP_FILE_even)
+BUMP_PHASE_FILES := $(foreach phase,$(BUMP_PHASES),$(FLOW_DIR)/bumps_$(phase).toml)
 
-$(FLOW_DIR)/bumps.csv $(FLOW_DIR)/bafa_rld.bumps.toml &: $(FLOW_DIR)/pdn.odb flow/bump_sources.py flow/settings.tcl
-	$(PYTHON) flow/bump_sources.py --def $(FLOW_DIR)/pdn.def --settings flow/settings.tcl \
-	  --csv $(FLOW_DIR)/bumps.csv --toml $(FLOW_DIR)/bafa_rld.bumps.toml
+$(FLOW_DIR)/bumps_%.csv $(FLOW_DIR)/bumps_%.toml: $(FLOW_DIR)/pdn.odb flow/bump_sources.py flow/settings.tcl
+	$(PYTHON) flow/bump_sources.py --def $(FLOW_DIR)/pdn.def --settings flow/settings.tcl --phase $* \
+	  --csv $(FLOW_DIR)/bumps_$*.csv --toml $(FLOW_DIR)/bumps_$*.toml
+
+$(FLOW_DIR)/bumps.csv: $(FLOW_DIR)/bumps_even.csv
+	cp $< $@
 
 .PHONY: bumps bumps-check bumps-selftest
-bumps: $(FLOW_DIR)/bafa_rld.bumps.toml
-	cp $< $(BUMP_SOURCES)
+bumps: $(BUMP_PHASE_FILES)
+	@$(foreach phase,$(BUMP_PHASES),cp $(FLOW_DIR)/bumps_$(phase).toml $(BUMP_FILE_$(phase)) &&) true
 
-bumps-check: $(FLOW_DIR)/bafa_rld.bumps.toml
-	@if diff -u $(BUMP_SOURCES) $< > $(FLOW_DIR)/bumps.diff; then \
-	  echo "BUMPS PASS $(BUMP_SOURCES) equals the feed points of $(FLOW_DIR)/pdn.def"; \
+bumps-check: $(BUMP_PHASE_FILES)
+	@status=0; \
+	$(foreach phase,$(BUMP_PHASES),if diff -u $(if $(BUMP_CHECK_FILE),$(BUMP_CHECK_FILE),$(BUMP_FILE_$(phase))) \
+	  $(FLOW_DIR)/bumps_$(phase).toml > $(FLOW_DIR)/bumps_$(phase).diff; then \
+	  echo "BUMPS PASS $(if $(BUMP_CHECK_FILE),$(BUMP_CHECK_FILE),$(BUMP_FILE_$(phase))) equals the $(phase) phase's feed points of $(FLOW_DIR)/pdn.def"; \
 	else \
-	  head -20 $(FLOW_DIR)/bumps.diff; \
-	  echo "BUMPS FAIL $(BUMP_SOURCES) differs from the feed points of $(FLOW_DIR)/pdn.def: run make bumps"; \
-	  exit 1; \
-	fi
+	  head -20 $(FLOW_DIR)/bumps_$(phase).diff; \
+	  echo "BUMPS FAIL $(if $(BUMP_CHECK_FILE),$(BUMP_CHECK_FILE),$(BUMP_FILE_$(phase))) differs from the $(phase) phase's feed points of $(FLOW_DIR)/pdn.def: run make bumps"; \
+	  status=1; \
+	fi;) \
+	exit $$status
 
 # The script must fail on a grid without M9 straps, and the comparison on a copy that lost a line
-# of feed points.
+# of feed points, and on the feed points of the other phase.
 BUMP_TEST_DIR := $(FLOW_DIR)/bumps_selftest
 
-bumps-selftest: $(FLOW_DIR)/bafa_rld.bumps.toml
+bumps-selftest: $(BUMP_PHASE_FILES)
 	@mkdir -p $(BUMP_TEST_DIR)
 	sed 's/ M9 / M7 /' $(FLOW_DIR)/pdn.def > $(BUMP_TEST_DIR)/no_m9.def
-	! $(PYTHON) flow/bump_sources.py --def $(BUMP_TEST_DIR)/no_m9.def --settings flow/settings.tcl \
+	! $(PYTHON) flow/bump_sources.py --def $(BUMP_TEST_DIR)/no_m9.def --settings flow/settings.tcl --phase even \
 	  --csv $(BUMP_TEST_DIR)/bumps.csv --toml $(BUMP_TEST_DIR)/bumps.toml > $(BUMP_TEST_DIR)/no_m9.log
 	grep '^BUMPS FAIL .* has no M9 strap' $(BUMP_TEST_DIR)/no_m9.log
 	sed '0,/"M9"/{/"M9"/d}' $(BUMP_SOURCES) > $(BUMP_TEST_DIR)/short.toml
-	! $(MAKE) --no-print-directory bumps-check BUMP_SOURCES=$(BUMP_TEST_DIR)/short.toml > $(BUMP_TEST_DIR)/short.log 2>&1
+	! $(MAKE) --no-print-directory bumps-check BUMP_PHASES=even BUMP_CHECK_FILE=$(BUMP_TEST_DIR)/short.toml \
+	  > $(BUMP_TEST_DIR)/short.log 2>&1
 	grep '^BUMPS FAIL' $(BUMP_TEST_DIR)/short.log
+	$(PYTHON) flow/bump_sources.py --def $(FLOW_DIR)/pdn.def --settings flow/settings.tcl --phase odd \
+	  --csv $(BUMP_TEST_DIR)/odd.csv --toml $(BUMP_TEST_DIR)/odd.toml > $(BUMP_TEST_DIR)/odd.log
+	! $(MAKE) --no-print-directory bumps-check BUMP_PHASES=even BUMP_CHECK_FILE=$(BUMP_TEST_DIR)/odd.toml \
+	  > $(BUMP_TEST_DIR)/odd_check.log 2>&1
+	grep '^BUMPS FAIL' $(BUMP_TEST_DIR)/odd_check.log
 
 # UNIT MAP
 # The placed cells coloured by the unit that they belong to, for the README and the run records.
@@ -161,12 +221,12 @@ $(FLOW_DIR)/%_units.png: $(FLOW_DIR)/%.odb flow/unit_map.py
 # CHECKS
 check: $(FLOW_DIR)/spares.odb bumps-check
 	$(PYTHON) flow/check_layout.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/spares.def \
-	  --settings flow/settings.tcl
+	  --settings flow/settings.tcl --layout $(LAYOUT_SETTINGS)
 
 # The layout check must fail on a layout with one pin moved to the wrong edge.
 check-selftest: $(FLOW_DIR)/spares.odb
 	$(PYTHON) flow/check_layout.py --self-test --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/spares.def \
-	  --settings flow/settings.tcl
+	  --settings flow/settings.tcl --layout $(LAYOUT_SETTINGS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -174,7 +234,7 @@ clean-flow:
 # ROUTED STAGES
 # Clock tree, routing, the ECO round and fill, each from the database of the stage before, with both
 # corners loaded.
-ROUTED_SETTINGS := flow/platform.tcl flow/settings.tcl flow/load_corners.tcl $(LAYOUT_HOOK_FILES)
+ROUTED_SETTINGS := flow/platform.tcl flow/settings.tcl $(LAYOUT_SETTINGS) flow/load_corners.tcl $(LAYOUT_HOOK_FILES)
 
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/spares.odb flow/cts.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
@@ -199,6 +259,14 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/platform.tcl
 $(FLOW_DIR)/%_timing.rpt: $(FLOW_DIR)/%.spef flow/timing.tcl $(ROUTED_SETTINGS) $(SDC_FILES)
 	$(call timing_run,$*)
 
+# TRIAL GLOBAL ROUTE
+# The legalized placement routed globally on ideal clocks, for judging a floorplan before the tree.
+.PHONY: trial-route
+trial-route: $(FLOW_DIR)/trial_route_timing.rpt
+
+$(FLOW_DIR)/trial_route_timing.rpt: $(FLOW_DIR)/spares.odb flow/trial_route.tcl $(ROUTED_SETTINGS) $(SDC_FILES)
+	$(call layout_script_run,trial_route)
+
 .PHONY: cts route eco fill gds signoff signoff-slack paths hold-cells ir-maps
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route_timing.rpt
@@ -218,25 +286,70 @@ $(FLOW_DIR)/bafa_rld.gds: $(FLOW_DIR)/fill.odb flow/gds.py
 # the same eight that the release runs used.
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
-# The one layout is signed off at both grades, 1.0 GHz and then 1.2 GHz, and its own checks run
-# after. Any failure fails the target, after every step has run.
-.PHONY: signoff-1g0 signoff-1g2
-signoff: $(FLOW_DIR)/bafa_rld.gds $(ROUTED_TIMING) check
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+
+# Release 2.1's layout is signed off at both grades, 1.0 GHz and then 1.2 GHz; the compact
+# derivative at 1.0 GHz in the even and then the odd bump phase. Each run has its own folder.
+SIGNOFF_CONFIG_1g0 := signoff/bafa_rld.toml
+SIGNOFF_CONFIG_1g2 := signoff/bafa_rld_1g2.toml
+SIGNOFF_CONFIG_even := signoff/bafa_rld_compact.toml -D phase=even
+SIGNOFF_CONFIG_odd := signoff/bafa_rld_compact.toml -D phase=odd
+SIGNOFF_OUT_1g0 := full
+SIGNOFF_OUT_1g2 := full_1g2
+SIGNOFF_OUT_even := full_even
+SIGNOFF_OUT_odd := full_odd
+
+# The layout's runs, then its own checks. Any failure fails the target, after every step has run.
+.PHONY: signoff-layout $(addprefix signoff-,1g0 1g2 even odd)
+signoff-layout: $(FLOW_DIR)/bafa_rld.gds $(ROUTED_TIMING) check
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1g0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1g2 || status=1; \
+	for run in $(SIGNOFF_RUNS); do $(MAKE) --no-print-directory signoff-$$run || status=1; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-signoff-1g0: $(FLOW_DIR)/bafa_rld.gds check
-	$(SIGNOFF) run signoff/bafa_rld.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full
+$(addprefix signoff-,1g0 1g2 even odd): signoff-%: $(FLOW_DIR)/bafa_rld.gds check
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_$*) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(SIGNOFF_OUT_$*)
 
-signoff-1g2: $(FLOW_DIR)/bafa_rld.gds check
-	$(SIGNOFF) run signoff/bafa_rld_1g2.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full_1g2
+# Both layouts: release 2.1 at both grades with its own checks, the compact derivative in both
+# phases with its own checks, and the check that release 2.1's layout rebuilt byte for byte.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-layout || status=1; \
+	$(COMPACT) signoff-layout || status=1; \
+	$(MAKE) --no-print-directory release-layout-check || status=1; \
+	exit $$status
 
 # Timing and electrical limits alone, for a quick look between layouts.
 signoff-slack: $(FLOW_DIR)/bafa_rld.gds
-	$(SIGNOFF) run signoff/bafa_rld.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD_DIR)/signoff/slack
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_$(firstword $(SIGNOFF_RUNS))) -j $(SIGNOFF_JOBS) --only slack,electrical \
+	  --out $(SIGNOFF_DIR)/slack
+
+# RELEASED LAYOUT
+# Release 2.1's filled DEF must rebuild byte for byte: its digest is that of release run R20.
+RELEASE_2_1_DEF_SHA256 := 8c007bdf9c5eb1a2862d91aaf8ed211e2c15d3af63c5978f361f80aff4431698
+RELEASE_DEF_BUILT := $(BUILD_DIR)/flow/fill.def
+RELEASE_DEF ?= $(RELEASE_DEF_BUILT)
+
+.PHONY: release-layout-check release-layout-check-selftest
+release-layout-check: $(if $(filter $(RELEASE_DEF_BUILT),$(RELEASE_DEF)),$(BUILD_DIR)/flow/fill.odb)
+	@digest=$$(sha256sum < $(RELEASE_DEF) | cut -d' ' -f1) || exit 1; \
+	if [ "$$digest" = $(RELEASE_2_1_DEF_SHA256) ]; then \
+	  echo "RELEASE LAYOUT PASS $(RELEASE_DEF) is release 2.1's filled DEF (sha256 $$digest)"; \
+	else \
+	  echo "RELEASE LAYOUT FAIL $(RELEASE_DEF) has sha256 $${digest:-none}, not release 2.1's $(RELEASE_2_1_DEF_SHA256)"; \
+	  exit 1; \
+	fi
+
+# A copy with one component moved by one database unit must fail, and so must a missing file.
+release-layout-check-selftest: $(BUILD_DIR)/flow/fill.odb
+	@mkdir -p $(BUILD_DIR)/own/selftest
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( \1 1 /' $(BUILD_DIR)/flow/fill.def > $(BUILD_DIR)/own/selftest/moved.def
+	! $(MAKE) --no-print-directory release-layout-check RELEASE_DEF=$(BUILD_DIR)/own/selftest/moved.def \
+	  > $(BUILD_DIR)/own/selftest/release_layout.log 2>&1
+	grep '^RELEASE LAYOUT FAIL' $(BUILD_DIR)/own/selftest/release_layout.log
+	! $(MAKE) --no-print-directory release-layout-check RELEASE_DEF=$(BUILD_DIR)/own/selftest/missing.def \
+	  > $(BUILD_DIR)/own/selftest/release_missing.log 2>&1
+	grep '^RELEASE LAYOUT FAIL' $(BUILD_DIR)/own/selftest/release_missing.log
 
 # GRADES
 # The 1.2 GHz grade's sign-off reads design_1g2.json, which is design.json with clk at 833 ps,
@@ -296,7 +409,7 @@ ci-layout:
 # figures that sign-off does not measure. Each *-selftest target damages a copy made at run time,
 # and passes only when the check fails on it.
 OWN_DIR := $(BUILD_DIR)/own
-OWN_CHECKS := scan-sim xcheck bist-sim bist-select figures eco-noop status-poll mutants-status hold-correlation
+OWN_CHECKS := $(LAYOUT_OWN_CHECKS)
 KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS := $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)
 MACRO_MODELS := $(sort $(wildcard $(SRC)tb/models/*.sv))
@@ -545,9 +658,9 @@ eco-noop-selftest: $(FLOW_DIR)/eco.odb
 	awk '/^nets routed again/ { exit !($$4 > 0 && $$4 <= 50) }' $(ECO_CHECK_DIR)/eco_repaired_changes.rpt
 
 # GRADE
-# The reports below time the layout at one grade's clk period, the 1.2 GHz grade's unless
-# CLK_PERIOD_PS names the other (1000).
-CLK_PERIOD_PS ?= 833
+# The reports below time the layout at one grade's clk period: release 2.1's at the 1.2 GHz grade
+# unless CLK_PERIOD_PS names the other (1000), the compact derivative's at 1.0 GHz.
+CLK_PERIOD_PS ?= $(LAYOUT_PERIOD_PS)
 
 # WORST PATHS
 # The ten worst setup and hold paths of each mode on the filled layout, with the units that each
@@ -605,10 +718,11 @@ sram-hold-selftest: $(SRAM_HOLD_INPUTS)
 	grep 'no hold path to 1 SRAM pins' $(OWN_DIR)/selftest/sram_hold.log
 
 # HOLD CORRELATION
-# The flow's hold slack on the filled layout at FF and SS against the sign-off's at 833 ps, on the
-# ten worst endpoints of each corner and the ten worst behind input ports. Every gap must be 1 ps or
-# less. The SRAM inputs are left out, because the flow repairs them to a margin of its own.
-HOLD_CORRELATION_SIGNOFF ?= $(BUILD_DIR)/signoff/full_1g2
+# The flow's hold slack on the filled layout at FF and SS against the sign-off's at the grade that
+# the layout is built at, on the ten worst endpoints of each corner and the ten worst behind input
+# ports. Every gap must be 1 ps or less. The SRAM inputs are left out, because the flow repairs them
+# to a margin of its own.
+HOLD_CORRELATION_SIGNOFF ?= $(SIGNOFF_DIR)/$(LAYOUT_SIGNOFF_RUN)
 HOLD_CORRELATION = $(PYTHON) checks/hold_correlation.py --flow-dir $(FLOW_DIR) --stage fill \
   --signoff-dir $(HOLD_CORRELATION_SIGNOFF)
 
@@ -630,8 +744,9 @@ hold-cells: $(FLOW_DIR)/eco.odb checks/hold_cells.py
 # DROP MAPS
 # One picture a rail from the voltages that the full sign-off run's drop analysis wrote, for the
 # run records. RUN names the run on the pictures. The maps and bump currents are those of the
-# 1.2 GHz grade, whose workload draws the most, unless SIGNOFF_FULL names the other run.
-SIGNOFF_FULL ?= $(BUILD_DIR)/signoff/full_1g2
+# 1.2 GHz grade, whose workload draws the most, unless SIGNOFF_FULL names the other run, and the
+# compact derivative's those of its even phase.
+SIGNOFF_FULL ?= $(SIGNOFF_DIR)/$(LAYOUT_SIGNOFF_RUN)
 RUN ?= latest
 
 ir-maps: $(SIGNOFF_FULL)/report.json checks/ir_map.py

@@ -15,7 +15,7 @@ $(STATUS_DIR)/%: private THREADS = $(STATUS_THREADS)
 # GRADES
 # Each grade is named by its clk period in picoseconds. The model bounds running, done and refused
 # to one period and the fail bits to half a period, rounded down, as the constraints do.
-STATUS_GRADES := 1000 833
+STATUS_GRADES ?= 1000 833
 status_period_ns_1000 := 1.0
 status_period_ns_833 := 0.833
 status_fail_bound_1000 := 500
