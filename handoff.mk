@@ -1,42 +1,65 @@
 # HAND-OFF VIEWS
-# Every view that chip integration takes, built from a release's final layout, which is the filled
-# database and its GDS. One layout serves both speed grades, so the GDS, netlists, SPEF, LEF and
-# scan chains come once, and Liberty and SDC come for each grade and mode at SS and FF.
+# Every view that chip integration takes, built from a layout's final database and its GDS. Each
+# layout gives the GDS, netlists, SPEF, LEF and scan chains once, and Liberty and SDC for each of its
+# grades and modes at SS and FF. Both layouts hold the cell bafa_rld, and the chip places one or the
+# other, so the files are named after the layout and the cell inside keeps its name.
 
 # RELEASE
 # The views belong to the layout that FINAL_DIR names, timed with the committed constraints.
-HANDOFF_RELEASE := 2.1
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SDC_DIR := constraints
+HANDOFF_NAME := $(LAYOUT_NAME)
 
 # GRADES
 # The constraints take the grade's clk period from CLK_PERIOD_PS. Grade 1g0 is the specification's
 # 1.0 GHz (bafa_rld) and 1g2 the 1.2 GHz grade (bafa_rld_1g2). Shift runs clk at 10 ns at both.
-HANDOFF_GRADES := 1g0 1g2
 HANDOFF_PERIOD_1g0 := 1000
 HANDOFF_PERIOD_1g2 := 833
+
+# LAYOUTS
+# Release 2.1 runs at both grades and keeps release 1.2's pins. The compact derivative, release 3.0,
+# runs at 1g0 alone and has pins of its own. The selftests damage the views of one grade, and the
+# SDC selftest holds that grade's constraints to the other grade's period.
+ifeq ($(LAYOUT_NAME),bafa_rld)
+HANDOFF_RELEASE := 2.1
+HANDOFF_GRADES := 1g0 1g2
+HANDOFF_GOAL_PREFIX :=
+HANDOFF_COMPARE_GOAL := handoff-lef-compare
+HANDOFF_COMPARE := $(HANDOFF_DIR)/lef_compare.txt
+HANDOFF_DAMAGED_GRADE := 1g2
+HANDOFF_OTHER_GRADE := 1g0
+else
+HANDOFF_RELEASE := 3.0
+HANDOFF_GRADES := 1g0
+HANDOFF_GOAL_PREFIX := compact-
+HANDOFF_COMPARE_GOAL := handoff-pin-table-check
+HANDOFF_COMPARE := $(HANDOFF_DIR)/pin_table_check.txt
+HANDOFF_DAMAGED_GRADE := 1g0
+HANDOFF_OTHER_GRADE := 1g2
+endif
+
 HANDOFF_AT_SPEED_MODES := func mbist
 HANDOFF_MODES := func shift mbist
 HANDOFF_CORNERS := ss ff
 HANDOFF_VIEWS := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES), \
   $(foreach corner,$(HANDOFF_CORNERS),$(grade)_$(mode)_$(corner))))
 
-HANDOFF_GDS := $(HANDOFF_DIR)/bafa_rld.gds
-HANDOFF_NETLISTS := $(HANDOFF_DIR)/bafa_rld.v $(HANDOFF_DIR)/bafa_rld_lvs.v
-HANDOFF_SPEF := $(HANDOFF_DIR)/bafa_rld.spef
-HANDOFF_LEF := $(HANDOFF_DIR)/bafa_rld.lef
-HANDOFF_CHAINS := $(HANDOFF_DIR)/bafa_rld_scan_chains.txt
-HANDOFF_LIBERTY := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/bafa_rld_$(view).lib)
-HANDOFF_SDC := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/bafa_rld_$(view).sdc)
+HANDOFF_GDS := $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
+HANDOFF_NETLIST := $(HANDOFF_DIR)/$(HANDOFF_NAME).v
+HANDOFF_NETLISTS := $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(HANDOFF_NAME)_lvs.v
+HANDOFF_SPEF := $(HANDOFF_DIR)/$(HANDOFF_NAME).spef
+HANDOFF_LEF := $(HANDOFF_DIR)/$(HANDOFF_NAME).lef
+HANDOFF_CHAINS := $(HANDOFF_DIR)/$(HANDOFF_NAME)_scan_chains.txt
+HANDOFF_LIBERTY := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(view).lib)
+HANDOFF_SDC := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(view).sdc)
 HANDOFF_LEF_CHECK := $(HANDOFF_DIR)/lef_check.txt
-HANDOFF_LEF_COMPARE := $(HANDOFF_DIR)/lef_compare.txt
 HANDOFF_TIMING_CHECK := $(HANDOFF_DIR)/timing_check.txt
 
 .PHONY: handoff handoff-gds handoff-netlist handoff-spef handoff-lef handoff-chains handoff-liberty \
-  handoff-sdc handoff-lef-check handoff-lef-compare handoff-timing-check handoff-lef-selftest \
-  handoff-lef-compare-selftest handoff-timing-check-selftest handoff-chains-selftest handoff-sdc-selftest \
-  handoff-selftest handoff-pin-table
+  handoff-sdc handoff-lef-check handoff-timing-check handoff-lef-selftest handoff-timing-check-selftest \
+  handoff-chains-selftest handoff-sdc-selftest handoff-selftest handoff-pin-table $(HANDOFF_COMPARE_GOAL) \
+  $(HANDOFF_COMPARE_GOAL)-selftest
 handoff: $(HANDOFF_DIR)/MANIFEST.csv
 handoff-gds: $(HANDOFF_GDS)
 handoff-netlist: $(HANDOFF_NETLISTS)
@@ -46,10 +69,18 @@ handoff-chains: $(HANDOFF_CHAINS)
 handoff-liberty: $(HANDOFF_LIBERTY)
 handoff-sdc: $(HANDOFF_SDC)
 handoff-lef-check: $(HANDOFF_LEF_CHECK)
-handoff-lef-compare: $(HANDOFF_LEF_COMPARE)
 handoff-timing-check: $(HANDOFF_TIMING_CHECK)
-handoff-selftest: handoff-lef-selftest handoff-lef-compare-selftest handoff-timing-check-selftest handoff-chains-selftest \
-  handoff-sdc-selftest
+$(HANDOFF_COMPARE_GOAL): $(HANDOFF_COMPARE)
+handoff-selftest: handoff-lef-selftest $(HANDOFF_COMPARE_GOAL)-selftest handoff-timing-check-selftest \
+  handoff-chains-selftest handoff-sdc-selftest
+
+# BOTH LAYOUTS
+# Release 2.1's views come first, then the compact derivative's in its own build folder, with the
+# same target.
+ifeq ($(LAYOUT_NAME),bafa_rld)
+handoff handoff-selftest:
+	+$(COMPACT) $@
+endif
 
 # GDS
 # The merged layout that the sign-off reads, with the SRAMs as the kit's abstracts.
@@ -68,8 +99,8 @@ HANDOFF_LAYOUT_FILES := $(HANDOFF_NETLISTS) $(HANDOFF_WORK)/abstract.lef $(HANDO
 
 $(HANDOFF_LAYOUT_FILES) &: $(FINAL_DIR)/fill.odb flow/handoff_layout.tcl flow/platform.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	$(call own_layout_run,flow/handoff_layout.tcl,$(HANDOFF_WORK)/layout.log,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)) \
-	  || (tail -20 $(HANDOFF_WORK)/layout.log; exit 1)
+	$(call own_layout_run,flow/handoff_layout.tcl,$(HANDOFF_WORK)/layout.log,HANDOFF_NETLISTS='$(HANDOFF_NETLISTS)' \
+	  HANDOFF_WORK=$(HANDOFF_WORK)) || (tail -20 $(HANDOFF_WORK)/layout.log; exit 1)
 
 # SCAN CHAINS
 # The order of every chain from scan input to scan output, traced in the final layout and held to
@@ -98,49 +129,78 @@ $(HANDOFF_LEF): $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/spacings.txt flow/h
 	  --spacings $(HANDOFF_WORK)/spacings.txt --out $@
 
 # The abstract is read back into a fresh layout session and held to the layout, the netlist's ports,
-# the pin sides and the bumps. $(1): LEF, $(2): folder for the read-back, $(3): report, $(4): bumps.
+# the pin sides and the bumps. $(1): LEF, $(2): folder for the read-back, $(3): report, $(4): bump lists.
 handoff_lef_check = rm -f $(2)/lef_dump.txt; \
   $(call own_layout_run,flow/handoff_lef_check.tcl,$(2)/lef_read.log,ABSTRACT_LEF=$(1) ABSTRACT_DUMP=$(2)/lef_dump.txt) \
   || { tail -5 $(2)/lef_read.log; exit 1; }; \
-  $(PYTHON) flow/handoff_check_lef.py --dump $(2)/lef_dump.txt --netlist $(HANDOFF_DIR)/bafa_rld.v \
+  $(PYTHON) flow/handoff_check_lef.py --dump $(2)/lef_dump.txt --netlist $(HANDOFF_NETLIST) \
   --def $(FINAL_DIR)/fill.def --settings flow/settings.tcl --bumps $(4) --report $(3)
-HANDOFF_LEF_CHECK_INPUTS := $(HANDOFF_DIR)/bafa_rld.v $(FINAL_DIR)/bumps.csv flow/handoff_lef_check.tcl \
+
+# BUMP PHASES
+# Every phase's feed points must land on the straps of their own rail. Release 2.1 has the even
+# phase alone, as bumps.csv.
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+
+ifeq ($(LAYOUT_NAME),bafa_rld)
+HANDOFF_EVEN_BUMPS := $(FINAL_DIR)/bumps.csv
+HANDOFF_BUMPS := $(HANDOFF_EVEN_BUMPS)
+HANDOFF_BUMP_FILES := $(HANDOFF_BUMPS)
+HANDOFF_RAILS_BUMPS := $(HANDOFF_SELFTEST)/rails/bumps.csv
+HANDOFF_RAILS_FAULT := the VSS bump at row 0, column 0 has 15 of its 15 feed points off the M9 straps of VSS
+else
+HANDOFF_EVEN_BUMPS := $(FINAL_DIR)/bumps_even.csv
+HANDOFF_BUMP_FILES := $(foreach phase,$(BUMP_PHASES),$(FINAL_DIR)/bumps_$(phase).csv)
+HANDOFF_BUMPS := $(foreach phase,$(BUMP_PHASES),$(phase)=$(FINAL_DIR)/bumps_$(phase).csv)
+HANDOFF_RAILS_BUMPS := even=$(HANDOFF_SELFTEST)/rails/bumps.csv odd=$(FINAL_DIR)/bumps_odd.csv
+HANDOFF_RAILS_FAULT := the VSS bump of the even phase at row 0, column 0 has \([0-9]*\) of its \1 feed points off the M9 straps of VSS
+endif
+HANDOFF_LEF_CHECK_INPUTS := $(HANDOFF_NETLIST) $(HANDOFF_BUMP_FILES) flow/handoff_lef_check.tcl \
   flow/handoff_check_lef.py flow/check_layout.py flow/settings.tcl
 
 $(HANDOFF_LEF_CHECK): $(HANDOFF_LEF) $(HANDOFF_LEF_CHECK_INPUTS)
-	$(call handoff_lef_check,$<,$(HANDOFF_WORK),$@,$(FINAL_DIR)/bumps.csv)
+	$(call handoff_lef_check,$<,$(HANDOFF_WORK),$@,$(HANDOFF_BUMPS))
 
 # The check must fail on a copy with one pin moved onto its neighbour, one with a pin moved to the
-# wrong edge, one that leaves M6 open, and on a bump plan with the rails swapped.
-HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
-
+# wrong edge, one that leaves M6 open, and on a bump plan with the rails swapped, in each phase.
 handoff-lef-selftest: $(HANDOFF_LEF) $(HANDOFF_LEF_CHECK_INPUTS)
 	@mkdir -p $(HANDOFF_SELFTEST)/overlap $(HANDOFF_SELFTEST)/edge $(HANDOFF_SELFTEST)/open $(HANDOFF_SELFTEST)/rails
 	$(PYTHON) flow/handoff_lef.py move-pin --pin sel_valid --onto sel_ready $< $(HANDOFF_SELFTEST)/overlap/bafa_rld.lef
 	! ($(call handoff_lef_check,$(HANDOFF_SELFTEST)/overlap/bafa_rld.lef,$(HANDOFF_SELFTEST)/overlap, \
-	  $(HANDOFF_SELFTEST)/overlap.txt,$(FINAL_DIR)/bumps.csv))
+	  $(HANDOFF_SELFTEST)/overlap.txt,$(HANDOFF_BUMPS)))
 	grep '^LEF FAIL pins sel_ready and sel_valid overlap on M4' $(HANDOFF_SELFTEST)/overlap.txt
 	sed '/^  PIN sel_valid$$/,/^  END sel_valid$$/ s/RECT .*/RECT  120.000 0.000 120.024 0.084 ;/' $< \
 	  > $(HANDOFF_SELFTEST)/edge/bafa_rld.lef
 	! ($(call handoff_lef_check,$(HANDOFF_SELFTEST)/edge/bafa_rld.lef,$(HANDOFF_SELFTEST)/edge,$(HANDOFF_SELFTEST)/edge.txt, \
-	  $(FINAL_DIR)/bumps.csv))
+	  $(HANDOFF_BUMPS)))
 	grep '^LEF FAIL pin sel_valid .* is not on the west edge' $(HANDOFF_SELFTEST)/edge.txt
 	sed '/^    LAYER M6 ;$$/,/^    LAYER M7 ;$$/{/LAYER M7/!d}' $< > $(HANDOFF_SELFTEST)/open/bafa_rld.lef
 	! ($(call handoff_lef_check,$(HANDOFF_SELFTEST)/open/bafa_rld.lef,$(HANDOFF_SELFTEST)/open,$(HANDOFF_SELFTEST)/open.txt, \
-	  $(FINAL_DIR)/bumps.csv))
+	  $(HANDOFF_BUMPS)))
 	grep '^LEF FAIL the obstructions on M6 leave part of the core open' $(HANDOFF_SELFTEST)/open.txt
-	sed -e 's/^VDD,/swap,/' -e 's/^VSS,/VDD,/' -e 's/^swap,/VSS,/' $(FINAL_DIR)/bumps.csv > $(HANDOFF_SELFTEST)/rails/bumps.csv
-	! ($(call handoff_lef_check,$<,$(HANDOFF_SELFTEST)/rails,$(HANDOFF_SELFTEST)/rails.txt,$(HANDOFF_SELFTEST)/rails/bumps.csv))
-	grep '^LEF FAIL the VSS bump at row 0, column 0 has 15 of its 15 feed points off the M9 straps of VSS' \
-	  $(HANDOFF_SELFTEST)/rails.txt
+	sed -e 's/^VDD,/swap,/' -e 's/^VSS,/VDD,/' -e 's/^swap,/VSS,/' $(HANDOFF_EVEN_BUMPS) > $(HANDOFF_SELFTEST)/rails/bumps.csv
+	! ($(call handoff_lef_check,$<,$(HANDOFF_SELFTEST)/rails,$(HANDOFF_SELFTEST)/rails.txt,$(HANDOFF_RAILS_BUMPS)))
+	grep '^LEF FAIL $(HANDOFF_RAILS_FAULT)' $(HANDOFF_SELFTEST)/rails.txt
+ifneq ($(LAYOUT_NAME),bafa_rld)
+	@mkdir -p $(HANDOFF_SELFTEST)/rails_odd
+	sed -e 's/^VDD,/swap,/' -e 's/^VSS,/VDD,/' -e 's/^swap,/VSS,/' $(FINAL_DIR)/bumps_odd.csv \
+	  > $(HANDOFF_SELFTEST)/rails_odd/bumps.csv
+	! ($(call handoff_lef_check,$<,$(HANDOFF_SELFTEST)/rails_odd,$(HANDOFF_SELFTEST)/rails_odd.txt, \
+	  even=$(FINAL_DIR)/bumps_even.csv odd=$(HANDOFF_SELFTEST)/rails_odd/bumps.csv))
+	grep '^LEF FAIL the VDD bump of the odd phase at row 0, column 0 has \([0-9]*\) of its \1 feed points off the M9 straps of VDD' \
+	  $(HANDOFF_SELFTEST)/rails_odd.txt
+	! grep 'of the even phase' $(HANDOFF_SELFTEST)/rails_odd.txt
+endif
 
-# LEF AGAINST RELEASE 1.2
+# PIN TABLE
+ifeq ($(LAYOUT_NAME),bafa_rld)
 # Releases 2.0 and 2.1 replace release 1.2 in the chip as it stands, so the LEF must give the same size,
 # signal pins (name, direction, layer, rectangle), pin order and supply pins as the pin table of
 # 1.2's LEF. Release 1.2's supply pins are its M8 and M9 straps, and both layers are held.
 HANDOFF_PIN_TABLE := tests/fixtures/bafa_rld_1.2_pins.txt
+HANDOFF_PIN_LABEL := release 1.2
 HANDOFF_BASE_RUN := run R15, the release run of release 1.2 (commit a36b3fe)
 HANDOFF_PINS := $(HANDOFF_WORK)/lef_pins.txt
+HANDOFF_PIN_ENTRY :=
 
 # The committed table is written again from the LEF of run R15, whose build folder must be given.
 handoff-pin-table:
@@ -151,28 +211,51 @@ handoff-pin-table:
 $(HANDOFF_PINS): $(HANDOFF_LEF) flow/handoff_pin_table.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) flow/handoff_pin_table.py write --lef $< --out $@
+else
+# The compact derivative places its pins afresh, so its pin table ships with the views. A copy of the
+# table is committed at release, and the table of every later build of the LEF must equal it. make
+# compact-handoff-pin-table writes the copy again, for a release that moves a pin.
+HANDOFF_PIN_TABLE := doc/bafa_rld_compact_pins.txt
+HANDOFF_PIN_LABEL := release $(HANDOFF_RELEASE)
+HANDOFF_PINS := $(HANDOFF_DIR)/$(HANDOFF_NAME)_pins.txt
+HANDOFF_PIN_ENTRY := pins=$(HANDOFF_PINS)
+
+.PHONY: handoff-pins
+handoff-pins: $(HANDOFF_PINS)
+
+$(HANDOFF_PINS): $(HANDOFF_LEF) flow/handoff_pin_table.py
+	$(PYTHON) flow/handoff_pin_table.py write --lef $< --source "$(notdir $<) of release $(HANDOFF_RELEASE)" --out $@
+
+# The copy is written only from a LEF that passes its check.
+handoff-pin-table: $(HANDOFF_PINS) $(HANDOFF_LEF_CHECK)
+	cp $< $(HANDOFF_PIN_TABLE)
+
+$(HANDOFF_PIN_TABLE):
+	@echo "LEF FAIL $@ is missing: run make compact-handoff-pin-table on the release's layout and commit the table"
+	@exit 1
+endif
 
 # $(1): pin table of the new LEF, $(2): report.
-handoff_lef_compare = $(PYTHON) flow/handoff_pin_table.py compare --reference $(HANDOFF_PIN_TABLE) --label "release 1.2" \
-  --new $(1) --report $(2)
+handoff_lef_compare = $(PYTHON) flow/handoff_pin_table.py compare --reference $(HANDOFF_PIN_TABLE) \
+  --label "$(HANDOFF_PIN_LABEL)" --new $(1) --report $(2)
 
 # The report is written in the work folder first, so that it stays when the comparison fails.
-$(HANDOFF_LEF_COMPARE): $(HANDOFF_PINS) $(HANDOFF_PIN_TABLE) flow/handoff_pin_table.py
+$(HANDOFF_COMPARE): $(HANDOFF_PINS) $(HANDOFF_PIN_TABLE) flow/handoff_pin_table.py
 	@rm -f $@
-	$(call handoff_lef_compare,$<,$(HANDOFF_WORK)/lef_compare.txt)
-	cp $(HANDOFF_WORK)/lef_compare.txt $@
+	$(call handoff_lef_compare,$<,$(HANDOFF_WORK)/$(notdir $@))
+	cp $(HANDOFF_WORK)/$(notdir $@) $@
 
 # The comparison must fail on a copy with one pin moved onto its neighbour, one with two pins
 # swapped in the file and nothing else changed, and one whose supply pins keep their M9 straps alone.
 # The table must not be written from a LEF with a shape that it can't read.
 HANDOFF_COMPARE_SELFTEST := $(HANDOFF_WORK)/compare_selftest
 
-handoff-lef-compare-selftest: $(HANDOFF_LEF) $(HANDOFF_PIN_TABLE) flow/handoff_pin_table.py flow/handoff_lef.py
+$(HANDOFF_COMPARE_GOAL)-selftest: $(HANDOFF_LEF) $(HANDOFF_PIN_TABLE) flow/handoff_pin_table.py flow/handoff_lef.py
 	@mkdir -p $(HANDOFF_COMPARE_SELFTEST)
 	$(PYTHON) flow/handoff_lef.py move-pin --pin sel_valid --onto sel_ready $< $(HANDOFF_COMPARE_SELFTEST)/moved.lef
 	$(PYTHON) flow/handoff_pin_table.py write --lef $(HANDOFF_COMPARE_SELFTEST)/moved.lef --out $(HANDOFF_COMPARE_SELFTEST)/moved_pins.txt
 	! $(call handoff_lef_compare,$(HANDOFF_COMPARE_SELFTEST)/moved_pins.txt,$(HANDOFF_COMPARE_SELFTEST)/moved.txt) > /dev/null
-	grep '^LEF FAIL pin sel_valid is at M4 .* in the new LEF, at M4 .* in release 1.2$$' $(HANDOFF_COMPARE_SELFTEST)/moved.txt
+	grep '^LEF FAIL pin sel_valid is at M4 .* in the new LEF, at M4 .* in $(HANDOFF_PIN_LABEL)$$' $(HANDOFF_COMPARE_SELFTEST)/moved.txt
 	$(PYTHON) flow/handoff_lef.py swap-pins --first sel_valid --second sel_ready $< $(HANDOFF_COMPARE_SELFTEST)/swapped.lef
 	$(PYTHON) flow/handoff_pin_table.py write --lef $(HANDOFF_COMPARE_SELFTEST)/swapped.lef \
 	  --out $(HANDOFF_COMPARE_SELFTEST)/swapped_pins.txt
@@ -228,35 +311,40 @@ $(HANDOFF_WORK)/%/raw.sdc $(HANDOFF_WORK)/%/references.txt $(HANDOFF_WORK)/%/sig
 	  TIMING_RAW_SDC=$(HANDOFF_WORK)/$*/raw.sdc TIMING_REFERENCES=$(HANDOFF_WORK)/$*/references.txt \
 	  TIMING_SLACKS=$(HANDOFF_WORK)/$*/signoff_slacks.txt)
 
-$(HANDOFF_DIR)/bafa_rld_%.sdc $(HANDOFF_WORK)/%/no_drive.sdc $(HANDOFF_WORK)/%/ports_only.sdc: \
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc $(HANDOFF_WORK)/%/no_drive.sdc $(HANDOFF_WORK)/%/ports_only.sdc: \
   $(HANDOFF_WORK)/%/raw.sdc $(HANDOFF_WORK)/%/references.txt flow/handoff_sdc.py
 	$(PYTHON) flow/handoff_sdc.py --raw $(HANDOFF_WORK)/$*/raw.sdc --references $(HANDOFF_WORK)/$*/references.txt \
 	  --mode $(call handoff_mode,$*) --corner $(call handoff_corner,$*) --grade $(call handoff_grade,$*) \
 	  --grade-period $(call handoff_period,$*) $(if $(filter $(call handoff_mode,$*),$(HANDOFF_AT_SPEED_MODES)),--at-speed) \
-	  --out $(HANDOFF_DIR)/bafa_rld_$*.sdc --no-drive $(HANDOFF_WORK)/$*/no_drive.sdc --ports-only $(HANDOFF_WORK)/$*/ports_only.sdc
+	  --out $(HANDOFF_DIR)/$(HANDOFF_NAME)_$*.sdc --no-drive $(HANDOFF_WORK)/$*/no_drive.sdc --ports-only $(HANDOFF_WORK)/$*/ports_only.sdc
 
-# The SDC must fail when the constraints read at 1g2 are held to the period of 1g0.
+# The SDC must fail when the constraints read at one grade are held to the period of the other: 1g2
+# read and held to 1g0 on release 2.1, 1g0 read and held to 1g2 on the compact derivative.
 HANDOFF_SDC_SELFTEST := $(HANDOFF_WORK)/sdc_selftest
+HANDOFF_DAMAGED_VIEW := $(HANDOFF_DAMAGED_GRADE)_func_ss
+HANDOFF_OTHER_PERIOD := $(HANDOFF_PERIOD_$(HANDOFF_OTHER_GRADE))
 
-handoff-sdc-selftest: $(HANDOFF_WORK)/1g2_func_ss/raw.sdc $(HANDOFF_WORK)/1g2_func_ss/references.txt flow/handoff_sdc.py
+handoff-sdc-selftest: $(HANDOFF_WORK)/$(HANDOFF_DAMAGED_VIEW)/raw.sdc $(HANDOFF_WORK)/$(HANDOFF_DAMAGED_VIEW)/references.txt \
+  flow/handoff_sdc.py
 	@mkdir -p $(HANDOFF_SDC_SELFTEST)
-	! $(PYTHON) flow/handoff_sdc.py --raw $< --references $(HANDOFF_WORK)/1g2_func_ss/references.txt --mode func --corner ss \
-	  --grade 1g0 --grade-period $(HANDOFF_PERIOD_1g0) --at-speed --out $(HANDOFF_SDC_SELFTEST)/func_ss.sdc \
-	  --no-drive $(HANDOFF_SDC_SELFTEST)/no_drive.sdc --ports-only $(HANDOFF_SDC_SELFTEST)/ports_only.sdc \
-	  > $(HANDOFF_SDC_SELFTEST)/sdc.log
-	grep '^SDC FAIL .* gives clk the periods \[833.0\], not the 1000 ps of grade 1g0' $(HANDOFF_SDC_SELFTEST)/sdc.log
+	! $(PYTHON) flow/handoff_sdc.py --raw $< --references $(HANDOFF_WORK)/$(HANDOFF_DAMAGED_VIEW)/references.txt --mode func \
+	  --corner ss --grade $(HANDOFF_OTHER_GRADE) --grade-period $(HANDOFF_OTHER_PERIOD) --at-speed \
+	  --out $(HANDOFF_SDC_SELFTEST)/func_ss.sdc --no-drive $(HANDOFF_SDC_SELFTEST)/no_drive.sdc \
+	  --ports-only $(HANDOFF_SDC_SELFTEST)/ports_only.sdc > $(HANDOFF_SDC_SELFTEST)/sdc.log
+	grep '^SDC FAIL .* gives clk the periods \[$(HANDOFF_PERIOD_$(HANDOFF_DAMAGED_GRADE)).0\], not the $(HANDOFF_OTHER_PERIOD) ps of grade $(HANDOFF_OTHER_GRADE)' \
+	  $(HANDOFF_SDC_SELFTEST)/sdc.log
 
-$(HANDOFF_WORK)/%/handoff_sdc_slacks.txt: $(HANDOFF_DIR)/bafa_rld_%.sdc $(HANDOFF_TIMING_INPUTS)
+$(HANDOFF_WORK)/%/handoff_sdc_slacks.txt: $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc $(HANDOFF_TIMING_INPUTS)
 	$(call handoff_timing_run,$*,handoff_sdc,TIMING_SDC=$< TIMING_SLACKS=$@)
 
-$(HANDOFF_DIR)/bafa_rld_%.lib $(HANDOFF_WORK)/%/full_slacks.txt: $(HANDOFF_WORK)/%/no_drive.sdc $(HANDOFF_TIMING_INPUTS)
-	$(call handoff_timing_run,$*,liberty,TIMING_SDC=$< TIMING_LIBERTY=$(HANDOFF_DIR)/bafa_rld_$*.lib \
-	  TIMING_LIBRARY=bafa_rld_$* TIMING_SLACKS=$(HANDOFF_WORK)/$*/full_slacks.txt)
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib $(HANDOFF_WORK)/%/full_slacks.txt: $(HANDOFF_WORK)/%/no_drive.sdc $(HANDOFF_TIMING_INPUTS)
+	$(call handoff_timing_run,$*,liberty,TIMING_SDC=$< TIMING_LIBERTY=$(HANDOFF_DIR)/$(HANDOFF_NAME)_$*.lib \
+	  TIMING_LIBRARY=$(HANDOFF_NAME)_$* TIMING_SLACKS=$(HANDOFF_WORK)/$*/full_slacks.txt)
 
-$(HANDOFF_WORK)/context.v: $(HANDOFF_DIR)/bafa_rld.v flow/handoff_timing_check.py
+$(HANDOFF_WORK)/context.v: $(HANDOFF_NETLIST) flow/handoff_timing_check.py
 	$(PYTHON) flow/handoff_timing_check.py context --netlist $< --out $@
 
-$(HANDOFF_WORK)/%/model_slacks.txt: $(HANDOFF_DIR)/bafa_rld_%.lib $(HANDOFF_WORK)/%/ports_only.sdc \
+$(HANDOFF_WORK)/%/model_slacks.txt: $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib $(HANDOFF_WORK)/%/ports_only.sdc \
   $(HANDOFF_WORK)/context.v $(HANDOFF_LEF) flow/handoff_model_check.tcl flow/handoff_slacks.tcl
 	$(call own_layout_run,flow/handoff_model_check.tcl,$(HANDOFF_WORK)/$*/model.log,CLK_PERIOD_PS=$(call handoff_period,$*) \
 	  MODEL_LEF=$(HANDOFF_LEF) MODEL_LIBERTY=$< MODEL_CONTEXT=$(HANDOFF_WORK)/context.v MODEL_SDC=$(HANDOFF_WORK)/$*/ports_only.sdc \
@@ -276,7 +364,6 @@ $(HANDOFF_TIMING_CHECK): $(HANDOFF_SLACKS) flow/handoff_timing_check.py
 
 # The check must fail when one model slack of one view reads 5 ps above full timing.
 HANDOFF_TIMING_SELFTEST := $(HANDOFF_WORK)/timing_selftest
-HANDOFF_DAMAGED_VIEW := 1g2_func_ss
 
 handoff-timing-check-selftest: $(HANDOFF_SLACKS) flow/handoff_timing_check.py
 	@rm -rf $(HANDOFF_TIMING_SELFTEST)
@@ -287,7 +374,7 @@ handoff-timing-check-selftest: $(HANDOFF_SLACKS) flow/handoff_timing_check.py
 	! cmp -s $(HANDOFF_WORK)/$(HANDOFF_DAMAGED_VIEW)/model_slacks.txt $(HANDOFF_TIMING_SELFTEST)/$(HANDOFF_DAMAGED_VIEW)/model_slacks.txt
 	! $(call handoff_timing_check,$(HANDOFF_TIMING_SELFTEST),$(HANDOFF_TIMING_SELFTEST)/timing_check.txt) \
 	  > $(HANDOFF_TIMING_SELFTEST)/timing_check.log
-	grep '^TIMING VIEWS FAIL 1 optimistic model slacks, such as 1g2 func SS sel_ready setup' \
+	grep '^TIMING VIEWS FAIL 1 optimistic model slacks, such as $(HANDOFF_DAMAGED_GRADE) func SS sel_ready setup' \
 	  $(HANDOFF_TIMING_SELFTEST)/timing_check.log
 
 # The session files stay for a look after the run.
@@ -296,12 +383,13 @@ handoff-timing-check-selftest: $(HANDOFF_SLACKS) flow/handoff_timing_check.py
 
 # MANIFEST
 # Every file with its size and digest, the release, the commit that it was built from and the
-# target that builds it. It is written on every run, so that the commit is the current one.
-HANDOFF_ENTRIES := $(addprefix handoff-gds=,$(HANDOFF_GDS)) $(addprefix handoff-netlist=,$(HANDOFF_NETLISTS)) \
-  $(addprefix handoff-spef=,$(HANDOFF_SPEF)) $(addprefix handoff-lef=,$(HANDOFF_LEF)) \
-  $(addprefix handoff-chains=,$(HANDOFF_CHAINS)) $(addprefix handoff-liberty=,$(HANDOFF_LIBERTY)) \
-  $(addprefix handoff-sdc=,$(HANDOFF_SDC)) $(addprefix handoff-lef-check=,$(HANDOFF_LEF_CHECK)) \
-  $(addprefix handoff-lef-compare=,$(HANDOFF_LEF_COMPARE)) $(addprefix handoff-timing-check=,$(HANDOFF_TIMING_CHECK))
+# target that builds it. It is written on every run, so that the commit is the current one. The
+# compact derivative's targets are named as the top-level make runs them.
+HANDOFF_ENTRIES := gds=$(HANDOFF_GDS) $(addprefix netlist=,$(HANDOFF_NETLISTS)) spef=$(HANDOFF_SPEF) lef=$(HANDOFF_LEF) \
+  chains=$(HANDOFF_CHAINS) $(addprefix liberty=,$(HANDOFF_LIBERTY)) $(addprefix sdc=,$(HANDOFF_SDC)) \
+  lef-check=$(HANDOFF_LEF_CHECK) $(patsubst handoff-%,%,$(HANDOFF_COMPARE_GOAL))=$(HANDOFF_COMPARE) \
+  timing-check=$(HANDOFF_TIMING_CHECK) $(HANDOFF_PIN_ENTRY)
+HANDOFF_ENTRIES := $(addprefix $(HANDOFF_GOAL_PREFIX)handoff-,$(HANDOFF_ENTRIES))
 
 $(HANDOFF_DIR)/MANIFEST.csv: $(foreach entry,$(HANDOFF_ENTRIES),$(lastword $(subst =, ,$(entry)))) \
   flow/handoff_manifest.py FORCE

@@ -116,6 +116,17 @@ def read_bumps(path):
     return [(row["rail"], int(row["row"]), int(row["column"]), to_nm(row["x_um"]), to_nm(row["y_um"])) for row in rows]
 
 
+# A list is given as PHASE=PATH, or as PATH alone where the layout has one bump phase.
+def read_phases(entries):
+    phases = []
+    for entry in entries:
+        phase, _, path = entry.rpartition("=")
+        if len(entries) > 1 and not phase:
+            raise CheckError(f"bump list {entry} names no phase, as PHASE=PATH")
+        phases.append((phase, read_bumps(path)))
+    return phases
+
+
 # CHECKS
 def expected_side(name):
     for pattern, side in PIN_SIDES:
@@ -171,7 +182,7 @@ def check_overlaps(pins, faults):
     return count
 
 
-def check_supply(pins, bumps, faults):
+def check_supply(pins, phases, faults):
     straps = {}
     for rail, use in RAILS.items():
         pin = pins.get(rail)
@@ -185,16 +196,18 @@ def check_supply(pins, bumps, faults):
             faults.append(f"supply pin {rail} has shapes on {sorted(layers)}, not on {sorted(SUPPLY_LAYERS)}")
         straps[rail] = layers
     # Each feed point must lie on a strap of its bump's rail and on none of the other rail.
-    missed = Counter()
-    for rail, row, column, x, y in bumps:
-        on_rail = {name for name in RAILS for layer, box in pins.get(name, {}).get("shapes", [])
-                   if layer == BUMP_LAYER and contains(box, x, y)}
-        missed[rail, row, column] += on_rail != {rail}
-    for (rail, row, column), count in sorted(missed.items(), key=lambda item: item[0][1:]):
-        if count:
-            total = sum(1 for bump in bumps if bump[:3] == (rail, row, column))
-            faults.append(f"the {rail} bump at row {row}, column {column} has {count} of its {total} feed points "
-                          f"off the {BUMP_LAYER} straps of {rail}")
+    for phase, bumps in phases:
+        missed = Counter()
+        for rail, row, column, x, y in bumps:
+            on_rail = {name for name in RAILS for layer, box in pins.get(name, {}).get("shapes", [])
+                       if layer == BUMP_LAYER and contains(box, x, y)}
+            missed[rail, row, column] += on_rail != {rail}
+        where = f" of the {phase} phase" if phase else ""
+        for (rail, row, column), count in sorted(missed.items(), key=lambda item: item[0][1:]):
+            if count:
+                total = sum(1 for bump in bumps if bump[:3] == (rail, row, column))
+                faults.append(f"the {rail} bump{where} at row {row}, column {column} has {count} of its {total} "
+                              f"feed points off the {BUMP_LAYER} straps of {rail}")
     return straps
 
 
@@ -230,7 +243,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--bumps", required=True)
+    parser.add_argument("--bumps", required=True, nargs="+",
+                        help="the feed points of each bump phase as PHASE=PATH, or PATH alone for one phase")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     faults = []
@@ -238,7 +252,7 @@ def main():
         (width, height, kind), pins, obstructions = read_dump(args.dump)
         ports = read_ports(args.netlist)
         die, layout_pins = read_def_pins(args.def_file)
-        bumps = read_bumps(args.bumps)
+        phases = read_phases(args.bumps)
         horizontal = setting(args.settings, "pin_layer_horizontal")
         vertical = setting(args.settings, "pin_layer_vertical")
         margin = to_nm(setting(args.settings, "core_margin"))
@@ -250,15 +264,19 @@ def main():
             faults.append(f"the macro is a {kind} of {width / 1000} x {height / 1000} um, not a block the size of the die")
         sides = check_signal_pins(pins, ports, layout_pins, layers, width, height, faults)
         check_overlaps(pins, faults)
-        straps = check_supply(pins, bumps, faults)
+        straps = check_supply(pins, phases, faults)
         check_obstructions(obstructions, pins, (margin, margin, width - margin, height - margin), faults)
     lines = [f"LEF FAIL {fault}" for fault in faults]
     if not faults:
+        if len(phases) == 1 and not phases[0][0]:
+            feed = f"{len(phases[0][1])} bump feed points"
+        else:
+            feed = "bump feed points (" + ", ".join(f"{len(bumps)} of the {phase} phase" for phase, bumps in phases) + ")"
         lines.append(f"LEF PASS {len(ports)} ports as pins ("
                      + ", ".join(f"{side} {count}" for side, count in sorted(sides.items()))
                      + "), none overlapping; "
                      + ", ".join(f"{rail} straps {dict(sorted(counts.items()))}" for rail, counts in straps.items())
-                     + f"; {len(bumps)} bump feed points on their own rail's {BUMP_LAYER} straps; "
+                     + f"; {feed} on their own rail's {BUMP_LAYER} straps; "
                      + f"{', '.join(OBSTRUCTED_LAYERS)} closed over the core")
     text = "\n".join(lines) + "\n"
     Path(args.report).write_text(text)

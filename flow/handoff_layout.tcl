@@ -1,6 +1,6 @@
 source flow/platform.tcl
 source flow/settings.tcl
-set handoff_dir $::env(HANDOFF_DIR)
+lassign $::env(HANDOFF_NETLISTS) netlist lvs_netlist
 set work_dir $::env(HANDOFF_WORK)
 
 read_db $flow_dir/fill.odb
@@ -16,8 +16,8 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_only $handoff_dir/bafa_rld.v
-write_verilog -include_pwr_gnd $handoff_dir/bafa_rld_lvs.v
+write_verilog -remove_cells $physical_only $netlist
+write_verilog -include_pwr_gnd $lvs_netlist
 
 # ABSTRACT
 # The signal pins are taken from the layout tool's abstract. The supply pins and obstructions are
