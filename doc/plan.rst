@@ -1288,3 +1288,343 @@ The branch's wires on the held layers were therefore put back as a stub, with th
 Held this way, the change altered M2 to M4 and V1 to V3 alone.
 The script then checked the wiring, wrote the database, DEF, netlist and SPEF, and traced the scan chains from the layout.
 The hold into the new registers and their scan paths was met without spare buffers (run R15).
+
+Compact derivative
+==================
+
+The accelerator's next chip packs its 32 slices more tightly, so release 3.0 holds a second layout of the block, the compact derivative ``bafa_rld_compact``, beside release 2.1's.
+Both layouts are built from the same RTL and the same synthesized netlist, so the function, the IDCODE (32'h2BAF_A001) and the testbench are revision 2's.
+The derivative keeps the specification's 1.0 GHz constraints, the data flow of the floorplan (section Placement), the bump pitch and landing rule, and the rules for M8 and M9, the drop, SLVT cells, spare cells and scan.
+Only the outline shrinks, to what the tallest macro stack allows.
+
+.. list-table:: Layouts of release 3.0
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Compact derivative
+   * - sign-off levels
+     - ``bafa_rld`` (1.0 GHz), ``bafa_rld_1g2`` (1.2 GHz)
+     - ``bafa_rld_compact`` (1.0 GHz)
+   * - layout settings
+     - ``flow/layouts/bafa_rld.tcl``, frozen
+     - ``flow/layouts/bafa_rld_compact.tcl``
+   * - build folder
+     - ``build/``
+     - ``build/compact/``
+   * - ``clk`` period of the flow
+     - 833 ps
+     - 1,000 ps
+   * - die
+     - 235.170 x 156.600 um
+     - 218.700 x 145.800 um
+   * - core
+     - 232.470 x 153.900 um
+     - 216.000 x 143.100 um
+   * - starting utilization, band of the layout check
+     - 48.16%, 48 +- 1%
+     - 55.70%, 56 +- 1%
+   * - signal pins
+     - release 1.2's pin table
+     - placed afresh in data-flow regions
+   * - bump phases signed off
+     - even
+     - even and odd
+   * - scan order within a half band
+     - by location
+     - by clock gate, then by location
+
+Synthesis runs at 833 ps for both layouts from the same inputs, and each build folder gets the same netlist.
+
+Outline of the derivative
+-------------------------
+
+The chunk buffer stacks set the height.
+A stack is three ``fakeram7_64x256`` macros with two 1.08 um gaps, 3 x 46.8 + 2 x 1.08 = 142.56 um, which is 528 rows of 0.27 um.
+With the 1.35 um core margin the die must be at least 145.26 um high and, at 1.5:1, 217.89 um wide.
+We take 530 rows and 4,000 sites of 0.054 um, which gives a 216.000 x 143.100 um core and a 218.700 x 145.800 um die (31,886.5 um\ :sup:`2`, 1.5000:1).
+The two rows above the stacks serve the pins on the top macros' upper edges.
+Both lie inside those macros' 2.16 um halo, so no cell row runs above either column.
+A lower die would split a stack, and the two macros of a buffer would no longer face each other across the unpacker.
+
+The macros keep release 2.1's arrangement.
+
+.. list-table:: Macros of the compact derivative
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Place
+   * - ``fakeram7_64x256``, even words
+     - 3
+     - 33.250 x 46.800
+     - column at x 51.354 um (FN), from y 1.392 um
+   * - ``fakeram7_64x256``, odd words
+     - 3
+     - 33.250 x 46.800
+     - column at x 184.100 um (N) against the core's east edge, from y 1.392 um (release 2.1: x 200.570 um)
+   * - ``fakeram_256x128``
+     - 2
+     - 16.720 x 84.000
+     - facing pair in the south of the west strip, as in release 2.1
+   * - ``fakeram7_128x64``
+     - 2
+     - 16.720 x 21.600
+     - north of the east index page, as in release 2.1
+
+Every macro keeps a 2.16 um halo.
+
+The first trial floorplan (run R21) gives this starting utilization:
+
+.. list-table:: Starting utilization, floorplan report of run R21
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - standard cells
+     - 4,259.1 um\ :sup:`2`
+   * - macros
+     - 12,867.9 um\ :sup:`2`
+   * - taps
+     - 88.2 um\ :sup:`2`
+   * - core
+     - 30,909.6 um\ :sup:`2`
+   * - utilization
+     - 17,215.2 / 30,909.6 = 55.70%
+
+Release 2.1 reads 48.16% with the same netlist.
+The specification's start of 48% belongs to the frozen outline, which release 2.1 keeps (section Outline).
+At 48% the same cells, taps and macros would need a core of 17,215.2 / 0.48 = 35,865 um\ :sup:`2`, more than release 2.1's, so the derivative is a part of its own, with its own outline and a start of about 56%.
+Each layout's settings give the band that the layout check holds, 56 +- 1% for the derivative (design review H-1).
+
+Channel
+-------
+
+The west strip keeps its contents, so nearly all of the lost width comes out of the channel between the chunk columns.
+Between the halos the channel now runs from x 86.764 to 181.940 um.
+
+.. list-table:: Channel between the chunk columns' halos
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Compact derivative
+   * - width
+     - 111.65 um
+     - 95.18 um
+   * - height
+     - 153.9 um
+     - 143.1 um
+   * - area
+     - 17,183 um\ :sup:`2`
+     - 13,620 um\ :sup:`2`
+
+The channel loses about 21% of its area, so its cell density rises by about a quarter.
+It holds the unpacker, the walker, ``chunk_in`` and ``value_out``, and on its west side the skip unit's compare stages, the TAP and the BIST engine, as in release 2.1.
+
+The unpacker's crossbar is the congestion risk, so the outline was taken only after a trial showed the crossbar routing at this density.
+Trial 1 (run R21) used release 2.1's M5 to M7 straps, the new pins, hold margins of 9, 8 and 7 ps and chains by location.
+Its global route after placement (``make compact-trial-route``) had no overflow.
+
+.. list-table:: Trial global route after placement and placed timing (run R21)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Compact derivative
+   * - routing usage, all layers
+     - 14.0%
+     - 16.0%
+   * - routing usage, M3
+     - 17.9%
+     - 22.8%
+   * - tightest area of the router
+     - 114%
+     - 115%, at (145.9, 57.0) um
+   * - share of the die above 100%
+     - 1.6%
+     - 0.7%
+   * - worst setup at SS, placed, ideal clocks, before repair
+     - -311.9 ps at 833 ps
+     - -37.2 ps at 1,000 ps
+
+The other layers of the derivative read M2 13.1%, M4 21.7%, M5 12.7%, M6 14.8% and M7 11.1%.
+The guide demand map (``make compact-congestion-map``) puts the 99th percentile of demand over capacity at 0.78 on horizontal and 0.86 on vertical layers.
+Its hottest gcells form strips on M3 and M4 where the macro pins escape, along the west column's east edge (x 85 to 92 um, y 50 to 70 um, up to 1.18) and along the east column's west edge.
+The worst placed path runs from ``u_mbist.bist_active`` to ``u_skip.row[16]``.
+The two setup figures are taken at different periods and do not compare.
+The full flow of trial 1 closed with +38.3 ps of setup at SS and +7.1 ps of hold at FF after the ECO round, on 41,350 instances.
+
+Pin regions
+-----------
+
+The derivative replaces no earlier part, so its settings name no pin table and the floorplan places the pins afresh in regions taken from the data flow.
+Every interface keeps the edge that the specification gives it.
+
+.. list-table:: Pin regions of the compact derivative
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge, layer
+     - Region
+     - Placed span (run R21)
+   * - ``m_val_*``
+     - 580
+     - north, M5
+     - between the chunk columns' halos
+     - x 89.87 to 177.23 um
+   * - ``s_chunk_*``
+     - 292
+     - south, M5
+     - between the chunk columns' halos
+     - x 90.54 to 161.10 um
+   * - ``sel_*``
+     - 66
+     - west, M4
+     - from the east index page's halo to the top of the selection FIFO
+     - y 99.56 to 108.01 um
+   * - ``clk``, ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 24
+     - west, M4
+     - from the top of the selection FIFO to the top of the core
+     - y 133.9 to 139.0 um
+
+The north pins stand 0.151 um apart, about three M5 tracks (0.048 um pitch), against 0.22 um on release 2.1.
+The scan pins keep chain order, each input beside its output.
+
+Bump phases and grid
+--------------------
+
+The bumps follow the rules of release 2.1 (section Power grid and bumps).
+On the 218.700 x 145.800 um die five columns and three rows of landings lie wholly inside, at x 22.5 to 202.5 um and y 22.5 to 112.5 um, so all 15 landings feed the block.
+The east chunk column now stands under bump column 4.
+
+Release 2.1 needs a slot six bump pitches wide (270 um) on the chip, and the derivative fits in five (225 um).
+Both need four pitches in height, because 145.8 um is more than three.
+The chip gains only if copies stand 225 um apart, and then every other copy has a VSS bump at its lower-left corner instead of a VDD bump.
+The M8 and M9 straps are 1.8 um wide every 6 um per rail, with VDD and VSS interleaved 3 um apart, so each 20 um landing covers three or four straps of each rail.
+One layout therefore serves both bump phases, and only the feed points differ.
+We sign off the derivative in each phase (design review H-2).
+
+.. list-table:: Bump phases of the compact derivative
+   :header-rows: 1
+
+   * - Phase
+     - Bump at the lower-left corner
+     - VDD bumps, feed points
+     - VSS bumps, feed points
+   * - even
+     - VDD
+     - 8, 130
+     - 7, 120
+   * - odd
+     - VSS
+     - 7, 125
+     - 8, 150
+
+The feed points stand every 4 um along each strap of the bump's rail under its landing.
+``make compact-bumps`` writes them from the grid into ``signoff/bafa_rld_compact.bumps-even.toml`` and ``signoff/bafa_rld_compact.bumps-odd.toml``, and ``make compact-bumps-check`` fails when either committed file differs from the grid.
+
+**M5 to M7 straps (to be completed).**
+Trial 1 kept release 2.1's straps, 0.12 um on M5, 0.288 um on M6 and 0.544 um on M7, each at a 10.8 um pitch.
+The straps over the channel are to be planned again from the drop of both phases and the congestion map, because the crossbar needs those tracks.
+
+.. list-table:: Static drop of trial 1 at the workload's power (run R21)
+   :header-rows: 1
+
+   * - Figure
+     - Odd phase
+     - Even phase
+   * - power
+     - 91.5 mW
+     - (to be completed)
+   * - worst drop on VDD
+     - 12.41 mV (1.77%)
+     - (to be completed)
+   * - worst drop on VSS
+     - 10.38 mV (1.48%)
+     - (to be completed)
+   * - limit
+     - 16.8 mV (2.4%)
+     - 16.8 mV (2.4%)
+
+In the odd phase the worst drop lies on the M1 rails at (30.0, 122.6) um, in the west strip beside the selection FIFO's odd-entry macro.
+Over the channel the worst drop of each 20 um column is 6 to 10.4 mV.
+
+Scan order by clock gate
+------------------------
+
+The chains are cut into bands by location as in release 2.1, but within each half band the derivative takes the flops of one clock gate after another.
+Each gate's flops keep their order along the band, and the gates follow the mean place of their flops.
+A shift link between flops under different clock gates crosses the skew between their branches of the tree, and in trial 1 those links took nearly all of the scan inputs' hold cells.
+
+.. list-table:: Shift links and their hold cells in trial 1 (run R21, ``make compact-hold-cells``)
+   :header-rows: 1
+
+   * - Shift link
+     - Links
+     - Hold cells
+   * - between flops on one clock leaf net
+     - 2,544
+     - 4
+   * - under one clock gate, on different leaf nets
+     - 1,028
+     - 20
+   * - under different clock gates
+     - 3,226
+     - 1,984
+
+Trial 1 added 5,208 hold cells, 4,519 of them behind the clock tree, 666 after global routing and 23 in the ECO round.
+Of those behind the tree, 1,993 drive scan inputs, 500 register data inputs, 366 SRAM inputs and 688 other gate inputs.
+``flow/scan_stitch.tcl`` orders by clock gate where the layout's settings set ``scan_order_by_clock_gate``, which is 1 for the derivative and 0 for release 2.1, whose layout must not change.
+
+Hold margins of the derivative
+------------------------------
+
+The stage margins are derived again for the derivative (section Hold repair), because release 2.1's were measured against the flow's earlier extraction.
+``make compact-hold-margins`` matches each stage's hold census with the sign-off's extraction after routing (``route.spef``) at FF, over the endpoints under 60 ps of hold slack other than the SRAM inputs, which keep their own 20 ps.
+The tree stage's loss is counted with the slack that the global route's repair added taken back out, so that it measures the estimate alone.
+
+.. list-table:: Hold margins by stage
+   :header-rows: 1
+
+   * - Stage
+     - Loss at the 1st percentile (run R21)
+     - Margin, release 2.1
+     - Margin, compact derivative
+   * - clock tree
+     - 11.3 ps
+     - 9 ps
+     - 11.5 ps
+   * - global route
+     - 5.6 ps
+     - 8 ps
+     - 6.0 ps
+   * - ECO round
+     - none, the round reads the extraction itself
+     - 7 ps
+     - 7 ps
+
+The ECO round keeps its 7 ps as headroom, as in release 2.1.
+On release 2.1's layout (run R20) the same measure gives 15.1 ps behind the tree and 6.1 ps after global routing.
+The 10.8 ps quoted in section Hold repair counts every endpoint, not only those under 60 ps.
+Release 2.1 keeps its released margins all the same, because its layout must not change.
+
+Build and sign-off
+------------------
+
+One set of layout scripts builds both layouts, each with its own settings and build folder.
+``make compact-TARGET`` runs any target on the derivative in ``build/compact`` (``make compact-fill``, ``make compact-check``).
+Release 2.1's settings are frozen, and ``make release-layout-check`` holds its filled DEF to the sha256 digest of release run R20.
+
+``make signoff`` signs off the two layouts side by side, each followed by its own checks, and then runs the release layout check.
+
+* Release 2.1 is signed off at 1.0 GHz and at 1.2 GHz (``signoff/bafa_rld.toml``, ``signoff/bafa_rld_1g2.toml``).
+* The derivative is signed off in the even and then the odd phase, as runs ``bafa_rld_compact-even`` and ``bafa_rld_compact-odd`` of one configuration that takes the phase as a variable (``signoff run signoff/bafa_rld_compact.toml -D phase=odd``).
+
+The derivative's limits fix its die by the goals ``die_area_um2`` and ``die_aspect`` (design review H-3).
+Its layout check (``make compact-check``) holds the band of 56 +- 1%, and its self-test must fail a floorplan cut by 30 rows.
+In CI the derivative is built through the spare cells, and its layout check and its early sign-off in the even phase run on that placement.
+The hand-off views of the derivative carry its own pin table, because the chip places it on its own footprint.
