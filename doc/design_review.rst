@@ -387,3 +387,50 @@ Each finding is shown by a failing case against the plan or the released files, 
        On the new layout the round repaired hold at FF to its 7 ps margin, and the sign-off's worst hold at FF is +7.35 ps.
        With both corners loaded, the flow still counts the port budgets from a register chosen across both corners, so port paths read up to 0.95 ps better at FF than in the sign-off.
      - ``make hold-correlation`` (the ten worst endpoints and the ten worst port endpoints at FF and SS, each within 1 ps of the sign-off), ``eco-noop``, runs R20 (trial and release)
+
+Compact derivative review
+=========================
+
+The plan for the compact derivative was read against the requirements, the released specification, the integration notes, the flow settings, the pin table and the run records.
+Its geometry, pins, bumps, drop, timing paths and margins were worked with numbers, and the plan and the derivative's limits were changed for every finding before work on its layout began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H-1
+     - The plan kept the 48% start.
+       With 4,229 um\ :sup:`2` of synthesized cells, 12,868 um\ :sup:`2` of macros and about 100 um\ :sup:`2` of taps, even the largest core that the derivative's area allows starts at 55.6% or more, and the floorplan check, which passed only 47 to 49%, would fail every such die.
+     - serious
+     - The 48% start belongs to the frozen outline, which release 2.1 keeps.
+       The derivative is a part of its own, whose start of about 56% the specification derives (section Compact derivative).
+       The layout check takes its band from each layout's settings, 56 +- 1% for the derivative, and the trial global route had to show the crossbar routing at that density before the outline was taken.
+     - ``make compact-check`` with the derivative's band, ``make compact-check-selftest`` (fails a floorplan cut by 30 rows), trial run R21 (no overflow, ``make compact-congestion-map``)
+   * - H-2
+     - A copy needs a VDD bump 22.5 um above and right of its lower-left corner, so copies in a row stand a multiple of 90 um apart.
+       That is 270 um for the derivative as for release 2.1, and the smaller die gains the chip nothing.
+       At 225 um every other copy finds a VSS bump at its corner.
+     - serious
+     - The chip gains a slot of five bump pitches (225 um) in place of six, in a row whose copies alternate the bump phase.
+       Every landing covers M9 straps of both rails, so one layout serves both phases with different feed points.
+       The derivative is signed off in the even phase (VDD at the corner) and the odd phase (VSS at the corner), and the integration notes must give both.
+     - sign-off of both phases in release run R22 (``bafa_rld_compact-even``, ``bafa_rld_compact-odd``), ``make compact-bumps-check``, ``make compact-bumps-selftest`` (fails on the other phase's feed points)
+   * - H-3
+     - The first limits gave the die area only a ceiling, so 93 legal dies of 528 to 531 rows passed and the outline was never fixed.
+       Their comment asked for ten rows above the stacks, which needs a 32,838 um\ :sup:`2` die, and the plan's example die lay above its own ceiling.
+     - moderate
+     - The limits freeze one die, 218.700 x 145.800 um (31,886.5 um\ :sup:`2`, 1.5000:1), with a 216.000 x 143.100 um core of 530 rows and 4,000 sites.
+       It leaves two rows above the stacks, both inside the top macros' halo.
+     - sign-off goals ``die_area_um2`` and ``die_aspect`` in run R22
+   * - H-4
+     - The plan said that the channel's cell density roughly doubles.
+       The channel shrinks from 111.7 to 95.2 um between halos and from 153.9 to 143.1 um in height, about 21% less area, so its density rises by about a quarter.
+       The plan also left out the skip unit's compare stages, the TAP and the BIST engine on the channel's west side.
+     - minor
+     - The figures are corrected, and those units are listed among the channel's contents.
+     - unit map and density of trial run R21
