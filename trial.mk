@@ -39,7 +39,7 @@ hold-margins:
 # The copied censuses must pass, and fail once the slack is taken off one line of route_hold_fast.
 hold-margins-selftest:
 	@mkdir -p $(HOLD_MARGINS_TEST_DIR)
-	for stem in cts global_route route eco_start eco; do \
+	for stem in cts global_route_before_repair global_route route eco_start eco; do \
 	  for corner in fast slow; do cp $(FLOW_DIR)/$${stem}_hold_$$corner.rpt $(HOLD_MARGINS_TEST_DIR)/ || exit 1; done; \
 	done
 	$(HOLD_MARGINS) --flow-dir $(HOLD_MARGINS_TEST_DIR) > $(HOLD_MARGINS_TEST_DIR)/intact.log

@@ -55,6 +55,35 @@ def endpoint_kind(inst, pin, masters):
     return "gate input"
 
 
+# A hold cell in front of a gate delays every endpoint that the gate feeds. Its class is found by
+# following the gate's outputs forward until endpoints are reached; a cell whose gates reach endpoints
+# of more than one class counts as mixed.
+TRACE_DEPTH = 12
+
+
+def endpoint_class(name, loads, masters):
+    kinds = set()
+    seen = set()
+    front = [(inst, pin) for inst, pin in loads.get(name, [])]
+    for _ in range(TRACE_DEPTH):
+        following = []
+        for inst, pin in front:
+            kind = endpoint_kind(inst, pin, masters)
+            if kind != "gate input":
+                kinds.add(kind.split()[0] + " input" if kind.startswith("SRAM") else kind)
+            elif inst not in seen:
+                seen.add(inst)
+                following += loads.get(inst, [])
+        front = following
+        if not front:
+            break
+    if front:
+        kinds.add("unresolved")
+    if len(kinds) == 1:
+        return kinds.pop()
+    return "mixed " + "/".join(sorted(kinds)) if kinds else "unresolved"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow-dir", required=True)
@@ -73,7 +102,9 @@ def main():
         if previous is not None:
             added = [name for name in masters if name not in previous and HOLD_CELL.match(name)]
             kinds = Counter()
+            classes = Counter()
             for name in added:
+                classes[endpoint_class(name, loads, masters)] += 1
                 targets = [(inst, pin) for inst, pin in loads.get(name, []) if not HOLD_CELL.match(inst)]
                 for kind in sorted({endpoint_kind(inst, pin, masters) for inst, pin in targets}):
                     kinds[kind] += 1
@@ -85,6 +116,8 @@ def main():
                 print(f"  cell {master} {count}")
             for kind, count in kinds.most_common():
                 print(f"  drives {kind} {count}")
+            for kind, count in classes.most_common():
+                print(f"  delays {kind} {count}")
         previous = masters
     standing = [name for name in previous if HOLD_CELL.match(name)]
     print(f"total added: {total_cells} hold cells, {total_area:.2f} um2")

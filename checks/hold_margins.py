@@ -15,7 +15,8 @@ CORNERS = (("FF", "fast"), ("SS", "slow"))
 # Each pair is (stage, setting, estimate census, extracted census), by the census's stem.
 # * The tree stage repairs hold on placement parasitics and writes cts_hold after its repair. The
 #   first extraction behind it is route_hold, the routed layout timed on route.spef. The route
-#   stage's own repair lies between them and hides part of the loss on the endpoints that it repaired.
+#   stage's own repair lies between them, so each endpoint's gain in that repair (global_route_hold
+#   less global_route_before_repair_hold) is taken out of its change.
 # * The route stage repairs on global route parasitics and writes global_route_hold after the repair.
 #   Only detailed routing lies between it and route_hold, so this pair is the cleanest of the three.
 # * The ECO round writes eco_start_hold when it has read route.spef, before it repairs, and writes no
@@ -25,9 +26,9 @@ CORNERS = (("FF", "fast"), ("SS", "slow"))
 #   extracted wires. On endpoints that it repaired, the repair's gain hides that loss, so the
 #   figure is a lower bound there. A census written after the repair would give the full figure.
 PAIRS = (
-    ("tree stage", "hold_margin_placement", "cts", "route"),
-    ("global route", "hold_margin_global_route", "global_route", "route"),
-    ("ECO round", "hold_margin_eco", "eco_start", "eco"),
+    ("tree stage", "hold_margin_placement", "cts", "route", ("global_route_before_repair", "global_route")),
+    ("global route", "hold_margin_global_route", "global_route", "route", None),
+    ("ECO round", "hold_margin_eco", "eco_start", "eco", None),
 )
 
 
@@ -107,10 +108,15 @@ def statistics(changes):
     return figures
 
 
-def compare(flow_dir, estimate, extracted, corner, window):
+def compare(flow_dir, estimate, extracted, corner, window, gain=None):
     estimate_slacks, kinds = read_census(os.path.join(flow_dir, f"{estimate}_hold_{corner}.rpt"))
     extracted_slacks, _ = read_census(os.path.join(flow_dir, f"{extracted}_hold_{corner}.rpt"))
     matched = sorted(set(estimate_slacks) & set(extracted_slacks))
+    if gain:
+        before, _ = read_census(os.path.join(flow_dir, f"{gain[0]}_hold_{corner}.rpt"))
+        after, _ = read_census(os.path.join(flow_dir, f"{gain[1]}_hold_{corner}.rpt"))
+        matched = [name for name in matched if name in before and name in after]
+        extracted_slacks = {name: extracted_slacks[name] - (after[name] - before[name]) for name in matched}
     if not matched:
         raise Unreadable(f"{estimate} and {extracted} censuses at {corner} share no endpoint")
     unmatched = len(estimate_slacks) + len(extracted_slacks) - 2 * len(matched)
@@ -136,7 +142,7 @@ def main():
                         help="a pair of census stems in place of the default pairs")
     args = parser.parse_args()
 
-    pairs = PAIRS if not args.pair else tuple((name, None, estimate, extracted) for name, estimate, extracted in args.pair)
+    pairs = PAIRS if not args.pair else tuple((name, None, estimate, extracted, None) for name, estimate, extracted in args.pair)
     lines = [
         f"Hold slack lost from each stage's estimate to the extraction, census by census in {args.flow_dir}",
         "loss = estimated minus extracted slack, ps; 1st pct is the loss that 99% of endpoints stay within",
@@ -148,10 +154,10 @@ def main():
     ]
     try:
         margins = read_settings(args.settings)
-        for name, setting, estimate, extracted in pairs:
+        for name, setting, estimate, extracted, gain in pairs:
             set_margin = margins.get(setting) if setting else None
             for corner, flow_corner in CORNERS:
-                rows, unmatched = compare(args.flow_dir, estimate, extracted, flow_corner, args.window)
+                rows, unmatched = compare(args.flow_dir, estimate, extracted, flow_corner, args.window, gain)
                 for label, scope, figures in rows:
                     head = f"{name:13} {estimate:13} {extracted:10} {corner:6} {label:12} {scope:9}"
                     if figures is None:
