@@ -36,7 +36,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -app
 # Each macro gets a clock buffer of its own beside its pin, a sibling of the register leaf buffer
 # that stands nearest to it. That leaf must hang, through buffers alone, below the net that fed the
 # macro before, so no gated leaf is taken. Hung on the leaf net itself, a macro in the east column
-# drew 80 um of leaf wire and a 260 ps edge.
+# drew 80 um of leaf wire and a 260 ps edge. A layout may hang the buffer a level or more higher in
+# that leaf's branch (sram_clock_level above 1), so that the macro is clocked one buffer early; the
+# branch never goes above the net that fed the macro.
 proc driver_of {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
@@ -97,6 +99,13 @@ foreach {pin source} $sram_clocks {
     error "no register leaf below [$source getName] for [[$pin getInst] getName]"
   }
   set parent [[[driver_of $best] findITerm A] getNet]
+  set above [nets_above $best]
+  for {set level 1} {$level < $sram_clock_level && [lindex $above [expr {$level + 1}]] ne ""} {incr level} {
+    if {[lindex $above $level] eq $source} {
+      break
+    }
+    set parent [lindex $above [expr {$level + 1}]]
+  }
   $pin connect $parent
 
   # The buffer stands just outside the halo, on the side of the macro that holds its pins.

@@ -28,6 +28,33 @@ foreach inst [$block getInsts] {
 }
 set flop_count [llength $scan_flops]
 
+# CLOCK GATE GROUPS
+# A shift path between flops under different clock gates crosses the skew between their branches of
+# the tree, and on the compact layout half of those links took hold cells, against one in a hundred
+# of the links under one gate. Where the layout's settings ask for it, each half band therefore
+# takes the flops of one gate after another, each gate's flops in their order along the band, and
+# the gates in the order of their flops' mean place in it.
+proc by_clock_gate {items} {
+  set groups [dict create]
+  set places [dict create]
+  set index 0
+  foreach item $items {
+    set key [[[lindex $item 2] findITerm CLK] getNet]
+    dict lappend groups $key $item
+    dict set places $key [expr {[dict exists $places $key] ? [dict get $places $key] + $index : $index}]
+    incr index
+  }
+  set ranked {}
+  dict for {key members} $groups {
+    lappend ranked [list [expr {double([dict get $places $key]) / [llength $members]}] $key]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    lappend ordered {*}[dict get $groups [lindex $entry 1]]
+  }
+  return $ordered
+}
+
 # CHAINS BY LOCATION
 # The flops are cut into eight bands of equal count from south to north, chain k in band k. Each
 # chain runs east along the lower half of its band and back west along the upper half, so that it
@@ -41,6 +68,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set half [expr {[llength $band] / 2}]
   set outward [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
   set homeward [lsort -integer -decreasing -index 0 [lrange $band $half end]]
+  if {$scan_order_by_clock_gate} {
+    set outward [by_clock_gate $outward]
+    set homeward [by_clock_gate $homeward]
+  }
   lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]" [lmap item [concat $outward $homeward] {lindex $item 2}]
 }
 

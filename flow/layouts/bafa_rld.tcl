@@ -26,6 +26,14 @@ set grid_straps {
 # The phase names the rail of the bump at the lower-left corner: even is VDD.
 set bump_phases {even}
 
+# SCAN
+# Chains by location alone, as released.
+set scan_order_by_clock_gate 0
+
+# CLOCK TREE
+# Each SRAM's clock buffer is a sibling of its nearest register leaf buffer.
+set sram_clock_level 1
+
 # PLACEMENT
 set place_density 0.62
 

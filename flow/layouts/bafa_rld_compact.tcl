@@ -29,6 +29,16 @@ set grid_straps {
 # 225 um apart alternate, so the layout is signed off in both.
 set bump_phases {even odd}
 
+# SCAN
+# Within each half band the chains take the flops of one clock gate after another, since shift
+# links between gates took most of the scan inputs' hold cells in the first trial.
+set scan_order_by_clock_gate 1
+
+# CLOCK TREE
+# Each SRAM's clock buffer hangs one level above its nearest register leaf buffer, so that the
+# macro's 50 ps library hold time at its inputs is met with fewer hold cells.
+set sram_clock_level 2
+
 # PLACEMENT
 set place_density 0.62
 
@@ -37,6 +47,13 @@ set place_density 0.62
 set flow_clk_period_ps 1000
 
 # HOLD MARGINS
-set hold_margin_placement 9.0     ;# ps
-set hold_margin_global_route 8.0  ;# ps
+# Measured against the sign-off's extraction at FF, over the endpoints within 60 ps of hold other
+# than SRAM inputs, as the loss that 99% of them stay within; the tree stage's loss is counted with
+# the global route repair's gain taken out. Trial 1 read 11.3 ps behind the tree and 5.6 ps after
+# global routing, which these margins take rounded up. Trial 3 read 16.4 ps behind the tree, but
+# trial 4, repaired at 16.5 ps, put a hold cell on nearly every shift link (2,441 scan inputs against
+# 244) and closed with 10 ps less setup, while at 11.5 ps the ECO round mended what was left with 36
+# cells. The ECO round reads the extraction itself and keeps 7 ps.
+set hold_margin_placement 11.5    ;# ps
+set hold_margin_global_route 6.0  ;# ps
 set hold_margin_eco 7.0           ;# ps
