@@ -27,6 +27,11 @@ LAYOUT_OWN_CHECKS := scan-sim xcheck bist-sim bist-select figures eco-noop statu
 # sign-off run.
 LAYOUT_PERIOD_PS := 833
 LAYOUT_SIGNOFF_RUN := full_1g2
+PHASE_SIGNOFF_RUN = $(LAYOUT_SIGNOFF_RUN)
+IR_MAP_STEM = runs/ir
+# Regions of the congestion and drop maps, in um: the west strip up to the west chunk column's halo,
+# and the channel between the chunk columns' halos.
+LAYOUT_REGIONS := west:0,0,49.194,156.6 channel:86.764,0,198.410,156.6
 STATUS_GRADES := 1000 833
 else ifeq ($(LAYOUT_NAME),bafa_rld_compact)
 # The compact derivative: one layout at 1.0 GHz, signed off in both bump phases. The checks on the
@@ -38,6 +43,10 @@ BUMP_FILE_odd := signoff/bafa_rld_compact.bumps-odd.toml
 LAYOUT_OWN_CHECKS := scan-sim xcheck bist-sim figures eco-noop status-poll hold-correlation
 LAYOUT_PERIOD_PS := 1000
 LAYOUT_SIGNOFF_RUN := full_even
+# The drop maps and bump currents are those of the phase that BUMP_PHASE names, each named by its run.
+PHASE_SIGNOFF_RUN = full_$(BUMP_PHASE)
+IR_MAP_STEM = runs/$(shell echo $(RUN) | tr A-Z a-z)_ir
+LAYOUT_REGIONS := west:0,0,49.194,145.8 channel:86.764,0,181.940,145.8
 STATUS_GRADES := 1000
 else
 $(error LAYOUT_NAME must be bafa_rld or bafa_rld_compact, not $(LAYOUT_NAME))
@@ -282,10 +291,10 @@ $(FLOW_DIR)/bafa_rld.gds: $(FLOW_DIR)/fill.odb flow/gds.py
 	  > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 
 # SIGN-OFF
-# The full run takes long and much memory, so it runs on a fixed number of cores, one at a time,
-# the same eight that the release runs used.
+# A full run takes long and much memory. Each layout's runs go one at a time on a fixed number of
+# cores, and the two layouts go side by side, so that both fit the machine's 15 cores.
 SIGNOFF := signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 
 # Release 2.1's layout is signed off at both grades, 1.0 GHz and then 1.2 GHz; the compact
@@ -310,12 +319,18 @@ signoff-layout: $(FLOW_DIR)/bafa_rld.gds $(ROUTED_TIMING) check
 $(addprefix signoff-,1g0 1g2 even odd): signoff-%: $(FLOW_DIR)/bafa_rld.gds check
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_$*) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(SIGNOFF_OUT_$*)
 
-# Both layouts: release 2.1 at both grades with its own checks, the compact derivative in both
-# phases with its own checks, and the check that release 2.1's layout rebuilt byte for byte.
+# Both layouts: release 2.1 at both grades with its own checks and, side by side, the compact
+# derivative in both phases with its own checks, whose output follows once both are done; then the
+# check that release 2.1's layout rebuilt byte for byte.
 signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/compact.status
 	@status=0; \
+	{ $(COMPACT) signoff-layout > $(SIGNOFF_DIR)/compact.log 2>&1; echo $$? > $(SIGNOFF_DIR)/compact.status; } & \
 	$(MAKE) --no-print-directory signoff-layout || status=1; \
-	$(COMPACT) signoff-layout || status=1; \
+	wait; \
+	cat $(SIGNOFF_DIR)/compact.log; \
+	[ "$$(cat $(SIGNOFF_DIR)/compact.status 2> /dev/null)" = 0 ] || { echo "the compact derivative's sign-off failed"; status=1; }; \
 	$(MAKE) --no-print-directory release-layout-check || status=1; \
 	exit $$status
 
@@ -369,7 +384,7 @@ design-grade-check:
 # which the flow is built.
 CI_DIR := $(BUILD_DIR)/ci
 CI_THREADS := 8
-CI_STEPS := function flow equiv early layout
+CI_STEPS := function flow equiv early layout compact
 
 # The stages source the flow checks, so a change to them runs the stages again.
 $(addprefix $(FLOW_DIR)/,floorplan.sum pdn.sum scan_swap.sum place.sum scan_stitch.sum spares.sum detail.sum): flow/checks.tcl
@@ -403,6 +418,15 @@ ci-early:
 
 ci-layout:
 	$(MAKE) --no-print-directory BUILD_DIR=$(CI_DIR) check
+
+# The compact derivative: floorplan to spare cells, its layout check and its early sign-off in the
+# even phase, in a folder of its own.
+CI_COMPACT_DIR := $(CI_DIR)/compact
+
+ci-compact:
+	$(MAKE) --no-print-directory LAYOUT_NAME=bafa_rld_compact BUILD_DIR=$(CI_COMPACT_DIR) THREADS=$(CI_THREADS) check
+	$(SIGNOFF) run signoff/bafa_rld_compact.toml -D phase=even -j $(CI_THREADS) --early $(CI_COMPACT_DIR)/flow/spares.def \
+	  --out $(CI_COMPACT_DIR)/early
 
 # OWN CHECKS
 # Scan shift, four-state outputs and memory BIST on the netlist of the filled layout, and the
@@ -591,7 +615,7 @@ bist-sim-selftest: $(OWN_DIR)/final.v $(BIST_SOURCES) $(SRC)tests/tap_tasks.svh 
 
 # FIGURES
 # The floorplan and the final layout are read in sessions of their own.
-FIGURES_INPUTS := $(FINAL_DIR)/floorplan.odb $(FINAL_DIR)/fill.odb $(FINAL_DIR)/fill.spef checks/figures.tcl checks/spare_distance.py flow/settings.tcl
+FIGURES_INPUTS := $(FINAL_DIR)/floorplan.odb $(FINAL_DIR)/fill.odb $(FINAL_DIR)/bumps.csv $(FINAL_DIR)/fill.spef checks/figures.tcl checks/spare_distance.py flow/settings.tcl $(LAYOUT_SETTINGS)
 SPARE_CHECK = $(PYTHON) checks/spare_distance.py --settings flow/settings.tcl \
   --lef-dir $(FLOW_HOME)/platforms/asap7/lef --models $(KIT_CELLS)
 
@@ -745,21 +769,22 @@ hold-cells: $(FLOW_DIR)/eco.odb checks/hold_cells.py
 # One picture a rail from the voltages that the full sign-off run's drop analysis wrote, for the
 # run records. RUN names the run on the pictures. The maps and bump currents are those of the
 # 1.2 GHz grade, whose workload draws the most, unless SIGNOFF_FULL names the other run, and the
-# compact derivative's those of its even phase.
-SIGNOFF_FULL ?= $(SIGNOFF_DIR)/$(LAYOUT_SIGNOFF_RUN)
+# compact derivative's those of the phase that BUMP_PHASE names, the even one by default.
+BUMP_PHASE ?= even
+SIGNOFF_FULL ?= $(SIGNOFF_DIR)/$(PHASE_SIGNOFF_RUN)
 RUN ?= latest
 
 ir-maps: $(SIGNOFF_FULL)/report.json checks/ir_map.py
 	@for rail in VDD VSS; do \
 	  $(PYTHON) checks/ir_map.py --voltages $(SIGNOFF_FULL)/ir/$$rail.voltage.csv --report $(SIGNOFF_FULL)/report.json \
-	    --rail $$rail --run $(RUN) --def $(FINAL_DIR)/fill.def --png runs/ir_$$(echo $$rail | tr A-Z a-z).png || exit 1; \
+	    --rail $$rail --run $(RUN) --def $(FINAL_DIR)/fill.def $(addprefix --region ,$(LAYOUT_REGIONS)) --png $(IR_MAP_STEM)_$$(echo $$rail | tr A-Z a-z).png || exit 1; \
 	done
 	$(MAKE) --no-print-directory bump-current
 
 # BUMP CURRENTS
 # The current that each bump feeds into the grid, summed from the segment currents of the full
 # sign-off run's drop analysis, with the largest bump of each rail, for the integration notes.
-BUMP_CURRENT = $(PYTHON) checks/bump_current.py --bumps $(FINAL_DIR)/bumps.csv --def $(FINAL_DIR)/pdn.def \
+BUMP_CURRENT = $(PYTHON) checks/bump_current.py --bumps $(FINAL_DIR)/bumps_$(BUMP_PHASE).csv --def $(FINAL_DIR)/pdn.def \
   --report $(SIGNOFF_FULL)/report.json --run $(RUN)
 BUMP_CURRENT_STEM = runs/$(shell echo $(RUN) | tr A-Z a-z)_bump_current
 

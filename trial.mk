@@ -4,7 +4,8 @@
 .PHONY: congestion-map congestion-map-selftest hold-margins hold-margins-selftest
 
 CONGESTION_MAP = $(PYTHON) flow/congestion_map.py --def $(FLOW_DIR)/spares.def \
-  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --overflow $(FLOW_DIR)/trial_route_overflow.rpt --run $(RUN)
+  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --overflow $(FLOW_DIR)/trial_route_overflow.rpt --run $(RUN) \
+  $(addprefix --region ,$(LAYOUT_REGIONS))
 CONGESTION_TEST_DIR := $(BUILD_DIR)/own/selftest/congestion_map
 
 congestion-map: $(FLOW_DIR)/trial_route_timing.rpt flow/congestion_map.py
@@ -12,7 +13,8 @@ congestion-map: $(FLOW_DIR)/trial_route_timing.rpt flow/congestion_map.py
 	$(CONGESTION_MAP) --guide $(FLOW_DIR)/trial_route.guide --png $(FLOW_DIR)/trial_congestion.png \
 	  > $(FLOW_DIR)/trial_congestion.txt; status=$$?; cat $(FLOW_DIR)/trial_congestion.txt; exit $$status
 
-# A guide file cut after the first guide of its second net must fail on the open net.
+# A guide file cut after the first guide of its second net must fail on the open net, and a region
+# outside the die must fail.
 congestion-map-selftest: $(FLOW_DIR)/trial_route_timing.rpt flow/congestion_map.py
 	@mkdir -p $(CONGESTION_TEST_DIR)
 	awk '/^\(/ { nets++ } nets == 2 && /^-?[0-9]/ { print; exit } { print }' $(FLOW_DIR)/trial_route.guide \
@@ -22,6 +24,10 @@ congestion-map-selftest: $(FLOW_DIR)/trial_route_timing.rpt flow/congestion_map.
 	  > $(CONGESTION_TEST_DIR)/cut.log 2>&1
 	cat $(CONGESTION_TEST_DIR)/cut.log
 	grep -q '^CONGESTION FAIL .*/cut.guide ends inside net ' $(CONGESTION_TEST_DIR)/cut.log
+	! $(CONGESTION_MAP) --guide $(FLOW_DIR)/trial_route.guide --png $(CONGESTION_TEST_DIR)/outside.png \
+	  --region outside:1000,1000,1100,1100 > $(CONGESTION_TEST_DIR)/outside.log 2>&1
+	cat $(CONGESTION_TEST_DIR)/outside.log
+	grep -q '^CONGESTION FAIL region outside holds no gcell' $(CONGESTION_TEST_DIR)/outside.log
 
 # HOLD MARGINS
 # Hold slack lost between each stage's estimate and the extraction after routing, read from the

@@ -26,12 +26,17 @@ proc utilization {block} {
 }
 
 # FLOORPLAN
+# The band is the layout's: its target utilization and tolerance.
 if {$stage eq "floorplan"} {
+  source flow/platform.tcl
+  source flow/settings.tcl
   read_db $::env(FLOW_DIR)/floorplan.odb
   set value [utilization [ord::get_db_block]]
   figure utilization_floorplan_pct [format %.2f $value]
-  if {$value < 47.0 || $value > 49.0} {
-    miss "utilization at the floorplan is [format %.2f $value]%, outside 47 to 49%"
+  set low [expr {$target_utilization - $utilization_tolerance}]
+  set high [expr {$target_utilization + $utilization_tolerance}]
+  if {$value < $low || $value > $high} {
+    miss "utilization at the floorplan is [format %.2f $value]%, outside [format %g $low] to [format %g $high]%"
   }
 } elseif {$stage eq "final"} {
   set previous_stage fill

@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--run", required=True, help="the run's name, printed on the map")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for the die")
     parser.add_argument("--png", required=True)
+    parser.add_argument("--region", action="append", default=[],
+                        help="NAME:X1,Y1,X2,Y2 in um, a region whose worst drop is printed too")
     args = parser.parse_args()
 
     report = json.load(open(args.report))
@@ -104,6 +106,17 @@ def main():
     os.remove(raw)
     print(f"ir map {args.rail}: worst {worst_mv:.2f} mV ({worst_pct:.3f}%) at ({data[worst, 0]:.3f}, {data[worst, 1]:.3f}),"
           f" {scaled_pct:.2f}% at {WORKLOAD_SCALE} times {power_mw:.1f} mW")
+    for region in args.region:
+        match = re.fullmatch(r"(\w+):([-\d.]+),([-\d.]+),([-\d.]+),([-\d.]+)", region)
+        if not match:
+            sys.exit(f"ir map: unparsed region {region}: NAME:X1,Y1,X2,Y2 in um")
+        x1, y1, x2, y2 = (float(value) for value in match.groups()[1:])
+        inside = (data[:, 0] >= x1) & (data[:, 0] <= x2) & (data[:, 1] >= y1) & (data[:, 1] <= y2)
+        if not inside.any():
+            sys.exit(f"ir map: region {match[1]} holds no voltage point")
+        local = int(numpy.flatnonzero(inside)[numpy.argmax(drop[inside])])
+        print(f"ir map {args.rail}, region {match[1]}: worst {drop[local] * 1000:.2f} mV"
+              f" ({100 * drop[local] / SUPPLY_V:.3f}%) at ({data[local, 0]:.3f}, {data[local, 1]:.3f})")
 
 
 if __name__ == "__main__":

@@ -189,6 +189,8 @@ def main():
     parser.add_argument("--overflow", help="the router's congestion table, set beside the guide demand")
     parser.add_argument("--run", required=True, help="the run's name, printed on the map")
     parser.add_argument("--png", required=True)
+    parser.add_argument("--region", action="append", default=[],
+                        help="NAME:X1,Y1,X2,Y2 in um, a region whose gcells get their own rows per layer")
     args = parser.parse_args()
     try:
         lines = draw(args)
@@ -287,6 +289,30 @@ def draw(args):
         values = ratio[direction][~numpy.isnan(ratio[direction])]
         lines.append(f"{direction:11} {values.max():6.2f} {numpy.percentile(values, 99):6.2f}"
                      f" {int((values > 0.9).sum()):9d} {int((values > 1.0).sum()):9d}")
+    # REGIONS
+    # Each region takes the gcells whose centres lie inside it.
+    centre_x = (x_edges[:-1] + x_edges[1:]) / 2 * um
+    centre_y = (y_edges[:-1] + y_edges[1:]) / 2 * um
+    for region in args.region:
+        match = re.fullmatch(r"(\w+):([-\d.]+),([-\d.]+),([-\d.]+),([-\d.]+)", region)
+        if not match:
+            raise Failure(f"unparsed region {region}: NAME:X1,Y1,X2,Y2 in um")
+        x1, y1, x2, y2 = (float(value) for value in match.groups()[1:])
+        inside = ((centre_y[:, None] >= y1) & (centre_y[:, None] <= y2)
+                  & (centre_x[None, :] >= x1) & (centre_x[None, :] <= x2))
+        if not inside.any():
+            raise Failure(f"region {match[1]} holds no gcell")
+        lines.append("")
+        lines.append(f"region {match[1]} ({x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} um), {int(inside.sum())} gcells")
+        lines.append(f"{'layer':6} {'dir':4} {'max':>6} {'p99':>6} {'mean':>6} {'over 0.9':>9} {'over 1.0':>9}")
+        for layer in HORIZONTAL + VERTICAL:
+            values = ratio[layer][inside & ~numpy.isnan(ratio[layer])]
+            if not len(values):
+                raise Failure(f"region {match[1]} has no {layer} tracks")
+            lines.append(f"{layer:6} {'H' if layer in HORIZONTAL else 'V':4} {values.max():6.2f}"
+                         f" {numpy.percentile(values, 99):6.2f} {values.mean():6.3f}"
+                         f" {int((values > 0.9).sum()):9d} {int((values > 1.0).sum()):9d}")
+
     lines.append("")
     lines.append("hottest gcells (x1 y1 x2 y2 in um, nets over tracks per layer)")
     hottest = numpy.fmax(ratio["horizontal"], ratio["vertical"])
