@@ -232,6 +232,16 @@ Area is that of cells, taps and macros, with the utilization of the core where i
      - 0
      - 0
      - 18,612 (52.3%)
+   * - R21 compact derivative trials
+     - ``9b8932d`` (trials 3 and 4 before it, trials 1 and 2 on an earlier machine)
+     - four trials of the compact derivative to the filled layout: trial global route, congestion map,
+       hold cells by stage and endpoint class, hold margins against the sign-off's extraction
+     - +57.4 at 1,000 ps (trial 3, final)
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 18,398 (59.5%)
 
 Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
 R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``, R06 ``r06_hold_baseline.rst``,
@@ -244,4 +254,5 @@ R10 ``r10_release.rst`` with ``r10_worst_paths.txt`` and ``r10_bump_current.txt`
 ``r18_dropin_layout.rst``, R19 ``r19_release.rst`` with ``r19_worst_paths.txt``,
 ``r19_bump_current.txt``, ``r19_1g0_bump_current.txt`` and the drop maps, R20 ``r20_release.rst`` with
 ``r20_worst_paths.txt``, ``r20_hold_correlation.txt``, ``r20_bump_current.txt``,
-``r20_1g0_bump_current.txt``, the drop maps and the unit map ``layout_units.png``.
+``r20_1g0_bump_current.txt``, the drop maps and the unit map ``layout_units.png``, R21
+``r21_compact_trials.rst`` with the congestion map ``r21_compact_congestion.png``.
