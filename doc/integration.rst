@@ -19,6 +19,9 @@ floorplan, routing and bump map stay as they are.
 The chip must still check its drop and its clock balance again (section Checks for the chip).
 Every position below counts from the die's lower-left corner in that orientation, and a mirrored or rotated copy would need the bump origin and the pin edges worked out again.
 
+Release 3.0 adds the compact derivative, a second layout of the same block on a 218.700 x 145.800 um die for slots of five bump pitches.
+Section Compact derivative (release 3.0) gives what differs for it; release 2.1 stays as released.
+
 Pins
 ====
 
@@ -524,6 +527,146 @@ Against full timing of the routed block, the views' slack at sample ports of eve
 The stand-alone SDC can't give an output the credit for the clock path that its register shares with the reference register, so output slacks read 6 to 29 ps lower with it than with the constraints in ``constraints/``.
 
 The SRAMs' simulation models stay in ``tb/models/``, since the kit has none for ``fakeram7_64x256`` and ``fakeram7_128x64``.
+
+Compact derivative (release 3.0)
+================================
+
+Release 3.0 adds a second layout of the same block, ``bafa_rld_compact``, for chips that pack the slices in slots of five bump pitches.
+Its RTL, function, IDCODE, constraints and testbench are release 2.1's, and its cell name stays ``bafa_rld``; the hand-off views are named ``bafa_rld_compact.*`` so that both layouts can sit in one library.
+The derivative is not a drop-in replacement of release 2.1: its die, pins and bump count differ.
+Everything in the sections above holds for it except what this section gives.
+
+Footprint and slot
+------------------
+
+The die is 218.700 x 145.800 um (1.5:1), with a core of 216.000 x 143.100 um.
+We deliver it for placement in R0 only, like release 2.1.
+It fits a slot of five by four bump pitches, 225 x 180 um, and leaves 6.3 um of the slot free east of the die and 34.2 um north of it.
+Release 2.1 needs six pitches (270 um) across.
+
+Bump phase
+----------
+
+The bump array, its 45 um pitch and origin (22.5, 22.5) um, the checkerboard, the 20 um landing rule and the M8 and M9 straps are release 2.1's (section Supply and bumps).
+On this die five columns and three rows of landings lie wholly inside, at x 22.5 to 202.5 um and y 22.5 to 112.5 um: 15 bumps.
+
+Copies placed 225 um apart, five pitches, alternate the rail of the bump at their corner:
+
+* even phase: the bump at (22.5, 22.5) um from the die's lower-left corner is VDD, as for release 2.1, which gives 8 VDD and 7 VSS bumps (``signoff/bafa_rld_compact.bumps-even.toml``);
+* odd phase: that bump is VSS, which gives 7 VDD and 8 VSS bumps (``signoff/bafa_rld_compact.bumps-odd.toml``).
+
+Each M9 strap is 1.8 um wide, VDD at 4.5 + 6\ *k* um and VSS at 7.5 + 6\ *k* um from the corner, so every landing covers M9 straps of both rails, and one layout serves both phases.
+The chip joins each bump to the straps of its own rail only, in the phase of that copy, along the whole landing.
+The LEF abstract gives both rails' straps as supply pins, and its check (``lef_check.txt``) holds the feed points of both phases to their rail's straps.
+The block is signed off in both phases.
+
+Pins
+----
+
+The pins keep release 2.1's edges, layers and interfaces, placed afresh between the chunk buffer columns and beside the selection FIFO.
+``bafa_rld_compact_pins.txt`` in the hand-off views (a copy is ``doc/bafa_rld_compact_pins.txt``) gives every pin's rectangle in the LEF's order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Span along the edge (um)
+   * - chunk stream
+     - ``s_chunk_*``
+     - 292
+     - south
+     - M5
+     - x from 90.53 to 161.11
+   * - value stream
+     - ``m_val_*``
+     - 580
+     - north
+     - M5
+     - x from 89.86 to 177.24
+   * - selection link
+     - ``sel_*``
+     - 66
+     - west
+     - M4
+     - y from 99.55 to 108.02
+   * - clock, reset, test access port, scan
+     - ``clk``, ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 24
+     - west
+     - M4
+     - y from 133.92 to 139.03
+
+The driving cell and load at the pins, the port budgets and the clocks are those of release 2.1 at 1.0 GHz.
+The derivative is signed off at 1.0 GHz only.
+
+Figures
+-------
+
+From the derivative's sign-off in each phase and its own checks (run R22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact derivative, 1.0 GHz
+   * - ``clk`` insertion delay, the mean arrival at the registers
+     - 233.1 ps at SS, 143.8 ps at FF (release 2.1: 234 and 143 ps)
+   * - ``clk`` port registers from the mean arrival
+     - -9.7 to +16.7 ps at SS, -7.7 to +10.3 ps at FF
+   * - worst setup slack at SS, ``func`` and ``mbist``
+     - +57.4 ps, at a chunk buffer SRAM's address input
+   * - worst setup slack at SS, ``shift``
+     - +379.3 ps, on the fail bits' 500 ps crossing bound
+   * - worst hold slack, FF and SS
+     - +6.4 ps and +23.5 ps
+   * - power at the workload, SRAM estimates included
+     - 91.4 mW, of which the ten macros 75.4 mW
+   * - supply current at the workload, per rail
+     - 131 mA in either phase
+   * - even phase, largest bump current, VDD, at the workload and at 1.25 times
+     - 29.66 mA and 37.08 mA, row 1, column 1 (67.5, 67.5 um)
+   * - even phase, largest bump current, VSS, at the workload and at 1.25 times
+     - 26.34 mA and 32.93 mA, row 1, column 0 (22.5, 67.5 um)
+   * - odd phase, largest bump current, VDD, at the workload and at 1.25 times
+     - 26.76 mA and 33.45 mA, row 2, column 1 (67.5, 112.5 um)
+   * - odd phase, largest bump current, VSS, at the workload and at 1.25 times
+     - 22.38 mA and 27.98 mA, row 1, column 1 (67.5, 67.5 um)
+   * - static drop at the workload, VDD and VSS, even phase
+     - 1.90% (13.3 mV) and 1.73% (12.1 mV)
+   * - static drop at the workload, VDD and VSS, odd phase
+     - 1.94% (13.6 mV) and 1.48% (10.4 mV)
+   * - static drop at 1.25 times the workload, worst rail
+     - 2.38% (even, VDD) and 2.42% (odd, VDD), against 3%
+   * - bumps used
+     - 15: 8 VDD and 7 VSS in the even phase, 7 VDD and 8 VSS in the odd phase
+   * - scan chains
+     - eight, of 850 and 851 registers (6,806 in all), ordered by clock gate within each band
+   * - spare cells
+     - 55 groups, 935 instances (2.61% of the standard cells), none used
+   * - largest distance from a cell to a full spare group
+     - 24.33 um (30 um allowed), 14.53 um in the weighted units (20 um allowed)
+   * - SLVT share of the standard cells
+     - 0.70% (250 of 35,883, 32% allowed)
+
+``runs/r22_even_bump_current.txt`` and ``runs/r22_odd_bump_current.txt`` give every bump's current in each phase, and ``runs/r22_even_ir_vdd.png`` and its siblings the drop maps.
+In the even phase the bumps at x = 22.5 and 67.5 um carry the most, beside the west strip's SRAMs.
+The SRAM inputs' hold, timing and power rest on the same typical-only views as release 2.1's (section Estimates from the SRAM models).
+
+Checks for the chip
+-------------------
+
+A chip that places the derivative must:
+
+* place each copy with its lower-left corner 22.5 um below and left of a bump of the chip's array, copies 225 um apart alternating the phase, and join each bump to its own rail's straps in that copy's phase;
+* budget its own drop above the landings with the bump currents of each phase, whose largest bumps differ;
+* balance its clock tree against the derivative's ``clk`` insertion delay, which is not release 2.1's;
+* route its neighbours to the derivative's pins, which are not at release 2.1's places, and take its timing views, LEF and GDS, not release 2.1's;
+* read the scan chains from ``bafa_rld_compact_scan_chains.txt``, since the derivative's chains follow its own placement and clock gates;
+* take the estimates of section Estimates from the SRAM models as for release 2.1.
 
 Estimates from the SRAM models
 ==============================

@@ -1527,31 +1527,78 @@ We sign off the derivative in each phase (design review H-2).
 The feed points stand every 4 um along each strap of the bump's rail under its landing.
 ``make compact-bumps`` writes them from the grid into ``signoff/bafa_rld_compact.bumps-even.toml`` and ``signoff/bafa_rld_compact.bumps-odd.toml``, and ``make compact-bumps-check`` fails when either committed file differs from the grid.
 
-**M5 to M7 straps (to be completed).**
-Trial 1 kept release 2.1's straps, 0.12 um on M5, 0.288 um on M6 and 0.544 um on M7, each at a 10.8 um pitch.
-The straps over the channel are to be planned again from the drop of both phases and the congestion map, because the crossbar needs those tracks.
+M5 to M7 straps
+~~~~~~~~~~~~~~~
 
-.. list-table:: Static drop of trial 1 at the workload's power (run R21)
+The M5 to M7 straps carry each cell row's current from the M8 and M9 straps down to the M1 and M2 rails, and over the channel they take tracks from the crossbar.
+They were planned for the derivative from its own congestion map and drop, with trial 1 on release 2.1's values as the starting point: 0.12 um on M5, 0.288 um on M6 and 0.544 um on M7, one strap of each rail every 10.8 um on each layer.
+Per 10.8 um the two straps cover 2.2% of M5's width, 5.3% of M6's and 10.1% of M7's.
+
+The congestion map of the trial global route (run R21, ``make compact-congestion-map``, demand over raw tracks with the straps not taken off) reads, over the channel:
+
+.. list-table:: Channel demand by layer, trial global route (run R21)
    :header-rows: 1
 
-   * - Figure
-     - Odd phase
-     - Even phase
-   * - power
-     - 91.5 mW
-     - (to be completed)
-   * - worst drop on VDD
-     - 12.41 mV (1.77%)
-     - (to be completed)
-   * - worst drop on VSS
-     - 10.38 mV (1.48%)
-     - (to be completed)
-   * - limit
-     - 16.8 mV (2.4%)
-     - 16.8 mV (2.4%)
+   * - Layer
+     - 99th percentile
+     - Maximum
+     - Gcells over 1.0, of 42,585
+   * - M2, M3
+     - 1.00, 1.00
+     - 1.47, 1.40
+     - 259, 308
+   * - M4
+     - 0.92
+     - 1.25
+     - 38
+   * - M5
+     - 0.92
+     - 1.17
+     - 42
+   * - M6
+     - 0.78
+     - 1.22
+     - 11
+   * - M7
+     - 0.89
+     - 1.12
+     - 11
 
-In the odd phase the worst drop lies on the M1 rails at (30.0, 122.6) um, in the west strip beside the selection FIFO's odd-entry macro.
-Over the channel the worst drop of each 20 um column is 6 to 10.4 mV.
+The layers that bind are M2 and M3, along the chunk columns' edges where the SRAM pins escape, and those carry no core straps.
+On M5 to M7 the busiest gcells lie in the same strips, and fewer straps there would free at most the share above, on layers that are not the limit.
+The router spread the demand without overflow and detailed routing closed with no violation (runs R21 and R22).
+
+The drop at the workload (run R22, ``make compact-ir-maps``), by region:
+
+.. list-table:: Static drop of the final layout at 91.4 mW (run R22)
+   :header-rows: 1
+
+   * - Rail and phase
+     - Worst on the die
+     - Worst over the channel
+     - Worst in the west strip
+   * - VDD, even
+     - 13.32 mV (1.90%), ``clkbuf_2_0__f_clk`` at (87.5, 98.8) um
+     - 13.32 mV
+     - 12.38 mV
+   * - VSS, even
+     - 12.08 mV (1.73%), the selection FIFO's odd-entry macro at (40.8, 122.7) um
+     - 8.51 mV
+     - 12.08 mV
+   * - VDD, odd
+     - 13.58 mV (1.94%), ``clkbuf_leaf_0_clk`` at (29.7, 92.3) um
+     - 13.26 mV
+     - 13.58 mV
+   * - VSS, odd
+     - 10.37 mV (1.48%), the same macro
+     - 8.14 mV
+     - 10.37 mV
+
+The limit is 16.8 mV (2.4%) per rail, and at 1.25 times the workload the worst reads 2.42% against 3%.
+The channel's worst VDD point is a clock buffer of the tree's second level at the channel's west edge, beside the west chunk column: the die's worst VDD point in the even phase, and 0.32 mV under it in the odd phase.
+Thinner or fewer straps over the channel would raise that point toward the limit and free tracks only on layers that do not bind, and wider ones would take tracks from M5 and M7, whose demand reaches 0.9 in the same strips.
+The derivative therefore keeps these widths and pitches over the channel, as the plan's result rather than as a copy: the drop leaves 3.2 mV of the limit at the channel's worst point, and the congestion map leaves M5 to M7 below the layers that bind.
+The west strip's worst points, a leaf clock buffer and a selection FIFO macro, are fed by the macro grid's 2.7 um straps (section Power grid and bumps), which the derivative keeps.
 
 Scan order by clock gate
 ------------------------
@@ -1580,6 +1627,55 @@ Trial 1 added 5,208 hold cells, 4,519 of them behind the clock tree, 666 after g
 Of those behind the tree, 1,993 drive scan inputs, 500 register data inputs, 366 SRAM inputs and 688 other gate inputs.
 ``flow/scan_stitch.tcl`` orders by clock gate where the layout's settings set ``scan_order_by_clock_gate``, which is 1 for the derivative and 0 for release 2.1, whose layout must not change.
 
+SRAM clocks and hold cells by class
+-----------------------------------
+
+With the chains ordered by clock gate (trial 2 of run R21), the SRAM inputs took two thirds of the hold cells behind the tree: 1,859 of 2,831.
+Their cause is the macros' view, which asks 50 ps of hold at every input, to which the flow adds the 20 ps SRAM margin and the 8 ps of hold uncertainty.
+The SRAM inputs are also where setup is tightest: trial 2's worst setup at SS was +73.8 ps, at a chunk buffer's address input, while the SRAM outputs keep over 200 ps.
+The derivative therefore clocks each SRAM one buffer earlier: ``flow/cts.tcl`` hangs the macro's clock buffer one level above its nearest register leaf buffer in the same branch (``sram_clock_level`` 2 in the derivative's settings, 1 in release 2.1's), never above the net that fed the macro.
+That moves about 16 ps from the SRAM inputs' setup to their hold.
+
+.. list-table:: Hold cells by stage and endpoint class (``make compact-hold-cells``, run R21)
+   :header-rows: 1
+
+   * - Stage and class
+     - Trial 1
+     - Trial 2
+     - Final (trial 3)
+   * - behind the tree, scan inputs
+     - 1,987
+     - 249
+     - 244
+   * - behind the tree, SRAM inputs
+     - 1,797
+     - 1,859
+     - 1,151
+   * - behind the tree, register data
+     - 704
+     - 663
+     - 688
+   * - behind the tree, all
+     - 4,519
+     - 2,831
+     - 2,183
+   * - after global routing
+     - 666
+     - 359
+     - 584, of which 517 at SRAM inputs
+   * - ECO round
+     - 23
+     - 21
+     - 36
+   * - total
+     - 5,208
+     - 3,211
+     - 2,803
+
+The final layout's setup at SS is +57.4 ps, still at a chunk buffer's address input (``u_chunk_buffer.g_buffer[1].g_half[1].u_sram.u_macro/addr_in[5]``), so a second level would spend setup at the same pins for the same gain.
+The SRAM inputs stay the largest class, with 1,700 of the 2,803 cells, and the rest of their cost is the macro's own hold time.
+Release 2.1 added 6,100 hold cells (run R20).
+
 Hold margins of the derivative
 ------------------------------
 
@@ -1587,30 +1683,48 @@ The stage margins are derived again for the derivative (section Hold repair), be
 ``make compact-hold-margins`` matches each stage's hold census with the sign-off's extraction after routing (``route.spef``) at FF, over the endpoints under 60 ps of hold slack other than the SRAM inputs, which keep their own 20 ps.
 The tree stage's loss is counted with the slack that the global route's repair added taken back out, so that it measures the estimate alone.
 
-.. list-table:: Hold margins by stage
+.. list-table:: Hold margins by stage (run R21)
    :header-rows: 1
 
    * - Stage
-     - Loss at the 1st percentile (run R21)
+     - Loss at the 1st percentile, trial 1
+     - Loss at the 1st percentile, trial 3
      - Margin, release 2.1
      - Margin, compact derivative
    * - clock tree
      - 11.3 ps
+     - 16.4 ps
      - 9 ps
      - 11.5 ps
    * - global route
      - 5.6 ps
+     - 6.5 ps
      - 8 ps
      - 6.0 ps
    * - ECO round
      - none, the round reads the extraction itself
+     - none
      - 7 ps
      - 7 ps
 
+Trial 4 of run R21 took trial 3's losses as margins, 16.5 ps behind the tree and 7 ps after global routing.
+Behind the tree it then put a hold cell on nearly every shift link (2,441 at scan inputs against 244); the layout closed with 5,260 hold cells and 10 ps less setup, and the ECO round still added 33.
+At trial 1's margins the ECO round mends what the estimates miss with 36 cells, and every margin's purpose is to leave that round little to do, so the derivative keeps 11.5, 6 and 7 ps.
 The ECO round keeps its 7 ps as headroom, as in release 2.1.
 On release 2.1's layout (run R20) the same measure gives 15.1 ps behind the tree and 6.1 ps after global routing.
 The 10.8 ps quoted in section Hold repair counts every endpoint, not only those under 60 ps.
 Release 2.1 keeps its released margins all the same, because its layout must not change.
+``make compact-hold-correlation`` holds the derivative's flow within 1 ps of its even-phase sign-off on the worst endpoints, as for release 2.1.
+
+Cell flavours of the derivative
+-------------------------------
+
+Both layouts take the same synthesized netlist, whose flavours synthesis chose at 833 ps: LVT as the base, SLVT where timing asks, RVT only in the spare cells (section Cell flavours).
+The derivative's repairs run at 1,000 ps and take SLVT only where its own paths need it.
+Its reports show SLVT on 4.0% of the cells after placement (layout check) and on 0.70% of the standard cells at the end, 250 of 35,883 (``make compact-figures``, run R22), against the 32% allowed.
+Its tightest paths are the SRAM address and data inputs at +57.4 ps, set by the wire to the macro columns and the macro's setup rather than by cell flavours, and every other class keeps more.
+An RVT base would lower leakage, which is a small part of the workload's power at TT, but would need a netlist of its own, and both layouts are built from one.
+The derivative therefore keeps the plan: LVT base, SLVT by timing, RVT barred outside the spare cells.
 
 Build and sign-off
 ------------------
@@ -1627,4 +1741,5 @@ Release 2.1's settings are frozen, and ``make release-layout-check`` holds its f
 The derivative's limits fix its die by the goals ``die_area_um2`` and ``die_aspect`` (design review H-3).
 Its layout check (``make compact-check``) holds the band of 56 +- 1%, and its self-test must fail a floorplan cut by 30 rows.
 In CI the derivative is built through the spare cells, and its layout check and its early sign-off in the even phase run on that placement.
+A CI run of commit ``828c639`` on a clean checkout took 1,081 s in all, 288 s of them for the derivative's step, with two full sign-offs of the derivative running beside it on the same machine, so CI stays within about 20 minutes with the derivative's placement in it.
 The hand-off views of the derivative carry its own pin table, because the chip places it on its own footprint.
