@@ -652,6 +652,8 @@ From the derivative's sign-off in each phase and its own checks (run R22).
    * - SLVT share of the standard cells
      - 0.70% (250 of 35,883, 32% allowed)
 
+The derivative's timing views lie from 0.8 ps below full timing of the routed block to 0.1 ps above it at the sample ports of every interface, in every mode at SS and FF (``build/compact/handoff/timing_check.txt``, run R22); the one slack above, ``scan_out[0]``'s setup in the shift view at SS, has 4.7 ns to spare.
+
 ``runs/r22_even_bump_current.txt`` and ``runs/r22_odd_bump_current.txt`` give every bump's current in each phase, and ``runs/r22_even_ir_vdd.png`` and its siblings the drop maps.
 In the even phase the bumps at x = 22.5 and 67.5 um carry the most, beside the west strip's SRAMs.
 The SRAM inputs' hold, timing and power rest on the same typical-only views as release 2.1's (section Estimates from the SRAM models).

@@ -242,6 +242,18 @@ Area is that of cells, taps and macros, with the utilization of the core where i
      - 0
      - 0
      - 18,398 (59.5%)
+   * - R22 release 3.0
+     - ``45e3349``
+     - record run of the compact derivative in both bump phases with ``--record``, then the release
+       run on a clean checkout: both layouts' GDS, full sign-off of release 2.1 at both grades and of
+       the derivative in both phases (PASS at all four, lock and record applied, no pending item), own
+       checks and self-tests of both layouts, hand-off views of both
+     - +57.4 at 1,000 ps (derivative)
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 18,398 (59.5%)
 
 Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
 R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``, R06 ``r06_hold_baseline.rst``,
@@ -255,4 +267,7 @@ R10 ``r10_release.rst`` with ``r10_worst_paths.txt`` and ``r10_bump_current.txt`
 ``r19_bump_current.txt``, ``r19_1g0_bump_current.txt`` and the drop maps, R20 ``r20_release.rst`` with
 ``r20_worst_paths.txt``, ``r20_hold_correlation.txt``, ``r20_bump_current.txt``,
 ``r20_1g0_bump_current.txt``, the drop maps and the unit map ``layout_units.png``, R21
-``r21_compact_trials.rst`` with the congestion map ``r21_compact_congestion.png``.
+``r21_compact_trials.rst`` with the congestion map ``r21_compact_congestion.png``, R22
+``r22_release.rst`` with ``r22_compact_worst_paths.txt``, ``r22_even_bump_current.txt``,
+``r22_odd_bump_current.txt``, the drop maps of both phases (``r22_even_ir_vdd.png`` and its
+siblings) and the derivative's unit map ``r22_compact_units.png``.
