@@ -1333,6 +1333,12 @@ Only the outline shrinks, to what the tallest macro stack allows.
    * - scan order within a half band
      - by location
      - by clock gate, then by location
+   * - SRAM clock buffer
+     - sibling of the nearest register leaf buffer
+     - one level higher in that leaf's branch
+   * - hold margins, tree, global route and ECO stages
+     - 9, 8 and 7 ps
+     - 11.5, 6 and 7 ps
 
 Synthesis runs at 833 ps for both layouts from the same inputs, and each build folder gets the same netlist.
 

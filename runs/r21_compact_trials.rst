@@ -1,6 +1,6 @@
-==========================================
+===========================================
 R21 Trial layouts of the compact derivative
-==========================================
+===========================================
 
 The first layouts of the compact derivative (218.700 x 145.800 um die, 1.0 GHz), to judge its
 floorplan at placement and global route before routing, and then its hold repair, whose cells are
