@@ -1747,5 +1747,5 @@ Release 2.1's settings are frozen, and ``make release-layout-check`` holds its f
 The derivative's limits fix its die by the goals ``die_area_um2`` and ``die_aspect`` (design review H-3).
 Its layout check (``make compact-check``) holds the band of 56 +- 1%, and its self-test must fail a floorplan cut by 30 rows.
 In CI the derivative is built through the spare cells, and its layout check and its early sign-off in the even phase run on that placement.
-A CI run of commit ``828c639`` on a clean checkout took 1,081 s in all, 288 s of them for the derivative's step, with two full sign-offs of the derivative running beside it on the same machine, so CI stays within about 20 minutes with the derivative's placement in it.
+A CI run of commit ``d667de0`` on a clean checkout took 863 s in all, 218 s of them for the derivative's step, on an otherwise idle machine (1,081 s for commit ``828c639`` with two full sign-offs running beside it), so CI stays within about 20 minutes with the derivative's placement in it.
 The hand-off views of the derivative carry its own pin table, because the chip places it on its own footprint.
