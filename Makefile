@@ -33,6 +33,13 @@ IR_MAP_STEM = runs/ir
 # and the channel between the chunk columns' halos.
 LAYOUT_REGIONS := west:0,0,49.194,156.6 channel:86.764,0,198.410,156.6
 STATUS_GRADES := 1000 833
+# Bounds of the figures check on the hold cells that the flow adds and on the standard cells' power at
+# the workload (the sign-off's power less its macros'), at each grade's run: release 3.1's targets,
+# at most 3,500 cells, 3% under release 2.1's 16.49 mW at 1.0 GHz and no more than its 19.38 mW at
+# 1.2 GHz.
+HOLD_CELL_LIMIT := 3500
+CELL_POWER_LIMIT_MW_1g0 := 16.00
+CELL_POWER_LIMIT_MW_1g2 := 19.38
 else ifeq ($(LAYOUT_NAME),bafa_rld_compact)
 # The compact derivative: one layout at 1.0 GHz, signed off in both bump phases. The checks on the
 # RTL alone (BIST select, status mutants) are release 2.1's and are not run again here.
@@ -48,6 +55,10 @@ PHASE_SIGNOFF_RUN = full_$(BUMP_PHASE)
 IR_MAP_STEM = runs/$(shell echo $(RUN) | tr A-Z a-z)_ir
 LAYOUT_REGIONS := west:0,0,49.194,145.8 channel:86.764,0,181.940,145.8
 STATUS_GRADES := 1000
+# Release 3.0's figures (run R22) bound its hold cells and its standard cells' power in both phases.
+HOLD_CELL_LIMIT := 2803
+CELL_POWER_LIMIT_MW_even := 16.00
+CELL_POWER_LIMIT_MW_odd := 16.00
 else
 $(error LAYOUT_NAME must be bafa_rld or bafa_rld_compact, not $(LAYOUT_NAME))
 endif
@@ -615,7 +626,7 @@ bist-sim-selftest: $(OWN_DIR)/final.v $(BIST_SOURCES) $(SRC)tests/tap_tasks.svh 
 
 # FIGURES
 # The floorplan and the final layout are read in sessions of their own.
-FIGURES_INPUTS := $(FINAL_DIR)/floorplan.odb $(FINAL_DIR)/fill.odb $(FINAL_DIR)/bumps.csv $(FINAL_DIR)/fill.spef checks/figures.tcl checks/spare_distance.py flow/settings.tcl $(LAYOUT_SETTINGS)
+FIGURES_INPUTS := $(FINAL_DIR)/floorplan.odb $(FINAL_DIR)/fill.odb $(FINAL_DIR)/bumps.csv $(FINAL_DIR)/fill.spef checks/figures.tcl checks/spare_distance.py checks/power_classes.py checks/hold_cells.py flow/settings.tcl $(LAYOUT_SETTINGS)
 SPARE_CHECK = $(PYTHON) checks/spare_distance.py --settings flow/settings.tcl \
   --lef-dir $(FLOW_HOME)/platforms/asap7/lef --models $(KIT_CELLS)
 
@@ -630,7 +641,19 @@ figures: $(FIGURES_INPUTS)
 	done; \
 	$(SPARE_CHECK) --def $(FINAL_DIR)/fill.def > $(OWN_DIR)/spares.log 2>&1 || { status=1; tail -5 $(OWN_DIR)/spares.log; }; \
 	grep -h '^FIGURE\|^MISS' $(OWN_DIR)/spares.log | tee -a $(OWN_DIR)/figures.txt; \
+	$(foreach run,$(SIGNOFF_RUNS),\
+	  $(call power_classes,$(run),$(OWN_DIR)/power_$(run).txt) || { status=1; tail -3 $(OWN_DIR)/power_$(run).txt; }; \
+	  grep -h '^FIGURE\|^MISS' $(OWN_DIR)/power_$(run).txt | tee -a $(OWN_DIR)/figures.txt;) \
 	exit $$status
+
+# POWER BY CLASS
+# The standard cells' power at the workload by class of cell, from each sign-off run's per-instance
+# table, with the clock tree by level and master, and the hold cells that the flow added, each
+# bounded by the layout's limit. $(1) is the run, $(2) the report; further arguments are appended.
+STAGE_DEFS = $(addprefix $(FINAL_DIR)/,detail.def cts.def route.def eco.def fill.def)
+power_classes = $(PYTHON) checks/power_classes.py --def $(FINAL_DIR)/fill.def --signoff $(SIGNOFF_DIR)/$(SIGNOFF_OUT_$(1)) \
+  --name $(1) --tree --stage-defs $(STAGE_DEFS) --max-hold-cells $(HOLD_CELL_LIMIT) \
+  --max-cell-power-mw $(CELL_POWER_LIMIT_MW_$(1)) $(3) > $(2) 2>&1
 
 # The spare check loses the group whose absence takes a cell furthest past its bound, and in
 # another copy a group gets a member of the wrong master.
@@ -642,8 +665,10 @@ spares-selftest: $(FINAL_DIR)/fill.odb checks/spare_distance.py flow/settings.tc
 	grep '^SPARES SELFTEST PASS the check fails without spare group' $(OWN_DIR)/selftest/spares.log
 	grep '^SPARES SELFTEST PASS the check fails with spare_' $(OWN_DIR)/selftest/spares.log
 
-# The bump list loses its VSS lines.
+# The bump list loses its VSS lines. The power classes pass under wide bounds and miss both bounds
+# under their figures, and a power table without its hold cells' rows cannot be read.
 DAMAGED_BUMPS := $(OWN_DIR)/selftest/bumps_without_vss.csv
+POWER_TEST_DIR := $(OWN_DIR)/selftest/power_signoff
 
 figures-selftest: $(FIGURES_INPUTS) spares-selftest
 	@mkdir -p $(OWN_DIR)/selftest
@@ -653,6 +678,15 @@ figures-selftest: $(FIGURES_INPUTS) spares-selftest
 	! $(call own_layout_run,checks/figures.tcl,$(OWN_DIR)/selftest/figures_port.log,FIGURES_STAGE=final \
 	  DAMAGE_PORT_CLOCK='u_chunk_in.skid_keep[0]$$_DFF_P_/CLK')
 	grep '^MISS port register u_chunk_in.skid_keep\[0\]' $(OWN_DIR)/selftest/figures_port.log
+	$(call power_classes,$(firstword $(SIGNOFF_RUNS)),$(OWN_DIR)/selftest/power_intact.txt,--max-hold-cells 100000 --max-cell-power-mw 1000)
+	! $(call power_classes,$(firstword $(SIGNOFF_RUNS)),$(OWN_DIR)/selftest/power_bounds.txt,--max-hold-cells 100 --max-cell-power-mw 1.0)
+	grep '^MISS the flow added [0-9]* hold cells, over 100' $(OWN_DIR)/selftest/power_bounds.txt
+	grep '^MISS standard-cell power at $(firstword $(SIGNOFF_RUNS)) is [0-9.]* mW, over 1.000 mW' $(OWN_DIR)/selftest/power_bounds.txt
+	mkdir -p $(POWER_TEST_DIR)/power && cp $(SIGNOFF_DIR)/$(SIGNOFF_OUT_$(firstword $(SIGNOFF_RUNS)))/report.json $(POWER_TEST_DIR)/
+	awk '!/^hold/' $(SIGNOFF_DIR)/$(SIGNOFF_OUT_$(firstword $(SIGNOFF_RUNS)))/power/instances.tsv > $(POWER_TEST_DIR)/power/instances.tsv
+	! $(PYTHON) checks/power_classes.py --def $(FINAL_DIR)/fill.def --signoff $(POWER_TEST_DIR) \
+	  > $(OWN_DIR)/selftest/power_rows.txt 2>&1
+	grep '^POWER CLASSES FAIL [0-9]* instances of .* are not in the power table' $(OWN_DIR)/selftest/power_rows.txt
 
 # ECO ROUND
 # Run again on the database that it wrote, the round must find nothing to repair and change
@@ -716,7 +750,8 @@ path-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb $(if $(filter fill,$(CLASS_STAGE)),
 
 # SRAM HOLD
 # Hold slack at every SRAM input pin of the filled layout, in a session a mode and corner, with the
-# pins counted under each corner's margin for the typical-only SRAM views.
+# pins counted under each corner's margin for the typical-only SRAM views, and at SS each macro's
+# worst input setup slack by class.
 SRAM_HOLD_MODES := func mbist
 SRAM_HOLD_MARGINS := SS:45 FF:20
 SRAM_HOLD_INPUTS := $(FINAL_DIR)/fill.odb $(FINAL_DIR)/fill.spef checks/sram_hold.tcl
