@@ -84,6 +84,26 @@ def endpoint_class(name, loads, masters):
     return "mixed " + "/".join(sorted(kinds)) if kinds else "unresolved"
 
 
+def sram_macros(name, loads, masters):
+    """The SRAMs whose inputs a hold cell delays, followed forward as endpoint_class follows them."""
+    macros = set()
+    seen = set()
+    front = list(loads.get(name, []))
+    for _ in range(TRACE_DEPTH):
+        following = []
+        for inst, pin in front:
+            kind = endpoint_kind(inst, pin, masters)
+            if kind.startswith("SRAM"):
+                macros.add(inst)
+            elif kind == "gate input" and inst not in seen:
+                seen.add(inst)
+                following += loads.get(inst, [])
+        front = following
+        if not front:
+            break
+    return macros
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow-dir", required=True)
@@ -118,6 +138,9 @@ def main():
                 print(f"  drives {kind} {count}")
             for kind, count in classes.most_common():
                 print(f"  delays {kind} {count}")
+            macros = Counter(macro for name in added for macro in sram_macros(name, loads, masters))
+            for macro, count in sorted(macros.items()):
+                print(f"  delays SRAM {macro} {count}")
         previous = masters
     standing = [name for name in previous if HOLD_CELL.match(name)]
     print(f"total added: {total_cells} hold cells, {total_area:.2f} um2")

@@ -149,6 +149,10 @@ proc group_line {label key} {
 
 # REPORT
 set macros [lsort -unique [dict values $pin_macro]]
+set pin_macro_classes {}
+dict for {name macro} $pin_macro {
+  dict set pin_macro_classes [list $macro [dict get $pin_class $name]] 1
+}
 set heading [format "%-64s %5s %9s %7s   %s" "" pins "worst ps" "< [format %g $margin] ps" "worst pin <- startpoint"]
 set out [open $report_file w]
 puts $out "SRAM input hold, mode $mode, corner $corner, $::env(FLOW_DIR)/fill.odb with fill.spef"
@@ -174,6 +178,40 @@ foreach macro $macros {
   foreach class $class_order {
     if {[dict exists $groups [list $macro $class]]} {
       puts $out [group_line "$macro $class" [list $macro $class]]
+    }
+  }
+}
+
+# SETUP BY MACRO
+# At SS the report also gives each macro's worst input setup slack by class, the figure that a
+# change of the macro's clock level trades against its hold.
+if {$corner eq "SS"} {
+  set setup_ends [find_timing_paths -to $pins -path_delay max -group_path_count [expr {2 * [llength $pins]}] \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set setup {}
+  foreach path_end $setup_ends {
+    set name [get_full_name [$path_end pin]]
+    if {![dict exists $pin_class $name] || [$path_end check_role] ne "setup"} {
+      continue
+    }
+    set key [list [dict get $pin_macro $name] [dict get $pin_class $name]]
+    set value [expr {[$path_end slack] * 1e12}]
+    if {![dict exists $setup $key] || $value < [lindex [dict get $setup $key] 0]} {
+      dict set setup $key [list $value $name [get_full_name [$path_end startpoint]]]
+    }
+  }
+  puts $out "\nSETUP BY MACRO"
+  puts $out [format "%-64s %9s   %s" "" "worst ps" "worst pin <- startpoint"]
+  foreach macro $macros {
+    foreach class $class_order {
+      set key [list $macro $class]
+      if {[dict exists $pin_macro_classes $key]} {
+        if {![dict exists $setup $key]} {
+          error "no setup path to the $class pins of $macro in mode $mode at $corner"
+        }
+        lassign [dict get $setup $key] value name startpoint
+        puts $out [format "%-64s %9.1f   %s <- %s" "$macro $class" $value [lindex [split $name /] end] $startpoint]
+      }
     }
   }
 }
