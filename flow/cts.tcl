@@ -38,7 +38,20 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -app
 # macro before, so no gated leaf is taken. Hung on the leaf net itself, a macro in the east column
 # drew 80 um of leaf wire and a 260 ps edge. A layout may hang the buffer a level or more higher in
 # that leaf's branch (sram_clock_level above 1), so that the macro is clocked one buffer early; the
-# branch never goes above the net that fed the macro.
+# branch never goes above the net that fed the macro. A layout may also give the level macro by
+# macro in sram_clock_level_by_macro, as pairs of an instance name pattern and a level; the first
+# pattern that matches decides, and a macro that none matches takes sram_clock_level.
+proc macro_clock_level {name} {
+  if {[info exists ::sram_clock_level_by_macro]} {
+    foreach {pattern level} $::sram_clock_level_by_macro {
+      if {[string match $pattern $name]} {
+        return $level
+      }
+    }
+  }
+  return $::sram_clock_level
+}
+
 proc driver_of {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
@@ -100,7 +113,8 @@ foreach {pin source} $sram_clocks {
   }
   set parent [[[driver_of $best] findITerm A] getNet]
   set above [nets_above $best]
-  for {set level 1} {$level < $sram_clock_level && [lindex $above [expr {$level + 1}]] ne ""} {incr level} {
+  set macro_level [macro_clock_level [[$pin getInst] getName]]
+  for {set level 1} {$level < $macro_level && [lindex $above [expr {$level + 1}]] ne ""} {incr level} {
     if {[lindex $above $level] eq $source} {
       break
     }
@@ -115,8 +129,8 @@ foreach {pin source} $sram_clocks {
   set buffer_x [expr {[microns $x] + ($x < $macro_x ? -$step : $step)}]
   insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$macro getName]/clk] \
     -location [list $buffer_x [microns $y]] -buffer_name sram_clock -net_name sram_clock
-  puts $report [format "%-56s from %-24s beside leaf %-24s %5.1f um away" [$macro getName] [$parent getName] \
-    [$best getName] [microns $best_distance]]
+  puts $report [format "%-56s level %d from %-24s beside leaf %-24s %5.1f um away" [$macro getName] $level \
+    [$parent getName] [$best getName] [microns $best_distance]]
 }
 close $report
 
