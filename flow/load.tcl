@@ -6,6 +6,7 @@ foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
 read_db $flow_dir/$previous_stage.odb
+source_hook opt_options
 use_flow_grade
 read_constraints constraints/func.sdc
 source [file join $platform_dir setRC.tcl]

@@ -16,6 +16,7 @@ foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner fast $lib
 }
 read_db $flow_dir/$previous_stage.odb
+source_hook opt_options
 
 # CONSTRAINTS
 # The flow times the modes together. scan_en and the BIST select are left free, unlike in the func
@@ -71,12 +72,6 @@ proc microns {value} {
 # HOOKS
 # Options and commands that only the layout tool knows stand in its own hook files, named by
 # LAYOUT_HOOKS, so that these scripts also run in plain OpenROAD.
-proc source_hook {name} {
-  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-    uplevel #0 [list source [file join $::env(LAYOUT_HOOKS) $name.tcl]]
-  }
-}
-
 # HOLD REPAIR
 # Hold is repaired after setup and on its own, with the kit's delay cells allowed: HB4xp67 gives
 # about three times the delay of BUFx2 for 1.4 times its area. They stay barred elsewhere, since

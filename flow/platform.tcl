@@ -12,6 +12,15 @@ set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set lib_dir [file join $platform_dir lib NLDM]
 set lef_dir [file join $platform_dir lef]
 
+# HOOKS
+# The layout tool's own options stand in the hook files that LAYOUT_HOOKS names; without it a hook
+# is left out.
+proc source_hook {name} {
+  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    uplevel #0 [list source [file join $::env(LAYOUT_HOOKS) $name.tcl]]
+  }
+}
+
 proc only_file {pattern} {
   set found [glob -nocomplain $pattern]
   if {[llength $found] != 1} {
