@@ -23,13 +23,12 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
-# clk and tck are built with buffers alone, so that every leaf keeps the polarity of its root.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# clk and tck are built with buffers alone, so that every leaf keeps the polarity of its root. The
+# buffers and the slew aim are the layout's (clock_tree_buffers, clock_slew_limit).
 set clock_skew_limit 30      ;# ps, inside the 50 ps that port registers may stand off the mean
-set clock_slew_limit 45      ;# ps at SS, for 60 ps at TT
 set tree_options {}
 source_hook cts_options
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -apply_ndr root_only \
+clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf BUFx16f_ASAP7_75t_L -apply_ndr root_only \
   {*}$tree_options
 
 # SRAMS ON THE REGISTER TREE
@@ -39,9 +38,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -app
 # drew 80 um of leaf wire and a 260 ps edge. A layout may hang the buffer a level or more higher in
 # that leaf's branch (sram_clock_level above 1), so that the macro is clocked one buffer early; the
 # branch never goes above the net that fed the macro. A layout may also give the level macro by
-# macro in sram_clock_level_by_macro, as pairs of an instance name pattern and a level; the first
-# pattern that matches decides, and a macro that none matches takes sram_clock_level.
+# macro in sram_clock_level_by_macro, as pairs of a pattern of the instance name, read without the
+# database's escapes, and a level; the first pattern that matches decides, and a macro that none
+# matches takes sram_clock_level.
 proc macro_clock_level {name} {
+  set name [string map {\\ {}} $name]
   if {[info exists ::sram_clock_level_by_macro]} {
     foreach {pattern level} $::sram_clock_level_by_macro {
       if {[string match $pattern $name]} {

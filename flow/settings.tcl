@@ -61,6 +61,12 @@ set spare_bin_fill 0.80              ;# most cell area in a bin that takes a gro
 set spare_crossbar_unit u_unpacker
 set spare_crossbar_share 0.25        ;# crossbar cell area above which a bin takes no group
 
+# CLOCK TREE
+# The register trees' buffers and the clock slew that the tree builder aims at, at SS, unless a layout
+# sets its own. 45 ps at SS reads about 32 ps at TT, against the 60 ps that the sign-off allows.
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_slew_limit 45      ;# ps at SS
+
 # LAYOUT
 # Each layout has a file of its own settings in flow/layouts, which LAYOUT_SETTINGS names: its
 # outline, pins, grid straps, placement density, hold margins and the grade that it is built at.
