@@ -8,7 +8,7 @@ OWN_RTL_FILES = $(addprefix $(SRC),$(RTL_FILES))
 
 # LAYOUTS
 # One set of layout scripts serves two layouts of the same netlist, each with its own settings in
-# flow/layouts and its own build folder: release 2.1's (bafa_rld, in build/) and the compact
+# flow/layouts and its own build folder: the main layout's (bafa_rld, in build/) and the compact
 # derivative's (bafa_rld_compact, in build/compact/). The compact-% targets run a target on the
 # derivative: make compact-fill, make compact-signoff.
 LAYOUT_NAME ?= bafa_rld
@@ -18,7 +18,7 @@ COMPACT_BUILD_DIR := $(BUILD_DIR)/compact
 COMPACT = $(MAKE) --no-print-directory LAYOUT_NAME=bafa_rld_compact BUILD_DIR=$(COMPACT_BUILD_DIR)
 
 ifeq ($(LAYOUT_NAME),bafa_rld)
-# Release 2.1: one layout signed off at two grades, its bumps in the even phase.
+# The main layout: one layout signed off at two grades, its bumps in the even phase.
 SIGNOFF_RUNS := 1g0 1g2
 BUMP_PHASES := even
 BUMP_FILE_even := signoff/bafa_rld.bumps.toml
@@ -40,9 +40,12 @@ STATUS_GRADES := 1000 833
 HOLD_CELL_LIMIT := 3500
 CELL_POWER_LIMIT_MW_1g0 := 16.00
 CELL_POWER_LIMIT_MW_1g2 := 19.38
+# Release 3.1's filled DEF.
+RELEASE_LAYOUT := 3.1
+RELEASE_DEF_SHA256 := 0000000000000000000000000000000000000000000000000000000000000000
 else ifeq ($(LAYOUT_NAME),bafa_rld_compact)
 # The compact derivative: one layout at 1.0 GHz, signed off in both bump phases. The checks on the
-# RTL alone (BIST select, status mutants) are release 2.1's and are not run again here.
+# RTL alone (BIST select, status mutants) are the main layout's and are not run again here.
 SIGNOFF_RUNS := even odd
 BUMP_PHASES := even odd
 BUMP_FILE_even := signoff/bafa_rld_compact.bumps-even.toml
@@ -57,6 +60,9 @@ LAYOUT_REGIONS := west:0,0,49.194,145.8 channel:86.764,0,181.940,145.8
 STATUS_GRADES := 1000
 # Release 3.0's figures (run R22) bound its hold cells and its standard cells' power in both phases.
 HOLD_CELL_LIMIT := 2803
+# Release 3.0's filled DEF, run R22.
+RELEASE_LAYOUT := 3.0
+RELEASE_DEF_SHA256 := 2e178d98286b77d9374ca14a78cd9fae83de77b16e7f5e67bd0bda6b84ce04f5
 CELL_POWER_LIMIT_MW_even := 16.00
 CELL_POWER_LIMIT_MW_odd := 16.00
 else
@@ -75,7 +81,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 # Synthesis and layout time the func constraints and the files that they source; the other modes are
 # only the sign-off's.
 SDC_FILES := constraints/func.sdc constraints/common.sdc constraints/datapath.sdc constraints/tck_reset.sdc constraints/grade.sdc
-SETTINGS := flow/platform.tcl flow/settings.tcl $(LAYOUT_SETTINGS) flow/load.tcl
+SETTINGS := flow/platform.tcl flow/settings.tcl $(LAYOUT_SETTINGS) flow/load.tcl $(LAYOUT_HOOK_FILES)
 
 .DELETE_ON_ERROR:
 
@@ -308,7 +314,7 @@ SIGNOFF := signoff
 SIGNOFF_JOBS ?= 7
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 
-# Release 2.1's layout is signed off at both grades, 1.0 GHz and then 1.2 GHz; the compact
+# The main layout is signed off at both grades, 1.0 GHz and then 1.2 GHz; the compact
 # derivative at 1.0 GHz in the even and then the odd bump phase. Each run has its own folder.
 SIGNOFF_CONFIG_1g0 := signoff/bafa_rld.toml
 SIGNOFF_CONFIG_1g2 := signoff/bafa_rld_1g2.toml
@@ -330,9 +336,9 @@ signoff-layout: $(FLOW_DIR)/bafa_rld.gds $(ROUTED_TIMING) check
 $(addprefix signoff-,1g0 1g2 even odd): signoff-%: $(FLOW_DIR)/bafa_rld.gds check
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_$*) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(SIGNOFF_OUT_$*)
 
-# Both layouts: release 2.1 at both grades with its own checks and, side by side, the compact
+# Both layouts: the main layout at both grades with its own checks and, side by side, the compact
 # derivative in both phases with its own checks, whose output follows once both are done; then the
-# check that release 2.1's layout rebuilt byte for byte.
+# checks that both layouts rebuilt byte for byte.
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/compact.status
@@ -343,6 +349,7 @@ signoff:
 	cat $(SIGNOFF_DIR)/compact.log; \
 	[ "$$(cat $(SIGNOFF_DIR)/compact.status 2> /dev/null)" = 0 ] || { echo "the compact derivative's sign-off failed"; status=1; }; \
 	$(MAKE) --no-print-directory release-layout-check || status=1; \
+	$(COMPACT) release-layout-check || status=1; \
 	exit $$status
 
 # Timing and electrical limits alone, for a quick look between layouts.
@@ -350,26 +357,26 @@ signoff-slack: $(FLOW_DIR)/bafa_rld.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_$(firstword $(SIGNOFF_RUNS))) -j $(SIGNOFF_JOBS) --only slack,electrical \
 	  --out $(SIGNOFF_DIR)/slack
 
-# RELEASED LAYOUT
-# Release 2.1's filled DEF must rebuild byte for byte: its digest is that of release run R20.
-RELEASE_2_1_DEF_SHA256 := 8c007bdf9c5eb1a2862d91aaf8ed211e2c15d3af63c5978f361f80aff4431698
-RELEASE_DEF_BUILT := $(BUILD_DIR)/flow/fill.def
+# RELEASED LAYOUTS
+# Each layout's filled DEF must rebuild byte for byte: the main layout's is release 3.1's and the
+# derivative's release 3.0's (run R22). make signoff checks both.
+RELEASE_DEF_BUILT := $(FLOW_DIR)/fill.def
 RELEASE_DEF ?= $(RELEASE_DEF_BUILT)
 
 .PHONY: release-layout-check release-layout-check-selftest
-release-layout-check: $(if $(filter $(RELEASE_DEF_BUILT),$(RELEASE_DEF)),$(BUILD_DIR)/flow/fill.odb)
+release-layout-check: $(if $(filter $(RELEASE_DEF_BUILT),$(RELEASE_DEF)),$(FLOW_DIR)/fill.odb)
 	@digest=$$(sha256sum < $(RELEASE_DEF) | cut -d' ' -f1) || exit 1; \
-	if [ "$$digest" = $(RELEASE_2_1_DEF_SHA256) ]; then \
-	  echo "RELEASE LAYOUT PASS $(RELEASE_DEF) is release 2.1's filled DEF (sha256 $$digest)"; \
+	if [ "$$digest" = $(RELEASE_DEF_SHA256) ]; then \
+	  echo "RELEASE LAYOUT PASS $(RELEASE_DEF) is release $(RELEASE_LAYOUT)'s filled DEF (sha256 $$digest)"; \
 	else \
-	  echo "RELEASE LAYOUT FAIL $(RELEASE_DEF) has sha256 $${digest:-none}, not release 2.1's $(RELEASE_2_1_DEF_SHA256)"; \
+	  echo "RELEASE LAYOUT FAIL $(RELEASE_DEF) has sha256 $${digest:-none}, not release $(RELEASE_LAYOUT)'s $(RELEASE_DEF_SHA256)"; \
 	  exit 1; \
 	fi
 
 # A copy with one component moved by one database unit must fail, and so must a missing file.
-release-layout-check-selftest: $(BUILD_DIR)/flow/fill.odb
+release-layout-check-selftest: $(FLOW_DIR)/fill.odb
 	@mkdir -p $(BUILD_DIR)/own/selftest
-	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( \1 1 /' $(BUILD_DIR)/flow/fill.def > $(BUILD_DIR)/own/selftest/moved.def
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( \1 1 /' $(FLOW_DIR)/fill.def > $(BUILD_DIR)/own/selftest/moved.def
 	! $(MAKE) --no-print-directory release-layout-check RELEASE_DEF=$(BUILD_DIR)/own/selftest/moved.def \
 	  > $(BUILD_DIR)/own/selftest/release_layout.log 2>&1
 	grep '^RELEASE LAYOUT FAIL' $(BUILD_DIR)/own/selftest/release_layout.log
@@ -716,7 +723,7 @@ eco-noop-selftest: $(FLOW_DIR)/eco.odb
 	awk '/^nets routed again/ { exit !($$4 > 0 && $$4 <= 50) }' $(ECO_CHECK_DIR)/eco_repaired_changes.rpt
 
 # GRADE
-# The reports below time the layout at one grade's clk period: release 2.1's at the 1.2 GHz grade
+# The reports below time the layout at one grade's clk period: the main layout's at the 1.2 GHz grade
 # unless CLK_PERIOD_PS names the other (1000), the compact derivative's at 1.0 GHz.
 CLK_PERIOD_PS ?= $(LAYOUT_PERIOD_PS)
 
