@@ -63,8 +63,15 @@ if {$::env(ORDER) eq "spef_first"} {
 }
 
 # ENDPOINTS
-# The worst hold slack at each named endpoint and corner, and the register that each clock's port
-# budgets count from.
+# The worst hold slack at each named endpoint and corner, or the worst setup slack where CHECK is
+# setup, and the register that each clock's port budgets count from. FROM, where given, names the
+# path's start.
+set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "hold"}]
+if {$check ni {hold setup}} {
+  error "CHECK must be hold or setup"
+}
+set path_delay [expr {$check eq "hold" ? "min" : "max"}]
+set from_args [expr {[info exists ::env(FROM)] && $::env(FROM) ne "" ? [list -from [get_ports $::env(FROM)]] : {}}]
 set out [open $::env(REPORT) w]
 foreach name [lsort [array names ::clock_arrival::chosen]] {
   puts $out "reference [lindex [split $name ,] 0] [lindex [split $name ,] 1]"
@@ -72,11 +79,18 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
 foreach corner $timed {
   set corner_args [expr {$corners eq "both" ? [list -corner $corner] : {}}]
   foreach endpoint $::env(ENDPOINTS) {
-    set path [lindex [sta::find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1 {*}$corner_args] 0]
+    set path [lindex [sta::find_timing_paths -path_delay $path_delay {*}$from_args -to [get_pins $endpoint] \
+      -group_path_count 1 {*}$corner_args] 0]
     if {$path eq ""} {
-      error "no hold path to $endpoint"
+      error "no $check path to $endpoint"
     }
-    puts $out [format "hold %-4s %-56s %8.2f ps" $corner $endpoint [expr {[$path slack] * 1e12}]]
+    puts $out [format "%s %-4s %-56s %8.2f ps" $check $corner $endpoint [expr {[$path slack] * 1e12}]]
+    if {[info exists ::env(DETAIL)] && $::env(DETAIL)} {
+      close $out
+      report_checks -path_delay $path_delay {*}$from_args -to [get_pins $endpoint] {*}$corner_args \
+        -fields {slew cap input_pins} -digits 2 >> $::env(REPORT)
+      set out [open $::env(REPORT) a]
+    }
   }
 }
 close $out
