@@ -1,6 +1,8 @@
-# RELEASE 2.1 LAYOUT
-# Signed off as bafa_rld at 1.0 GHz and bafa_rld_1g2 at 1.2 GHz. These settings rebuild release 2.1's
-# layout exactly; a change here moves a released layout.
+# RELEASE 3.1 LAYOUT
+# Signed off as bafa_rld at 1.0 GHz and bafa_rld_1g2 at 1.2 GHz, a drop-in replacement of releases
+# 1.2 to 2.1: release 2.1's outline, pins, bumps and straps, laid out again to spend fewer hold cells
+# and less standard-cell power (run R23). These settings rebuild release 3.1's layout exactly; a
+# change here moves a released layout. Release 2.1's layout is built from its own commit.
 set layout_name bafa_rld
 
 # OUTLINE
@@ -27,12 +29,22 @@ set grid_straps {
 set bump_phases {even}
 
 # SCAN
-# Chains by location alone, as released.
-set scan_order_by_clock_gate 0
+# Within each half band the chains take the flops of one clock gate after another, as in the compact
+# derivative, since shift links between gates took most of the scan inputs' hold cells (release 2.1
+# ordered by location alone).
+set scan_order_by_clock_gate 1
 
 # CLOCK TREE
-# Each SRAM's clock buffer is a sibling of its nearest register leaf buffer.
-set sram_clock_level 1
+# Each SRAM's clock buffer hangs above its nearest register leaf buffer in the same branch, so that
+# the macro's 50 ps library hold time at its inputs is met with fewer hold cells: the run index pages
+# and the selection FIFOs two levels above, the chunk buffers three. Each level moves about 16 ps at
+# SS from the macro's input setup to its hold. The levels are each macro's choice from its input
+# setup at SS and its hold at FF in run R23 (doc/plan.rst, section Recovery of the main layout).
+set sram_clock_level 3
+set sram_clock_level_by_macro {{u_chunk_buffer.*} 4}
+# The tree aims at 55 ps of clock slew at SS (about 40 ps at TT, against the sign-off's 60 ps), which
+# built a lighter tree than 45 ps; 60 ps left the routed tree too uneven (run R23).
+set clock_slew_limit 55      ;# ps at SS
 
 # PLACEMENT
 set place_density 0.62
@@ -42,10 +54,10 @@ set place_density 0.62
 set flow_clk_period_ps 833
 
 # HOLD MARGINS
-# Each covers the loss of hold slack at FF between that stage's estimate and extraction for 99% of
-# endpoints. The ECO round reads the sign-off's own extraction, and its margin covers the register
-# that the port budgets count from, which two loaded corners choose apart from the sign-off's one, and
-# the estimated wires of the cells that the round adds.
-set hold_margin_placement 9.0     ;# ps
-set hold_margin_global_route 8.0  ;# ps
+# The compact derivative's margins, kept by trial (run R23). Measured against the sign-off's
+# extraction at FF over the endpoints within 60 ps of hold other than SRAM inputs, the tree stage
+# loses about 13 ps and global routing about 10 ps at the 1st percentile, and the ECO round, which
+# reads the extraction itself, mends the rest with a few cells.
+set hold_margin_placement 11.5    ;# ps
+set hold_margin_global_route 6.0  ;# ps
 set hold_margin_eco 7.0           ;# ps
