@@ -18,11 +18,12 @@ HANDOFF_PERIOD_1g0 := 1000
 HANDOFF_PERIOD_1g2 := 833
 
 # LAYOUTS
-# Release 2.1 runs at both grades and keeps release 1.2's pins. The compact derivative, release 3.0,
+# The main layout, release 3.1, runs at both grades and keeps release 1.2's pins. The compact
+# derivative, release 3.0,
 # runs at 1g0 alone and has pins of its own. The selftests damage the views of one grade, and the
 # SDC selftest holds that grade's constraints to the other grade's period.
 ifeq ($(LAYOUT_NAME),bafa_rld)
-HANDOFF_RELEASE := 2.1
+HANDOFF_RELEASE := 3.1
 HANDOFF_GRADES := 1g0 1g2
 HANDOFF_GOAL_PREFIX :=
 HANDOFF_COMPARE_GOAL := handoff-lef-compare
@@ -75,7 +76,7 @@ handoff-selftest: handoff-lef-selftest $(HANDOFF_COMPARE_GOAL)-selftest handoff-
   handoff-chains-selftest handoff-sdc-selftest
 
 # BOTH LAYOUTS
-# Release 2.1's views come first, then the compact derivative's in its own build folder, with the
+# The main layout's views come first, then the compact derivative's in its own build folder, with the
 # same target.
 ifeq ($(LAYOUT_NAME),bafa_rld)
 handoff handoff-selftest:
@@ -137,7 +138,7 @@ handoff_lef_check = rm -f $(2)/lef_dump.txt; \
   --def $(FINAL_DIR)/fill.def --settings flow/settings.tcl --bumps $(4) --report $(3)
 
 # BUMP PHASES
-# Every phase's feed points must land on the straps of their own rail. Release 2.1 has the even
+# Every phase's feed points must land on the straps of their own rail. The main layout has the even
 # phase alone, as bumps.csv.
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 
@@ -193,7 +194,7 @@ endif
 
 # PIN TABLE
 ifeq ($(LAYOUT_NAME),bafa_rld)
-# Releases 2.0 and 2.1 replace release 1.2 in the chip as it stands, so the LEF must give the same size,
+# Releases 2.0 to 3.1 replace release 1.2 in the chip as it stands, so the LEF must give the same size,
 # signal pins (name, direction, layer, rectangle), pin order and supply pins as the pin table of
 # 1.2's LEF. Release 1.2's supply pins are its M8 and M9 straps, and both layers are held.
 HANDOFF_PIN_TABLE := tests/fixtures/bafa_rld_1.2_pins.txt
@@ -319,7 +320,7 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc $(HANDOFF_WORK)/%/no_drive.sdc $(HANDOFF_WO
 	  --out $(HANDOFF_DIR)/$(HANDOFF_NAME)_$*.sdc --no-drive $(HANDOFF_WORK)/$*/no_drive.sdc --ports-only $(HANDOFF_WORK)/$*/ports_only.sdc
 
 # The SDC must fail when the constraints read at one grade are held to the period of the other: 1g2
-# read and held to 1g0 on release 2.1, 1g0 read and held to 1g2 on the compact derivative.
+# read and held to 1g0 on the main layout, 1g0 read and held to 1g2 on the compact derivative.
 HANDOFF_SDC_SELFTEST := $(HANDOFF_WORK)/sdc_selftest
 HANDOFF_DAMAGED_VIEW := $(HANDOFF_DAMAGED_GRADE)_func_ss
 HANDOFF_OTHER_PERIOD := $(HANDOFF_PERIOD_$(HANDOFF_OTHER_GRADE))
