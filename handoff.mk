@@ -19,9 +19,8 @@ HANDOFF_PERIOD_1g2 := 833
 
 # LAYOUTS
 # The main layout, release 3.1, runs at both grades and keeps release 1.2's pins. The compact
-# derivative, release 3.0,
-# runs at 1g0 alone and has pins of its own. The selftests damage the views of one grade, and the
-# SDC selftest holds that grade's constraints to the other grade's period.
+# derivative, release 3.0, runs at 1g0 alone and has pins of its own. The selftests damage the views
+# of one grade, and the SDC selftest holds that grade's constraints to the other grade's period.
 ifeq ($(LAYOUT_NAME),bafa_rld)
 HANDOFF_RELEASE := 3.1
 HANDOFF_GRADES := 1g0 1g2
