@@ -40,9 +40,9 @@ STATUS_GRADES := 1000 833
 HOLD_CELL_LIMIT := 3500
 CELL_POWER_LIMIT_MW_1g0 := 16.00
 CELL_POWER_LIMIT_MW_1g2 := 19.38
-# Release 3.1's filled DEF.
+# Release 3.1's filled DEF, run R23.
 RELEASE_LAYOUT := 3.1
-RELEASE_DEF_SHA256 := 0000000000000000000000000000000000000000000000000000000000000000
+RELEASE_DEF_SHA256 := d35bcec9f9f0511241f8b3f109f97e712e5c5bbb77a2ee3100433b333ca2351a
 else ifeq ($(LAYOUT_NAME),bafa_rld_compact)
 # The compact derivative: one layout at 1.0 GHz, signed off in both bump phases. The checks on the
 # RTL alone (BIST select, status mutants) are the main layout's and are not run again here.
