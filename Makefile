@@ -28,7 +28,9 @@ LAYOUT_OWN_CHECKS := scan-sim xcheck bist-sim bist-select figures eco-noop statu
 LAYOUT_PERIOD_PS := 833
 LAYOUT_SIGNOFF_RUN := full_1g2
 PHASE_SIGNOFF_RUN = $(LAYOUT_SIGNOFF_RUN)
-IR_MAP_STEM = runs/ir
+# Each run's drop maps are named by the run, as runs/r24_ir_vdd.png; release 2.1's, of run R20,
+# stand as runs/ir_vdd.png and runs/ir_vss.png.
+IR_MAP_STEM = runs/$(shell echo $(RUN) | tr A-Z a-z)_ir
 # Regions of the congestion and drop maps, in um: the west strip up to the west chunk column's halo,
 # and the channel between the chunk columns' halos.
 LAYOUT_REGIONS := west:0,0,49.194,156.6 channel:86.764,0,198.410,156.6
