@@ -142,8 +142,10 @@ set ::clock_tree_built 1
 constrain_on estimate_parasitics -placement
 repair_design
 hold_census cts_before_repair
-repair_timing -setup -setup_margin $setup_margin
+set places [cell_places]
+repair_timing -setup -setup_margin $setup_margin {*}$tree_setup_options
 repair_hold $hold_margin_placement
+keep_spare_reach $places cts
 detailed_placement
 check_placement -verbose
 

@@ -82,6 +82,7 @@ proc microns {value} {
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_options {}
 set routed_setup_options {}
+set tree_setup_options {}
 source_hook repair_options
 
 proc repair_hold {margin} {
@@ -93,6 +94,103 @@ proc repair_hold {margin} {
 # STAGE REPORT
 # Area, the slack of each side at each corner, the tree and the electrical limits, after every stage
 # from the clock tree on.
+# SPARE REACH
+# The spare groups stand before the tree, and the setup repair behind the tree and after global
+# routing may move cells along late paths or off sagging rails, further than the spread that the
+# groups allow for. Where a layout sets keep_spare_reach, a cell that such a repair took out of its
+# reach, less a margin for legalization, goes back to where it stood before the repair, if it was in
+# reach there. Distances are Manhattan, from the cell's centre to the centre of a group's cells, as
+# the spare check measures them.
+set spare_reach_margin 2.0    ;# um
+
+proc cell_places {} {
+  set places {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && ![string match spare_* [$inst getName]]} {
+      dict set places [$inst getName] [$inst getLocation]
+    }
+  }
+  return $places
+}
+
+proc spare_group_centres {} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> group]} {
+      set box [$inst getBBox]
+      set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[dict exists $boxes $group]} {
+        lassign [dict get $boxes $group] left bottom right top
+        set edges [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+          [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+      }
+      dict set boxes $group $edges
+    }
+  }
+  set centres {}
+  dict for {group edges} $boxes {
+    lassign $edges left bottom right top
+    lappend centres [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
+  }
+  return $centres
+}
+
+proc spare_distance {inst centres} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set best inf
+  foreach centre $centres {
+    lassign $centre group_x group_y
+    set best [expr {min($best, abs($x - $group_x) + abs($y - $group_y))}]
+  }
+  return [microns $best]
+}
+
+proc spare_bound {name} {
+  foreach unit $::spare_weighted_units {
+    if {[string match $unit.* $name]} {
+      return $::spare_reach_weighted
+    }
+  }
+  return $::spare_reach
+}
+
+proc keep_spare_reach {places stage} {
+  if {![info exists ::keep_spare_reach] || !$::keep_spare_reach} {
+    return
+  }
+  set centres [spare_group_centres]
+  if {[llength $centres] == 0} {
+    error "no spare group to keep the cells' reach to"
+  }
+  set report [open $::flow_dir/${stage}_spare_reach.rpt w]
+  set moved 0
+  dict for {name place} $places {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set limit [expr {[spare_bound $name] - $::spare_reach_margin}]
+    set distance [spare_distance $inst $centres]
+    if {$distance <= $limit} {
+      continue
+    }
+    set now [$inst getLocation]
+    $inst setLocation {*}$place
+    set before [spare_distance $inst $centres]
+    if {$before > $limit} {
+      $inst setLocation {*}$now
+      puts $report [format "%-48s %6.2f um from a group, %6.2f um before the repair: left" $name $distance $before]
+      continue
+    }
+    incr moved
+    puts $report [format "%-48s %6.2f um from a group, back to %6.2f um" $name $distance $before]
+  }
+  puts $report "$moved cells moved back within the spare reach"
+  close $report
+}
+
 proc stage_report {stage} {
   set report $::flow_dir/${stage}_timing.rpt
   report_design_area > $report

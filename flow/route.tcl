@@ -60,8 +60,10 @@ global_route -end_incremental -congestion_report_file $flow_dir/route_congestion
 
 estimate_parasitics -global_routing
 hold_census global_route_before_repair
+set places [cell_places]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin_global_route
+keep_spare_reach $places global_route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/route_congestion.rpt
