@@ -49,6 +49,11 @@ set clock_slew_limit 55      ;# ps at SS
 # PLACEMENT
 set place_density 0.62
 
+# SPARE REACH
+# The setup repair after global routing moved a cell of the walker 18.8 um off a sagging rail and out
+# of its spare group's 20 um reach (run R23), so a cell that a repair takes out of reach goes back.
+set keep_spare_reach 1
+
 # GRADE
 # Built for the 1.2 GHz grade, as synthesis is, and signed off at both grades.
 set flow_clk_period_ps 833
