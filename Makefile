@@ -44,7 +44,7 @@ CELL_POWER_LIMIT_MW_1g0 := 16.00
 CELL_POWER_LIMIT_MW_1g2 := 19.38
 # Release 3.1's filled DEF, run R23.
 RELEASE_LAYOUT := 3.1
-RELEASE_DEF_SHA256 := d35bcec9f9f0511241f8b3f109f97e712e5c5bbb77a2ee3100433b333ca2351a
+RELEASE_DEF_SHA256 := 2603030999065cc92582c87a24a80dfc3bdfb760ff8f69ad33b2224277c71373
 else ifeq ($(LAYOUT_NAME),bafa_rld_compact)
 # The compact derivative: one layout at 1.0 GHz, signed off in both bump phases. The checks on the
 # RTL alone (BIST select, status mutants) are the main layout's and are not run again here.

@@ -50,8 +50,8 @@ set clock_slew_limit 55      ;# ps at SS
 set place_density 0.62
 
 # SPARE REACH
-# The setup repair after global routing moved a cell of the walker 18.8 um off a sagging rail and out
-# of its spare group's 20 um reach (run R23), so a cell that a repair takes out of reach goes back.
+# The setup repair after global routing moved a cell of the walker 18.8 um, out of its spare group's
+# 20 um reach (run R23), so a cell that a repair takes out of reach goes back.
 set keep_spare_reach 1
 
 # GRADE
