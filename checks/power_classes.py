@@ -201,7 +201,7 @@ def main():
         fail(f"the table's standard cells sum to {cell_sum:.3f} mW, the sign-off's figures to {expected:.3f} mW")
 
     for key in CLASS_ORDER:
-        slug = re.sub(r"[^a-z]+", "_", key).strip("_")
+        slug = re.sub(r"[^a-z]+", "_", key.lower()).strip("_")
         print(f"FIGURE power_{slug}{suffix}_mw {totals.get(key, [0] * 5)[4]:.3f}")
     print(f"FIGURE standard_cell_power{suffix}_mw {expected:.3f}")
     standing = sum(1 for name in masters if HOLD_CELL.match(name))

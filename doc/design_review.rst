@@ -434,3 +434,45 @@ Its geometry, pins, bumps, drop, timing paths and margins were worked with numbe
      - minor
      - The figures are corrected, and those units are listed among the channel's contents.
      - unit map and density of trial run R21
+
+Recovery review
+===============
+
+The plan to lay out the main block again for release 3.1 was read against the requirements, release 2.1's figures and worst paths at 833 ps, the derivative's trials and the sign-off's power figures of release 2.1.
+Its hold cells, power, SRAM clock levels and margins were worked with numbers, and the plan and its targets were changed for every finding before the layout was begun.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - J-1
+     - The plan derived the stage margins from the new layout's own census, which reads about 15 ps behind the tree on release 2.1's layout and 16.4 ps on the derivative.
+       The derivative's trial 4 at 16.5 ps put 2,441 hold cells on scan inputs instead of 244 and lost 10 ps of setup, which at 833 ps would take the +45.8 ps address path under the flow's 40 ps margin.
+     - serious
+     - The margins are the derivative's 11.5, 6 and 7 ps, kept by trial because the ECO round mends the rest with a few cells; the losses that the new layout's census measures stand beside them.
+     - hold cells by stage and class and the measured losses in run R23 (the ECO round added 3 cells), ``make hold-correlation`` at both grades
+   * - J-2
+     - At most 3,000 hold cells was out of reach: the chunk buffers hold 79% of the SRAM inputs, and one level earlier took five of their six worst address paths under the 40 ps margin in release 2.1's figures.
+     - serious
+     - The target is at most 3,500 hold cells, with the count and cause of each class that remains.
+     - hold cells by stage and endpoint class on the release layout (run R23, 1,569 cells), the figures check's bound of 3,500
+   * - J-3
+     - 5% less standard-cell power was more than the named levers give: halving the hold cells saves about 0.5 mW, the scan flops' 6.42 mW are fixed by the netlist, and the derivative itself drew only 3.0% less.
+     - serious
+     - The target is at least 3% less, at most 16.00 mW at 1.0 GHz, and no more than release 2.1 at 1.2 GHz, with the tree's share measured on trial trees.
+     - the figures check's bounds on each grade's sign-off run, the power by class in run R23
+   * - J-4
+     - The plan said that a level higher moves 16 ps from setup to hold; at FF hold gains only about 10 ps, against the 78 ps that each SRAM input asks.
+     - moderate
+     - Each macro's level is judged on its input hold at FF and its input setup at SS, macro by macro.
+     - ``make sram-hold`` at 833 ps, with setup by macro at SS, in run R23 and the table in section Recovery of the main layout of the specification
+   * - J-5
+     - The plan put the +45.8 ps path in the walker, but it starts at the fill pointer's select; and the tightest path at 833 ps, ``s_chunk_tvalid`` into the chunk input's clock gate (+48.3 ps), is clocked 50 to 90 ps early, so a lighter tree takes its slack.
+     - minor
+     - Both sources of the address paths are named, and every tree trial is judged also on the enables of the port-driven clock gates at 833 ps.
+     - path classes at 833 ps with the clock gate enables on each trial of run R23

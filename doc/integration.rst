@@ -9,18 +9,19 @@ Ports and their rules are given in the Bafa-RLD interface specification, and the
 The die is 235.170 x 156.600 um, frozen at RTL freeze.
 We deliver it for placement in R0 only.
 
-Release 2.1 is a layout of revision 2's function, signed off at two speed grades: 1.0 GHz, the
+Release 3.1 is a layout of revision 2's function, signed off at two speed grades: 1.0 GHz, the
 specification's, and 1.2 GHz.
-It keeps release 2.0's floorplan, placement, spare cells and scan chains, and its clock tree,
-routing and hold repair were built again by the corrected flow.
-Like release 2.0, it is a drop-in replacement of release 1.2: the die, every signal pin's edge, layer and rectangle,
+It is laid out anew from release 2.1's netlist, floorplan, pins and grid, with the scan chains
+ordered by clock gate, the SRAMs clocked earlier in the tree and a lighter clock tree, so that it
+needs a quarter of release 2.1's hold cells and draws less power.
+Like releases 2.0 and 2.1, it is a drop-in replacement of release 1.2: the die, every signal pin's edge, layer and rectangle,
 the pin order, the bump array and the M8 and M9 straps are those of release 1.2, so the chip's
 floorplan, routing and bump map stay as they are.
-The chip must still check its drop and its clock balance again (section Checks for the chip).
+The chip must take its new scan chain file and check its drop and its clock balance again (section Checks for the chip).
 Every position below counts from the die's lower-left corner in that orientation, and a mirrored or rotated copy would need the bump origin and the pin edges worked out again.
 
-Release 3.0 adds the compact derivative, a second layout of the same block on a 218.700 x 145.800 um die for slots of five bump pitches.
-Section Compact derivative (release 3.0) gives what differs for it; release 2.1 stays as released.
+Release 3.0 added the compact derivative, a second layout of the same block on a 218.700 x 145.800 um die for slots of five bump pitches.
+Section Compact derivative (release 3.0) gives what differs for it, and it stays as released in 3.0.
 
 Pins
 ====
@@ -310,10 +311,12 @@ The tester must expect:
      - 851 each
      - inverted
 
-The order of the registers in each chain is that of releases 2.0 and 2.1 and is delivered with the netlist
-(``bafa_rld_scan_chains.txt``).
-Release 1.2's chains had chain 4 of 852 registers and chains 2 and 6 of 850, so its patterns do
-not apply to releases 2.0 and 2.1.
+The order of the registers in each chain is release 3.1's own and is delivered with the netlist
+(``bafa_rld_scan_chains.txt``): within each half band of the die the chain takes the flops of one
+clock gate after another, so the order differs from releases 2.0 and 2.1, while the lengths, ends
+and inversions above are theirs.
+Patterns made for releases 2.0 and 2.1 do not apply to release 3.1, and release 1.2's, whose chain 4
+had 852 registers and chains 2 and 6 had 850, do not apply either.
 The shift simulation on the final netlist of the release run (``make own-checks``, check
 ``scan-sim``) loads a pattern into every chain at 10 ns with ``scan_en`` at 1 and finds it at
 ``scan_out`` after 850 or 851 shifts, with the inversions above.

@@ -1737,7 +1737,7 @@ Build and sign-off
 
 One set of layout scripts builds both layouts, each with its own settings and build folder.
 ``make compact-TARGET`` runs any target on the derivative in ``build/compact`` (``make compact-fill``, ``make compact-check``).
-Release 2.1's settings are frozen, and ``make release-layout-check`` holds its filled DEF to the sha256 digest of release run R20.
+Release 2.1's settings were frozen until release 3.0, whose ``make release-layout-check`` held its filled DEF to the sha256 digest of release run R20; since release 3.1 the main layout's settings are release 3.1's (section Recovery of the main layout), and the check holds each layout's own filled DEF.
 
 ``make signoff`` signs off the two layouts side by side, each followed by its own checks, and then runs the release layout check.
 
@@ -1749,3 +1749,259 @@ Its layout check (``make compact-check``) holds the band of 56 +- 1%, and its se
 In CI the derivative is built through the spare cells, and its layout check and its early sign-off in the even phase run on that placement.
 A CI run of commit ``d667de0`` on a clean checkout took 863 s in all, 218 s of them for the derivative's step, on an otherwise idle machine (1,081 s for commit ``828c639`` with two full sign-offs running beside it), so CI stays within about 20 minutes with the derivative's placement in it.
 The hand-off views of the derivative carry its own pin table, because the chip places it on its own footprint.
+
+Recovery of the main layout
+===========================
+
+Release 2.1's layout closes both grades, but 6,100 of the cells that its flow added were hold cells, and the compact derivative found their two causes in the layout: shift links between flops under different clock gates, and SRAM inputs clocked from a sibling of their nearest register leaf, whose macros ask 50 ps of hold.
+Release 3.1 is a new layout of the main block that removes that cost and recovers standard-cell power, as a drop-in replacement of releases 1.2 to 2.1.
+The RTL, testbench, constraints, IDCODE, outline, pins, bumps and the straps on M8 and M9 are release 2.1's; the derivative stays as released in 3.0.
+
+.. list-table:: What release 3.1 changes (``flow/layouts/bafa_rld.tcl``)
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 3.1
+   * - scan order within each half band
+     - by location
+     - by clock gate, then by location
+   * - SRAM clock level (``sram_clock_level``: 1 is a sibling of the nearest register leaf buffer, and each step hangs the macro's clock buffer one buffer higher in that branch)
+     - 1
+     - 4 for the six chunk buffers, 3 for the run index pages and the selection FIFOs
+   * - clock slew aim of the tree builder at SS
+     - 45 ps
+     - 55 ps
+   * - hold margins of the tree, global route and ECO stages
+     - 9, 8 and 7 ps
+     - 11.5, 6 and 7 ps
+   * - chains, scan pins, spare group rules, revision ties, outline, pins, bumps, M8 and M9
+     - as released
+     - the same rules, placed again
+
+Where the power goes
+--------------------
+
+The sign-off measures power at TT on the workload test, and the layout can change only the standard cells' share: ``power_mw`` less ``macro_power_mw``, which holds the macros' Liberty power and the specification's estimates.
+``checks/power_classes.py`` splits that share by class of cell from the sign-off's per-instance table and the filled DEF: scan flops, other registers, clock gates, clock tree buffers (every buffer that drives a clock net, the SRAMs' clock buffers among them), hold cells by the class of endpoint that they delay, spare cells and the other logic.
+The table's standard cells must sum to the sign-off's figure within 0.01 mW, or the check fails.
+The figures check (``make figures``) runs it on each sign-off run of the layout and bounds the standard cells' power and the hold cells that the flow added by the layout's limits: for the main layout 16.00 mW at 1.0 GHz, 19.38 mW at 1.2 GHz and 3,500 cells.
+
+.. list-table:: Standard-cell power by class at the workload, mW: release 2.1 (release run of release 3.0, equal to run R20) and release 3.1 (run R23)
+   :header-rows: 1
+
+   * - Class
+     - Cells, 2.1
+     - 2.1 at 1.0 GHz
+     - 2.1 at 1.2 GHz
+     - Cells, 3.1
+     - 3.1 at 1.0 GHz
+     - 3.1 at 1.2 GHz
+   * - scan flops
+     - 6,806
+     - 6.417
+     - 7.581
+     - 6,806
+     - 6.437
+     - 7.605
+   * - other registers and latches
+     - 87
+     - 0.011
+     - 0.012
+     - 87
+     - 0.011
+     - 0.012
+   * - clock gates
+     - 36
+     - 0.152
+     - 0.181
+     - 36
+     - 0.173
+     - 0.206
+   * - clock tree buffers
+     - 438
+     - 2.398
+     - 2.864
+     - 374
+     - 2.210
+     - 2.638
+   * - hold cells at scan inputs
+     - 2,238
+     - 0.040
+     - 0.046
+     - 296
+     - 0.010
+     - 0.011
+   * - hold cells at register data inputs
+     - 1,107
+     - 0.200
+     - 0.241
+     - 706
+     - 0.120
+     - 0.144
+   * - hold cells at SRAM inputs
+     - 2,633
+     - 0.803
+     - 0.934
+     - 562
+     - 0.160
+     - 0.186
+   * - hold cells with endpoints of several classes
+     - 65
+     - 0.009
+     - 0.010
+     - 5
+     - 0.000
+     - 0.000
+   * - spare cells
+     - 1,054
+     - 0.000
+     - 0.000
+     - 1,071
+     - 0.000
+     - 0.000
+   * - other logic
+     - 25,594
+     - 6.461
+     - 7.509
+     - 25,490
+     - 6.614
+     - 7.687
+   * - standard cells
+     - 
+     - 16.492
+     - 19.380
+     - 
+     - 15.735
+     - 18.490
+   * - macros (Liberty 29.49 and 35.10 mW, with the estimates)
+     - 10
+     - 75.494
+     - 90.299
+     - 10
+     - 75.488
+     - 90.292
+
+The hold cells at scan inputs cost almost nothing at the workload, since scan does not shift in it; those at SRAM inputs cost most, because the write data toggle with every beat.
+Release 2.1's clock tree buffers drew 2.40 mW at 1.0 GHz, 1.91 mW of it in the 377 buffers that drive the leaf nets.
+Release 3.1 draws 4.6% less in its standard cells at 1.0 GHz (15.735 against 16.492 mW) and 4.6% less at 1.2 GHz (18.490 against 19.380 mW): 0.71 mW of the saving at 1.0 GHz is in the hold cells and 0.19 mW in the tree, while the other logic draws 0.15 mW more.
+
+Scan order, SRAM clocks and the tree
+------------------------------------
+
+The main layout orders its chains by clock gate within each half band, as the derivative does (section Scan order by clock gate), and keeps the chains' lengths, ends and balance.
+Each SRAM's clock buffer hangs higher in its leaf's branch (``sram_clock_level`` 3 and ``sram_clock_level_by_macro`` in the layout's settings, read by ``flow/cts.tcl``).
+Each step moves about 16 ps at SS from the macro's input setup to its hold; the macro's read data gains the same in setup and loses it in hold at the registers that capture it.
+A macro takes the highest level that keeps its worst input setup at SS at or above the flow's 40 ps setup margin at 833 ps, in its own report (``make sram-hold`` at 833 ps gives the hold of every input at FF and SS and the worst input setup at SS by macro and class).
+The run index pages and the selection FIFOs have over 160 ps of input setup at every level tried, and at level 3 their inputs took 9 to 85 hold cells each, so they stay there.
+The chunk buffers' address inputs are the tightest pins of the design at 833 ps: at level 3 (trial 10 of run R23) they read +59.2 ps at SS and up, and at level 4 (trials 12 and 16) +40.5 to +86.0 ps, each at or above the 40 ps margin, so all six take level 4.
+
+.. list-table:: SRAM inputs of the release 3.1 layout at 833 ps, by macro (trial 16 of run R23, the released layout)
+   :header-rows: 1
+
+   * - Macro
+     - Level
+     - Worst input setup at SS (class)
+     - Worst input hold at FF
+     - Hold cells that delay its inputs
+   * - ``u_chunk_buffer.g_buffer[0].g_half[0]``
+     - 4
+     - +73.3 ps (address)
+     - +30.6 ps
+     - 188
+   * - ``u_chunk_buffer.g_buffer[0].g_half[1]``
+     - 4
+     - +69.9 ps (data)
+     - +40.7 ps
+     - 383
+   * - ``u_chunk_buffer.g_buffer[1].g_half[0]``
+     - 4
+     - +61.9 ps (address)
+     - +41.2 ps
+     - 189
+   * - ``u_chunk_buffer.g_buffer[1].g_half[1]``
+     - 4
+     - +40.5 ps (address)
+     - +44.9 ps
+     - 251
+   * - ``u_chunk_buffer.g_buffer[2].g_half[0]``
+     - 4
+     - +56.3 ps (address)
+     - +55.7 ps
+     - 190
+   * - ``u_chunk_buffer.g_buffer[2].g_half[1]``
+     - 4
+     - +86.0 ps (address)
+     - +29.4 ps
+     - 223
+   * - ``u_run_index.g_page[0]``
+     - 3
+     - +174.6 ps (address)
+     - +32.9 ps
+     - 81
+   * - ``u_run_index.g_page[1]``
+     - 3
+     - +234.7 ps (address)
+     - +34.6 ps
+     - 84
+   * - ``u_select_in.u_fifo_even``
+     - 3
+     - +176.9 ps (address)
+     - +35.4 ps
+     - 9
+   * - ``u_select_in.u_fifo_odd``
+     - 3
+     - +219.5 ps (address)
+     - +32.6 ps
+     - 11
+
+A hold cell before a fanout to several macros counts once for each macro.
+The hold at FF is read against the macros' 50 ps, and every input keeps the flow's 20 ps SRAM margin on top of it; at SS no input is under 45 ps (worst +101.2 ps).
+
+The tree's power was read by level, buffer size and leaf net (``make figures`` prints it) on every trial whose power was measured.
+The leaf buffers draw about four fifths of it, and most of their power is the switching of their leaf nets, whose flop clock pins (0.49 fF each) the layout cannot change; their own internal power, 0.69 to 0.97 mW over the whole tree in the trials, is what a lighter tree saves.
+The release layout aims at 55 ps of clock slew at SS (about 40 ps at TT, against the 60 ps that the sign-off allows), which built 374 buffers in six levels where 45 ps built 426 in nine, and drew 2.21 mW against 2.35 mW on the same settings otherwise (trials 6 and 10 of run R23).
+An aim of 60 ps left the routed tree too uneven: 2,641 hold cells after global routing and +5.3 ps of setup (trial 13); a tree of ``BUFx4`` and ``BUFx8`` alone saved another 0.18 mW but left +17.7 ps of setup at the chunk buffers and +20.9 ps at a port-driven clock gate's enable (trial 8), so both were set aside.
+Every tree change was judged also on the enables of the port-driven clock gates at 833 ps (design review J-5): on the release layout they keep +63.3 ps (``m_val_tready`` into the skid buffer's gate) and more in the flow.
+
+Hold margins of the main layout
+-------------------------------
+
+The main layout takes the derivative's stage margins, 11.5, 6 and 7 ps, chosen by trial (design review J-1).
+``make hold-margins`` on the release layout (trial 16 of run R23) measures, over the endpoints within 60 ps of hold at FF other than SRAM inputs, a loss of 36.6 ps at the 1st percentile behind the tree, counted with the global route repair's gain taken out, and 6.2 ps after global routing; the ECO round reads the extraction itself.
+The tree stage's figure takes out each endpoint's change across the global route stage's repair, and there the setup repair sped up paths and took more than 5 ps of hold from 1,037 of these endpoints, up to 38.7 ps, which the figure counts against the tree's estimate.
+The global route stage's hold repair met them with 228 cells, and the ECO round added 3, so the margins stay.
+Trials with the derivative's trial-4 lesson in mind (a tree margin at the measured loss put a hold cell on nearly every shift link there) were not repeated on the main layout.
+
+.. list-table:: Hold cells that the flow added, by stage and endpoint class (``make hold-cells``)
+   :header-rows: 1
+
+   * - Stage and class
+     - Release 2.1 (R20)
+     - Release 3.1 (R23, trial 16)
+   * - behind the tree, scan inputs
+     - 1,867
+     - 266
+   * - behind the tree, SRAM inputs
+     - 2,402
+     - 423
+   * - behind the tree, register data
+     - 820
+     - 645
+   * - behind the tree, several classes
+     - 34
+     - 4
+   * - behind the tree, all
+     - 5,123
+     - 1,338
+   * - after global routing
+     - 954
+     - 228, of which 138 at SRAM inputs
+   * - ECO round
+     - 23
+     - 3
+   * - total
+     - 6,100
+     - 1,569
+
+The register data class that remains is mostly the chunk input's port registers (``skid_data``, ``beat_data``), whose ports have a minimum input delay of 0 against the mean clock arrival, so each bit needs 20 to 30 ps of hold behind its input buffer; the SRAM class that remains is the chunk buffers' write data, where the macros' 50 ps and the flow's 20 ps margin outlast three levels of early clock.

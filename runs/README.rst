@@ -254,6 +254,17 @@ Area is that of cells, taps and macros, with the utilization of the core where i
      - 0
      - 0
      - 18,398 (59.5%)
+   * - R23 recovered main layout, trials and development sign-off
+     - ``6e5c7b4`` (trials 1 to 16 before it)
+     - sixteen trials of the main layout to the filled layout with hold cells by stage and class,
+       setup at 833 ps by path class, the sign-off's power check on ten of them, then the full
+       sign-off of trial 16 at both grades with ``--record``
+     - +40.5 at 833 ps in the flow; +46.7 in the sign-off
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 18,297 (51.4%)
 
 Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
 R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``, R06 ``r06_hold_baseline.rst``,
@@ -270,4 +281,6 @@ R10 ``r10_release.rst`` with ``r10_worst_paths.txt`` and ``r10_bump_current.txt`
 ``r21_compact_trials.rst`` with the congestion map ``r21_compact_congestion.png``, R22
 ``r22_release.rst`` with ``r22_compact_worst_paths.txt``, ``r22_even_bump_current.txt``,
 ``r22_odd_bump_current.txt``, the drop maps of both phases (``r22_even_ir_vdd.png`` and its
-siblings) and the derivative's unit map ``r22_compact_units.png``.
+siblings) and the derivative's unit map ``r22_compact_units.png``, R23 ``r23_recovery_trials.rst``
+with the unit map ``r23_layout_units.png``, the drop maps ``r23_ir_vdd.png`` and ``r23_ir_vss.png``
+and the bump currents ``r23_bump_current.txt`` and ``r23_1g0_bump_current.txt``.

@@ -3,40 +3,40 @@ bafa_rld,bench_lanes,16
 bafa_rld,bench_packed_run_cycles,64
 bafa_rld,bench_select_latency_cycles,12
 bafa_rld,bench_walk_cycles_per_run,3
-bafa_rld,cell_area_um2,5429.33
+bafa_rld,cell_area_um2,5429.21
 bafa_rld,core_area_um2,35777.1
 bafa_rld,die_area_um2,36827.6
 bafa_rld,die_aspect,1.50172
 bafa_rld,excepted_endpoints,192
 bafa_rld,exceptions,11
-bafa_rld,hold_slack_ns,0.006933
+bafa_rld,hold_slack_ns,0.007612
 bafa_rld,max_delays_ns,1.5
 bafa_rld,packed_run_lane_cycles,1024
 bafa_rld,period_ns,1
-bafa_rld,power_mw,91.2011
-bafa_rld,setup_slack_ns,0.135612
+bafa_rld,power_mw,91.2234
+bafa_rld,setup_slack_ns,0.133828
 bafa_rld,synth_cells,27897
 bafa_rld,timed_endpoints,49184
-bafa_rld,wire_length_um,474293
+bafa_rld,wire_length_um,475279
 bafa_rld_1g2,bench_lanes,16
 bafa_rld_1g2,bench_packed_run_cycles,64
 bafa_rld_1g2,bench_select_latency_cycles,12
 bafa_rld_1g2,bench_walk_cycles_per_run,3
-bafa_rld_1g2,cell_area_um2,5429.33
+bafa_rld_1g2,cell_area_um2,5429.21
 bafa_rld_1g2,core_area_um2,35777.1
 bafa_rld_1g2,die_area_um2,36827.6
 bafa_rld_1g2,die_aspect,1.50172
 bafa_rld_1g2,excepted_endpoints,192
 bafa_rld_1g2,exceptions,11
-bafa_rld_1g2,hold_slack_ns,0.006933
+bafa_rld_1g2,hold_slack_ns,0.007612
 bafa_rld_1g2,max_delays_ns,2.249
 bafa_rld_1g2,packed_run_lane_cycles,1024
 bafa_rld_1g2,period_ns,0.833
-bafa_rld_1g2,power_mw,108.756
-bafa_rld_1g2,setup_slack_ns,0.046682
+bafa_rld_1g2,power_mw,108.782
+bafa_rld_1g2,setup_slack_ns,0.046368
 bafa_rld_1g2,synth_cells,27897
 bafa_rld_1g2,timed_endpoints,49184
-bafa_rld_1g2,wire_length_um,474293
+bafa_rld_1g2,wire_length_um,475279
 bafa_rld_compact-even,bench_lanes,16
 bafa_rld_compact-even,bench_packed_run_cycles,64
 bafa_rld_compact-even,bench_select_latency_cycles,12
