@@ -133,7 +133,7 @@ The block has two clocks, with no phase or frequency relation between them.
   Only the test access port uses it.
 
 Both trees are built inside the block.
-The SRAM clock pins hang on the register tree, so the macros share the registers' insertion delay.
+The SRAM clock pins hang on the register tree two or three buffers above the register leaves (three for the chunk buffers), so the macros are clocked those buffers' delay ahead of the registers; the chip sees only the registers' insertion delay at the ``clk`` pin.
 
 Port budgets
 ------------
@@ -400,25 +400,28 @@ We ask the chip to budget against the 21 mV limit, not against the measured drop
 Checks for the chip
 ===================
 
-Release 2.1 keeps every pin, bump and top strap of release 1.2, so the chip's floorplan, routing
+Release 3.1 keeps every pin, bump and top strap of release 1.2, so the chip's floorplan, routing
 and bump map stand.
-A chip that takes the 1.2 GHz grade must still check again:
+A chip that takes release 3.1 in place of release 2.1 must take again:
 
-* its own drop above the landings, since each rail carries about 157 mA at the workload instead of
-  130 mA, and the largest bump about 35 mA instead of 29 mA (section Figures), and
-* its clock balance against the block's ``clk`` insertion delay, which the new clock tree moved
-  (section Figures), at SS and at FF.
-  Release 2.1's is 2 to 3 ps below release 2.0's.
+* the scan chain file (``bafa_rld_scan_chains.txt``), since the order inside every chain is new
+  (section Scan);
+* the ``clk`` insertion delay, 16 ps later at SS and 10 ps later at FF than release 2.1's (section
+  Figures), at both grades, to balance its tree against it; and
+* the rail and bump currents of the grade that it runs (section Figures), which stay within a few
+  percent of release 2.1's, for its own drop above the landings.
 
-A chip that stays at 1.0 GHz draws the currents of the 1.0 GHz column, close to release 1.2's, and
-must still balance its tree against the new insertion delay.
+A chip that takes the 1.2 GHz grade must also check its own drop with each rail carrying about
+155 mA at the workload instead of 130 mA, and the largest bump about 35 mA instead of 29 mA.
 
 Figures
 =======
 
 Every measured figure that integration uses stands here, with the run that gave it, and the rest of these notes refer to this table.
-The figures of release 2.1 come from its release run R20, recorded in ``runs/``, with one layout timed at both grades.
-Release 2.0's figures are in run R19, and release 1.2's in run R15.
+The figures of release 3.1 come from the development sign-off of its filled DEF in run R23, which
+release run R24 rebuilt byte for byte and signed off again, recorded in ``runs/``, with one layout
+timed at both grades.
+Release 2.1's figures are in run R20, release 2.0's in run R19, and release 1.2's in run R15.
 
 .. list-table::
    :header-rows: 1
@@ -427,68 +430,68 @@ Release 2.0's figures are in run R19, and release 1.2's in run R15.
      - 1.0 GHz
      - 1.2 GHz
    * - ``clk`` insertion delay, the mean arrival at the registers
-     - 234 ps at SS, 175 ps at TT, 143 ps at FF (release 2.0: 237, 178 and 145 ps; release 1.2: 237, 179 and 147 ps)
+     - 250 ps at SS, 187 ps at TT, 153 ps at FF (release 2.1: 234, 175 and 143 ps)
      - the same layout and tree
    * - ``tck`` insertion delay
-     - 97 ps at SS, 73 ps at TT, 61 ps at FF
+     - 96 ps at SS, 73 ps at TT, 60 ps at FF
      - the same
    * - ``clk`` port registers from the mean arrival
-     - 10.4 ps at most (SS)
+     - 13.8 ps at most (SS)
      - the same
    * - worst setup slack at SS, ``func`` and ``mbist``
-     - +136.1 ps
-     - +48.3 ps
+     - +133.8 ps
+     - +46.4 ps
    * - worst setup slack at SS, ``shift``
-     - +380.3 ps, on the fail bits' 500 ps crossing bound
-     - +296.3 ps, on the fail bits' 416 ps crossing bound
+     - +383.5 ps, on the fail bits' 500 ps crossing bound
+     - +299.5 ps, on the fail bits' 416 ps crossing bound
    * - worst hold slack, FF and SS
-     - +7.3 ps and +20.9 ps
-     - +7.3 ps and +20.9 ps
+     - +7.6 ps and +21.3 ps
+     - +7.6 ps and +21.3 ps
    * - power at the workload, SRAM estimates included
-     - 92.0 mW, of which the ten macros 75.5 mW
-     - 109.7 mW, of which the ten macros 90.3 mW
+     - 91.2 mW, of which the ten macros 75.5 mW
+     - 108.8 mW, of which the ten macros 90.3 mW
    * - supply current at the workload, per rail
-     - 131 mA
-     - 157 mA
+     - 130 mA
+     - 155 mA
    * - largest bump current, VDD, at the workload and at 1.25 times
-     - 29.44 mA and 36.80 mA
-     - 35.18 mA and 43.97 mA, row 1, column 1 (67.5, 67.5 um)
+     - 29.31 mA and 36.63 mA, row 1, column 1 (67.5, 67.5 um)
+     - 35.02 mA and 43.78 mA, the same bump
    * - largest bump current, VSS, at the workload and at 1.25 times
-     - 26.21 mA and 32.77 mA
-     - 31.36 mA and 39.20 mA, row 1, column 0 (22.5, 67.5 um)
+     - 26.17 mA and 32.71 mA, row 1, column 0 (22.5, 67.5 um)
+     - 31.31 mA and 39.13 mA, the same bump
    * - static drop at the workload, VDD and VSS
-     - 1.81% (12.7 mV) and 1.69% (11.8 mV)
-     - 2.17% (15.2 mV) and 2.02% (14.1 mV), worst at ``sram_clock3985`` and ``u_select_in.u_fifo_odd.u_macro``
+     - 1.95% (13.6 mV) and 1.68% (11.8 mV)
+     - 2.26% (15.8 mV) and 2.01% (14.1 mV)
    * - static drop at 1.25 times the workload, VDD and VSS
-     - 2.26% and 2.11%, against 3%
-     - 2.71% and 2.52%, against 3%
+     - 2.43% and 2.11%, against 3%
+     - 2.82% and 2.52%, against 3%
    * - bumps used
      - 15 (8 VDD, 7 VSS), as in release 1.2
      - the same
    * - scan chains
-     - eight, of 850 and 851 registers (6,806 in all)
+     - eight, of 850 and 851 registers (6,806 in all), ordered by clock gate
      - the same
    * - spare cells
-     - 62 groups, 1,054 instances (2.63% of the standard cells), none used
+     - 63 groups, 1,071 instances (3.02% of the standard cells), none used
      - the same
    * - largest distance from a cell to a full spare group
-     - 23.90 um (30 um allowed), 15.07 um in the weighted units (20 um allowed)
+     - 29.97 um (30 um allowed), 15.07 um in the weighted units (20 um allowed)
      - the same
    * - SLVT share of the standard cells
-     - 6.50% (2,605 of 40,096, 32% allowed)
+     - 7.88% (2,796 of 35,471, 32% allowed)
      - the same
 
 Each bump's current is the sum of the drop analysis's segment currents that leave its feed points.
-``make ir-maps`` writes every bump's current at the 1.2 GHz workload and at 1.25 times, with its share of the rail, to ``runs/r20_bump_current.txt`` and ``.csv``, and ``make bump-current SIGNOFF_FULL=build/signoff/full`` those of the 1.0 GHz run (``runs/r20_1g0_bump_current.txt``).
+``make ir-maps RUN=R23`` writes every bump's current at the 1.2 GHz workload and at 1.25 times, with its share of the rail, to ``runs/r23_bump_current.txt`` and ``.csv``, and ``make bump-current RUN=R23_1g0 SIGNOFF_FULL=build/signoff/full`` those of the 1.0 GHz run (``runs/r23_1g0_bump_current.txt``).
 The bumps do not share the current evenly: those at x = 22.5, 67.5 and 202.5 um stand over or beside the SRAMs and carry the most.
 
 A chip that times the block flat with its own netlist can read the worst hold a few picoseconds worse than the block alone.
-The SRAM inputs have +27.5 ps of hold at FF at the least (``make sram-hold``), above the 20 ps margin for their typical-only views.
+The SRAM inputs have +29.4 ps of hold at FF at the least (``make sram-hold`` at 833 ps, run R23), above the 20 ps margin for their typical-only views.
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view of release 2.1 from a clean checkout into ``build/handoff/``,
+``make handoff`` builds every view of release 3.1 from a clean checkout into ``build/handoff/``,
 with the order of the scan chains (``bafa_rld_scan_chains.txt``).
 The timing views come for each grade: ``1g0`` at 1,000 ps and ``1g2`` at 833 ps, with ``shift`` at
 10 ns in both.
@@ -526,7 +529,7 @@ M9 supply rectangles.
 
 The Liberty views' input checks already hold the block's 5% derates, but their clock-to-output arcs do not, so the chip applies its own 5% cell derate to the block as to its other cells.
 The views leave out the exceptions that name inner pins, which are the bounds on the ``clk`` and ``tck`` crossings, so they can only be tighter than the block.
-Against full timing of the routed block, the views' slack at sample ports of every interface, at each grade, mode and corner, lies from 0.5 ps below it to equal (``build/handoff/timing_check.txt``, run R20).
+Against full timing of the routed block, the views' slack at sample ports of every interface, at each grade, mode and corner, lies from 0.5 ps below it to equal on release 2.1 (``build/handoff/timing_check.txt``, run R20); release run R24 checks release 3.1's views the same way.
 The stand-alone SDC can't give an output the credit for the clock path that its register shares with the reference register, so output slacks read 6 to 29 ps lower with it than with the constraints in ``constraints/``.
 
 The SRAMs' simulation models stay in ``tb/models/``, since the kit has none for ``fakeram7_64x256`` and ``fakeram7_128x64``.
