@@ -343,5 +343,5 @@ with ``--record``, which wrote the main layout's rows of ``runs/signoff.csv``::
 
 The standard cells' power by class at both grades is the first table of ``doc/plan.rst``, section
 Recovery of the main layout. The flow's hold against this sign-off (``checks/hold_correlation.py``
-on ``build/signoff/full_1g2``) stays within 0.68 ps on the ten worst endpoints and the ten worst port
-endpoints at FF and SS.
+on ``build/signoff/full_1g2`` and on ``build/signoff/full``) stays within 0.68 ps at both grades on
+the ten worst endpoints and the ten worst port endpoints at FF and SS.
