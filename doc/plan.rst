@@ -1747,7 +1747,7 @@ Release 2.1's settings were frozen until release 3.0, whose ``make release-layou
 The derivative's limits fix its die by the goals ``die_area_um2`` and ``die_aspect`` (design review H-3).
 Its layout check (``make compact-check``) holds the band of 56 +- 1%, and its self-test must fail a floorplan cut by 30 rows.
 In CI the derivative is built through the spare cells, and its layout check and its early sign-off in the even phase run on that placement.
-A CI run of commit ``d667de0`` on a clean checkout took 863 s in all, 218 s of them for the derivative's step, on an otherwise idle machine (1,081 s for commit ``828c639`` with two full sign-offs running beside it), so CI stays within about 20 minutes with the derivative's placement in it.
+A CI run of commit ``d667de0`` on a clean checkout took 863 s in all, 218 s of them for the derivative's step, on an otherwise idle machine (1,081 s for commit ``828c639`` with two full sign-offs running beside it), so CI stays within about 20 minutes with the derivative's placement in it; with release 3.1's settings a CI run of commit ``0ce2cc9`` took 986 s, with two full sign-offs running beside it.
 The hand-off views of the derivative carry its own pin table, because the chip places it on its own footprint.
 
 Recovery of the main layout
