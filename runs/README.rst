@@ -265,6 +265,17 @@ Area is that of cells, taps and macros, with the utilization of the core where i
      - 0
      - 0
      - 18,297 (51.4%)
+   * - R24 release 3.1
+     - ``fbfef1f``
+     - release run on a clean checkout: both layouts' GDS, full sign-off of release 3.1 at both grades
+       and of the derivative in both phases (PASS at all four, lock and record applied, no pending
+       item), own checks of both layouts, and the hand-off views of both on a second clean checkout
+     - +46.4 at 833 ps (sign-off)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 18,297 (51.4%)
 
 Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
 R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``, R06 ``r06_hold_baseline.rst``,
@@ -283,4 +294,5 @@ R10 ``r10_release.rst`` with ``r10_worst_paths.txt`` and ``r10_bump_current.txt`
 ``r22_odd_bump_current.txt``, the drop maps of both phases (``r22_even_ir_vdd.png`` and its
 siblings) and the derivative's unit map ``r22_compact_units.png``, R23 ``r23_recovery_trials.rst``
 with the unit map ``r23_layout_units.png``, the drop maps ``r23_ir_vdd.png`` and ``r23_ir_vss.png``
-and the bump currents ``r23_bump_current.txt`` and ``r23_1g0_bump_current.txt``.
+and the bump currents ``r23_bump_current.txt`` and ``r23_1g0_bump_current.txt``, R24
+``r24_release.rst``.
