@@ -135,12 +135,29 @@ Release 3.1 against release 2.1
 The figures of release 2.1 are those of the release run of release 3.0 (equal to run R20), and
 release 3.1's those of the sign-offs above and run R23.
 
+Worst paths at 833 ps
+=====================
+
+The sign-off's setup report at SS (``timing/func/SS/setup.rpt`` of ``bafa_rld_1g2``), the paths
+of clock ``clk``::
+
+    Startpoint: u_chunk_buffer.fill_ptr[0]$_SDFFE_PP0P_ | Endpoint: u_chunk_buffer.g_buffer[1].g_half[1].u_sram.u_macro | 0.0464
+    Startpoint: u_walker.width[1]$_DFF_P_ | Endpoint: u_chunk_buffer.g_buffer[2].g_half[0].u_sram.u_macro | 0.0564
+    Startpoint: u_walker.width[1]$_DFF_P_ | Endpoint: u_chunk_buffer.g_buffer[2].g_half[0].u_sram.u_macro | 0.0592
+    Startpoint: u_walker.width[1]$_DFF_P_ | Endpoint: u_chunk_buffer.g_buffer[1].g_half[0].u_sram.u_macro | 0.0620
+
+The worst path is the fill pointer's select into a chunk buffer's address (+46.4 ps), where release
+2.1's was ``s_chunk_tvalid`` into the chunk input's clock gate (+48.3 ps); the flow reads the same
+path at +40.5 ps. ``runs/r24_worst_paths.txt`` gives the flow's worst paths of ``func`` with their
+length and units (``make paths``).
+
 Not run or left open
 ====================
 
-* The drop maps, bump currents, hold cells, hold margins, path classes and SRAM hold of release 3.1
-  are run R23's, on the same filled DEF; the release run's own reports of them (its last step) are
-  listed below only as far as they had ended.
+* The drop maps and bump currents of release 3.1 are run R23's, on the same filled DEF. The release
+  run's last step repeated the hold cells (1,569: 1,338, 228 and 3), the hold margins (36.6 and 6.2
+  ps), the path classes (worst +40.5 ps in the flow) and the SRAM hold (+29.4 ps at FF, +101.2 ps at
+  SS) with run R23's figures.
 * The derivative's own reports are run R22's, since its layout is unchanged.
 * The sign-off's DRC deck ran on part of the die's windows, and its stock-rule markers were not
   judged, as for release 2.1.
