@@ -295,4 +295,4 @@ R10 ``r10_release.rst`` with ``r10_worst_paths.txt`` and ``r10_bump_current.txt`
 siblings) and the derivative's unit map ``r22_compact_units.png``, R23 ``r23_recovery_trials.rst``
 with the unit map ``r23_layout_units.png``, the drop maps ``r23_ir_vdd.png`` and ``r23_ir_vss.png``
 and the bump currents ``r23_bump_current.txt`` and ``r23_1g0_bump_current.txt``, R24
-``r24_release.rst``.
+``r24_release.rst`` with ``r24_worst_paths.txt``.
