@@ -1,6 +1,6 @@
-=====================================
+=======================================
 R23 Trials of the recovered main layout
-=====================================
+=======================================
 
 The trials of release 3.1's layout of the main block: release 2.1's outline, pins, bumps, straps,
 netlist and constraints, laid out again to spend fewer hold cells and less standard-cell power.
@@ -181,15 +181,16 @@ What each trial showed
 * Trial 10: a 55 ps aim built 374 tree buffers in six levels against 426 in nine, and the tree drew
   2.21 mW against 2.35 mW, with setup up to +59.2 ps; the other logic drew 0.15 mW more than in trial
   6, within the 6.51 to 6.71 mW over which the other logic moved between trials from placement
-alone, so the standard cells came to 16.027 mW.
+  alone, so the standard cells came to 16.027 mW.
 * Trial 12: with setup at +59.2 ps to spend, the chunk buffers took level 4: 1,571 hold cells, setup
   +40.8 ps at the flow's margin, every port-driven clock gate enable at +64.0 ps or more, and 15.714
   mW. Release 3.1 is this trial with one cell put back (trial 16).
 * Trial 13: a 60 ps aim on trial 10 failed as trial 4 did, after global routing.
 * Trial 12's own checks found one cell of the walker, ``u_walker._2852_``, 21.68 um from the nearest
   full spare group, over the weighted units' 20 um: the setup repair after global routing had moved
-  it 18.8 um. That repair moved 184 cells off the supply rails that sag most, and the tree stage's 305,
-  beyond the 5 um of spread that the spare stage allows for. A wider spread in the spare stage (8 um)
+  it 18.8 um. Among the cells that the repairs moved, 184 after global routing and 305 behind the tree
+  went off the supply rails that sag most, and some moved beyond the 5 um of spread that the spare
+  stage allows for. A wider spread in the spare stage (8 um)
   left 14 cells that no free bin could reach and stopped the stage.
   Trial 14 kept every cell in place in the tree stage's repair: the spares held, but setup at the chunk
   buffers' addresses fell to +24.7 ps, and +28.9 ps with those macros at level 3 (trial 15).
