@@ -233,6 +233,7 @@ Releases 2.0 and 2.1 have the same chains, so the same patterns serve both.
 
 A BIST start is taken only while the datapath is idle, and a column's closing range counts as held until the next configuration beat.
 After traffic, a test program therefore sends a configuration beat for an empty column, with no range, before it sets the start bit, or MBIST_STATUS reports the start refused.
+If the start is refused, the predicate unit then sends that column's closing range, as for any column; after an accepted start it sends none, since the run resets the datapath.
 
 Fetch engine
 ============
@@ -262,7 +263,7 @@ Its duties are:
 * After ``rst_n`` or a BIST run, restart the selection with the column of the next configuration beat that the fetch engine sends.
   Ranges sent before the reset are lost with the FIFO.
 * Never hold a range back until the value stream has moved on.
-  A chunk's last beat leaves only after a range at or beyond the chunk's end row, or the closing range, has been accepted, so waiting on the value stream can hang the slice.
+  A chunk's last beat can wait for a range at or beyond the chunk's end row, or the closing range, so waiting on the value stream can hang the slice.
 
 A missing closing range stalls the next column, and an extra one consumes the first range of the next column as a closing range.
 

@@ -166,7 +166,7 @@ Any byte above the first zero of ``s_chunk_tkeep`` is ignored.
    * - Input
      - Outcome
    * - one beat with ``s_chunk_tkeep`` all zero and ``s_chunk_tlast``
-     - an empty chunk of length 0, not flagged
+     - an empty chunk of length 0, flagged only when its column is in error or has a flagged chunk
    * - a beat before the last with ``s_chunk_tkeep`` not all ones
      - the chunk ends after that beat's valid low bytes and is flagged, and the rest of the packet is discarded up to its ``s_chunk_tlast``
    * - a 129th beat
@@ -182,6 +182,7 @@ Configuration beat
 ------------------
 
 A beat with ``s_chunk_tuser`` high is a one-beat configuration packet.
+This holds in the rest of a cut packet too, whose discard it ends.
 Its ``s_chunk_tkeep`` and ``s_chunk_tlast`` are ignored, although the sender should set ``s_chunk_tlast``.
 
 .. list-table::
@@ -230,6 +231,8 @@ A beat never holds values from two different overlaps of a range with a run, and
 
 Every chunk ends with exactly one beat that has ``m_val_tlast`` high and ``m_val_tkeep`` all zero.
 It follows the chunk's last value beat, and its ``m_val_tuser`` is the chunk's error flag.
+A chunk's last beat leaves once the ranges have passed the chunk's end row: after a range that ends on or after the chunk's last row or starts at or beyond its end row, or at once when earlier ranges or the row base already lie there.
+A malformed chunk ends at the row after its last indexed run.
 ``m_val_tlast`` and ``m_val_tuser`` are 0 on value beats.
 A chunk with no selected row, an empty chunk, and every chunk of a column in error give this beat alone.
 Chunks leave in the order in which they arrived, and configuration beats produce no output.
@@ -306,6 +309,7 @@ Data registers shift from ``tdi`` towards bit 0, and bit 0 leaves first on ``tdo
      - inverts the expected data, so that every tested macro fails
 
 Update-DR writes bit 0 always, but bits 11 to 1 only when the register's ``start`` bit is low before the update.
+A run with a mask of 0 tests no macro and ends with ``done`` and no fail bit.
 Capture-DR reads back the register.
 A run with every macro selected takes about 4,500 ``clk`` cycles.
 
@@ -352,7 +356,7 @@ The status of a run follows this sequence on ``clk``.
      - ``running`` rises
      - ``running`` rises
      - ``running`` rises
-   * - idle check, 1 to 4 cycles
+   * - idle check, 1 to 4 cycles, decided at the first check edge: a ``start`` already seen low there aborts the run, even with the datapath busy, and otherwise a busy datapath refuses the start
      - datapath idle, the run goes on
      - datapath busy, the macros are released (R) and ``refused`` rises
      - ``start`` seen low at any edge before the end, the macros are released (R)
@@ -369,6 +373,7 @@ The status of a run follows this sequence on ``clk``.
      - ``running`` falls
      - ``running`` falls
 
+The status tells the two apart: after ``refused`` the traffic goes on intact, after an abort (all clear) the datapath starts as after ``rst_n``.
 ``done`` and ``refused`` are set two ``clk`` cycles before ``running`` falls.
 Each of these crossings is bounded to one ``clk`` period, so ``done`` and ``refused`` settle at the synchronizers at least a period before the fall of ``running`` arrives.
 The fail bits are set a cycle before ``done`` and their crossing is bounded to half a period, so they settle at least half a period before ``done`` can arrive.
@@ -475,7 +480,7 @@ Requests that meet
    * - ranges against chunks
      - the order is free, and the skip unit waits for whichever is missing
    * - a range not yet sent while a chunk's values are ready
-     - value beats go out, and only the chunk's last beat waits for a range at or beyond its end row
+     - value beats go out, and only the chunk's last beat waits until the ranges have passed its end row
    * - ``m_val_tready`` low
      - beats are held, and the chunk and selection inputs stop once the buffers and the FIFO are full
    * - BIST start while the datapath holds a chunk, a range or a beat

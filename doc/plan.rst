@@ -589,7 +589,7 @@ Throughput
 
 A bit-packed run of 1,024 selected values at width 16 leaves in ceil(1,024 / ``LANES``) cycles, 64 at 16 lanes.
 At that width the unpacker consumes 256 bits, one word, a cycle, and the input fills a word a cycle.
-The unpacker therefore keeps pace with the input at full rate, apart from a cycle at the end of each chunk and a partial last beat in each run.
+The unpacker therefore keeps pace with the input at full rate, apart from seven cycles at the end of each chunk (its last beat, and six while the skip unit takes up the next chunk) and a partial last beat in each run, so full chunks at width 16 are taken at 128 beats in 135 cycles.
 A 4 KB chunk is filled in 128 cycles and unpacked in about 128, while its walk takes three cycles for every run.
 
 Walker rate
