@@ -568,13 +568,13 @@ xcheck-selftest: $(OWN_DIR)/final.v $(GATE_MODEL_LIST) $(XCHECK_SOURCES)
 	  $(OWN_DIR)/final.v > $(OWN_DIR)/selftest/revision_moved.v
 	! $(call own_simulation,xcheck_tb,-f $(GATE_MODEL_LIST) $(OWN_DIR)/selftest/revision_moved.v \
 	  $(filter-out %.svh,$(XCHECK_SOURCES)),$(OWN_DIR)/selftest/xcheck_revision.log)
-	grep '^XCHECK FAIL IDCODE 3bafa001, expected 2bafa001' $(OWN_DIR)/selftest/xcheck_revision.log
+	grep '^XCHECK FAIL IDCODE 2bafa001, expected 3bafa001' $(OWN_DIR)/selftest/xcheck_revision.log
 
 # BIST SELECT
 # The testbench runs on the RTL with its select checkers bound into every SRAM wrapper and the BIST
 # engine, which the sign-off's bench can't reach.
 BENCH_SOURCES = $(MACRO_MODELS) $(SRC)model/bafa_model_pkg.sv $(SRC)tb/bafa_rld_tb.sv $(SRC)tests/bist_select_binds.sv
-BIST_SELECT_TESTS := bist reset
+BIST_SELECT_TESTS := bist reset tap_edges idle_abort
 
 $(OWN_DIR)/bist_select_%.log: $(OWN_RTL_FILES) $(BENCH_SOURCES)
 	@mkdir -p $(dir $@)

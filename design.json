@@ -62,8 +62,8 @@
       "+test=random +seed=2",
       "+test=split",
       "+test=malformed",
-      "+test=reset",
-      "+test=bist",
+      "+test=reset,idle_abort",
+      "+test=bist,tap_edges",
       "+test=columns",
       "+test=stall +seed=3",
       "+test=status"

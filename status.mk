@@ -88,7 +88,7 @@ STATUS_SELFTEST_DIR := $(STATUS_DIR)/selftest
 STATUS_SELFTEST_GRADES := 833 1000
 MUTANT_RUNNING := running <= bist_hold \| hold_delayed;
 MUTANT_DELAYED := hold_delayed <= bist_hold;
-MUTANT_REVISION := REVISION = 4\x27h2;
+MUTANT_REVISION := REVISION = 4\x27h3;
 SHORT_STRETCH_MISREAD := ^BENCH FAIL status: a finished run: MBIST_STATUS [01]*0 sampled .* after the release edge, expected [01]*1 
 NO_STRETCH_MISREAD := ^BENCH FAIL status: a finished run read as aborted
 
@@ -152,7 +152,7 @@ MUTANT_DIR := $(STATUS_DIR)/mutants_$(MUTANT_GRADE)
 MUTANT_RUNS := timeline model bist xcheck
 
 STATUS_MUTANTS := or_to_and or_to_xor delayed_alone hold_alone delayed_stuck_0 delayed_stuck_1 \
-  delayed_inverted running_stuck_0 running_stuck_1 running_inverted revision_1 revision_3 revision_0
+  delayed_inverted running_stuck_0 running_stuck_1 running_inverted revision_1 revision_2 revision_0
 mutant_or_to_and := s/$(MUTANT_RUNNING)/running <= bist_hold & hold_delayed;/
 mutant_or_to_xor := s/$(MUTANT_RUNNING)/running <= bist_hold ^ hold_delayed;/
 mutant_delayed_alone := s/$(MUTANT_RUNNING)/running <= hold_delayed;/
@@ -164,14 +164,14 @@ mutant_running_stuck_0 := s/$(MUTANT_RUNNING)/running <= 1\x27b0;/
 mutant_running_stuck_1 := s/$(MUTANT_RUNNING)/running <= 1\x27b1;/
 mutant_running_inverted := s/$(MUTANT_RUNNING)/running <= !(bist_hold | hold_delayed);/
 mutant_revision_1 := s/$(MUTANT_REVISION)/REVISION = 4\x27h1;/
-mutant_revision_3 := s/$(MUTANT_REVISION)/REVISION = 4\x27h3;/
+mutant_revision_2 := s/$(MUTANT_REVISION)/REVISION = 4\x27h2;/
 mutant_revision_0 := s/$(MUTANT_REVISION)/REVISION = 4\x27h0;/
 mutant_none :=
 mutant_file = rtl/$(if $(filter revision_%,$(1)),tap,mbist).sv
 
 # running then rises two clk cycles after the start edge instead of one and falls as before. A
-# status read samples at least nine tck edges (180 ns) after the Update-DR that raises start, so no
-# read through the TAP can see the difference, for a refused start neither.
+# status read samples at least 170 ns after the falling edge of tck in the Update-DR that raises
+# start, so no read through the TAP can see the difference, for a refused start neither.
 STATUS_EQUIVALENT := delayed_alone
 
 MUTANT_RTL_FILES = $(subst $(SRC)$(call mutant_file,$*),$(MUTANT_DIR)/$*/$(notdir $(call mutant_file,$*)),$(OWN_RTL_FILES))

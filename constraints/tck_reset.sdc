@@ -7,6 +7,12 @@ set_input_delay {*}$tck_ref -min 0 [get_ports {tms tdi trst_n}]
 set_output_delay {*}$tck_ref -max $tck_half [get_ports tdo]
 set_output_delay {*}$tck_ref -min 0 [get_ports tdo]
 
+# The instruction and MBIST_CTRL registers take the falling edge of tck and change only in Update-IR
+# and Update-DR, which the controller reaches no sooner than the fifth rising edge after a release of
+# trst_n. At the falling edge next to the release they keep their reset values on either side of it,
+# so the release is not timed to that edge. It stays timed at the rising-edge registers.
+set_false_path -from [get_ports trst_n] -to [all_registers -fall_clock tck -async_pins]
+
 # RESET
 # rst_n takes clk only so that its removal paths exist to be cut. Its delay is set by the bound below.
 set_input_delay {*}$clk_ref 0 [get_ports rst_n]
@@ -19,12 +25,13 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSINGS
-# tck and clk are asynchronous. MBIST_CTRL crosses as levels through two-stage synchronizers, with its
-# configuration bits held while start is high, and the BIST status comes back the same way. Each
-# crossing is bounded to one clk period of the grade (1,000 ps or 833 ps), so that the held bits
-# settle before start is seen. On the way back, running falls two clk cycles after the engine's
-# release, done and refused are set at the release, so done leads the fall of running by at least
-# one period at the synchronizers: 1,000 ps at 1.0 GHz and 833 ps at 1.2 GHz.
+# tck and clk are asynchronous. MBIST_CTRL crosses as levels from the falling edge of tck through
+# two-stage synchronizers, with its configuration bits held while start is high, and the BIST status
+# comes back the same way to the rising edge. Each crossing is bounded to one clk period of the grade
+# (1,000 ps or 833 ps), so that the held bits settle before start is seen. On the way back, running
+# falls two clk cycles after the engine's release, done and refused are set at the release, so done
+# leads the fall of running by at least one period at the synchronizers: 1,000 ps at 1.0 GHz and
+# 833 ps at 1.2 GHz.
 set crossing_bound $grade_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

@@ -50,6 +50,7 @@ module bafa_rld
   // BIST
   logic bist_active;
   logic bist_hold;
+  logic bist_abort;
   logic bist_ce;
   logic bist_we;
   logic [7:0] bist_addr;
@@ -139,14 +140,15 @@ module bafa_rld
     .rst_n_out (rst_sync_n)
   );
 
-  assign datapath_rst = !rst_sync_n | bist_active;
+  assign datapath_rst = !rst_sync_n | bist_active | bist_abort;
 
   // The readies are also closed while BIST checks for an idle datapath and runs, so that no transfer is
-  // taken in the cycle where the start is decided and then lost in the datapath reset.
+  // taken in the cycle where the start is decided and then lost in the datapath reset. A run aborted
+  // in its idle check resets the datapath for one cycle, which drops a waiting value beat as rst_n does.
   assign ports_open = rst_sync_n & !bist_hold;
   assign s_chunk_tready = chunk_tready & ports_open;
   assign sel_ready = selection_ready & ports_open;
-  assign m_val_tvalid = value_tvalid & rst_sync_n;
+  assign m_val_tvalid = value_tvalid & rst_sync_n & !bist_abort;
 
   // A sender sees ready low while the ports are closed, so its valid must not reach the units either.
   assign chunk_tvalid_open = s_chunk_tvalid & ports_open;
@@ -369,6 +371,7 @@ module bafa_rld
     .datapath_idle (datapath_idle),
     .bist_active   (bist_active),
     .bist_hold     (bist_hold),
+    .bist_abort    (bist_abort),
     .bist_ce       (bist_ce),
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),

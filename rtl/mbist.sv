@@ -14,6 +14,7 @@ module mbist (
   // BLOCK CONTROL
   output logic bist_active,
   output logic bist_hold,
+  output logic bist_abort,
 
   // BIST BUS
   output logic bist_ce,
@@ -101,7 +102,7 @@ module mbist (
   assign start_rise = start_sync & !start_seen;
 
   // ENGINE CLOCK GATE
-  assign engine_enable = rst | start_rise | (state != IDLE);
+  assign engine_enable = rst | start_rise | (state != IDLE) | bist_abort;
 
   clock_gate u_engine_gate (
     .clk         (clk),
@@ -143,20 +144,26 @@ module mbist (
       invert <= 1'b0;
       bist_hold <= 1'b0;
       bist_active <= 1'b0;
+      bist_abort <= 1'b0;
       done <= 1'b0;
       refused <= 1'b0;
       fail <= 10'd0;
     end else begin
       idle_seen <= datapath_idle;
+      bist_abort <= 1'b0;
 
-      // A start level that falls before the end aborts the run and releases the macros.
+      // A start level that falls before the end aborts the run and releases the macros. An abort in
+      // the idle check comes before the datapath reset of CLEAR, so it resets the datapath for one
+      // cycle itself and keeps the ports closed for that cycle.
       if (state != IDLE && state != FINISH && !start_sync) begin
         state <= IDLE;
-        bist_hold <= 1'b0;
+        bist_hold <= (state == CHECK);
         bist_active <= 1'b0;
+        bist_abort <= (state == CHECK);
       end else begin
         case (state)
           IDLE: begin
+            bist_hold <= 1'b0;
             if (start_rise) begin
               state <= CHECK;
               wait_count <= 3'd0;

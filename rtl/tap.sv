@@ -40,7 +40,7 @@ module tap (
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] MBIST_CTRL = 4'b1000;
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
-  localparam logic [3:0] REVISION = 4'h2;          // set by tie cells, changed in metal only
+  localparam logic [3:0] REVISION = 4'h3;          // set by tie cells, changed in metal only
   localparam logic [27:0] IDCODE_BASE = 28'hBAF_A001;     // part number, manufacturer, fixed 1
 
   tap_state_e state;
@@ -144,9 +144,10 @@ module tap (
   end
 
   // INSTRUCTION AND CONTROL REGISTERS
-  // The BIST configuration bits are loaded only while start is low, so they stay stable for the clk side
-  // for as long as it may copy them.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // These act on the falling edge of tck in Update-IR, Update-DR and Test-Logic-Reset, so that an update
+  // or a reset takes effect even when tck stops low in that state. The BIST configuration bits are
+  // loaded only while start is low, so they stay stable for the clk side for as long as it may copy them.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
       control <= 12'd0;

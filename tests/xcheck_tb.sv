@@ -7,7 +7,7 @@ module xcheck_tb;
   localparam int  RESET_CYCLES = 10;
   localparam int  EXPECTED_VALUES = 19;        // rows 2 to 20 of the chunk below
   localparam int  TRAFFIC_CYCLES = 2000;       // the chunk leaves in about 100
-  localparam logic [31:0] IDCODE_VALUE = 32'h2BAF_A001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h3BAF_A001;
 
   // PORTS
   logic         clk = 1'b0;
