@@ -37,6 +37,7 @@ for {set column 0} {$column < $columns} {incr column} {
     set used($column,$row) 0.0
     set crossbar($column,$row) 0.0
     set blocked($column,$row) 0
+    set in_halo($column,$row) 0
   }
 }
 
@@ -101,6 +102,7 @@ foreach inst [$block getInsts] {
   for {set column $first_column} {$column <= $last_column} {incr column} {
     for {set row $first_row} {$row <= $last_row} {incr row} {
       set blocked($column,$row) 1
+      set in_halo($column,$row) 1
     }
   }
 }
@@ -196,6 +198,48 @@ while {1} {
   }
 }
 
+# CROWDED SITES
+# Cells that no free bin reaches take a group in a bin that the fill or the crossbar keeps out, but
+# not a halo: the bin that reaches the most of them, the least filled of equals. Legalization then
+# finds the group room next to the cells already there.
+set crowded_sites {}
+while {1} {
+  set best ""
+  set best_gain 0
+  set best_used 0.0
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      if {!$blocked($column,$row) || $in_halo($column,$row)} {
+        continue
+      }
+      set gain 0
+      foreach near [covered_by $column $row $reach_bins_weighted] {
+        incr gain $weighted($near)
+      }
+      foreach near [covered_by $column $row $reach_bins] {
+        incr gain $other($near)
+      }
+      if {$gain > $best_gain || ($gain > 0 && $gain == $best_gain && $used($column,$row) < $best_used)} {
+        set best $column,$row
+        set best_gain $gain
+        set best_used $used($column,$row)
+      }
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign [split $best ,] column row
+  lappend sites [list $column $row]
+  lappend crowded_sites [list $column $row]
+  foreach near [covered_by $column $row $reach_bins_weighted] {
+    set weighted($near) 0
+  }
+  foreach near [covered_by $column $row $reach_bins] {
+    set other($near) 0
+  }
+}
+
 set uncovered 0
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
@@ -243,7 +287,8 @@ foreach site $sites {
     $inst setDoNotTouch 1
   }
   $low setDoNotTouch 1
-  puts $report [format "%s at (%.1f, %.1f) um, %d cells and a tie" $prefix $x $y $member]
+  set crowded [expr {[lsearch -exact $crowded_sites $site] >= 0 ? " in a crowded bin" : ""}]
+  puts $report [format "%s at (%.1f, %.1f) um, %d cells and a tie%s" $prefix $x $y $member $crowded]
   incr group
 }
 global_connect
@@ -281,6 +326,7 @@ puts $report [format "groups %d, spare cells %d and %d ties, %.2f%% of %d standa
   $group $share [expr {$cell_count + $spare_count + $group}]]
 puts $report [format "bins of %.1f um, %d in the crossbar, reach %d bins and %d bins for the weighted units" \
   $spare_bin $crossbar_bins $reach_bins $reach_bins_weighted]
+puts $report "groups in crowded bins: [llength $crowded_sites]"
 close $report
 
 # LEGALIZATION
