@@ -42,9 +42,9 @@ STATUS_GRADES := 1000 833
 HOLD_CELL_LIMIT := 3500
 CELL_POWER_LIMIT_MW_1g0 := 16.00
 CELL_POWER_LIMIT_MW_1g2 := 19.38
-# Release 3.1's filled DEF, run R23.
-RELEASE_LAYOUT := 3.1
-RELEASE_DEF_SHA256 := 2603030999065cc92582c87a24a80dfc3bdfb760ff8f69ad33b2224277c71373
+# Release 3.2's filled DEF, run R25.
+RELEASE_LAYOUT := 3.2
+RELEASE_DEF_SHA256 := a095beed99a38646ce6f4ed127f09ccda0ad4b4dbd36af15105cd10810fdc873
 else ifeq ($(LAYOUT_NAME),bafa_rld_compact)
 # The compact derivative: one layout at 1.0 GHz, signed off in both bump phases. The checks on the
 # RTL alone (BIST select, status mutants) are the main layout's and are not run again here.
@@ -62,9 +62,9 @@ LAYOUT_REGIONS := west:0,0,49.194,145.8 channel:86.764,0,181.940,145.8
 STATUS_GRADES := 1000
 # Release 3.0's figures (run R22) bound its hold cells and its standard cells' power in both phases.
 HOLD_CELL_LIMIT := 2803
-# Release 3.0's filled DEF, run R22.
-RELEASE_LAYOUT := 3.0
-RELEASE_DEF_SHA256 := 2e178d98286b77d9374ca14a78cd9fae83de77b16e7f5e67bd0bda6b84ce04f5
+# Release 3.2's filled DEF, run R25.
+RELEASE_LAYOUT := 3.2
+RELEASE_DEF_SHA256 := baf80b7e320e5f5035a4c73c7cb1e98e5b7b3a0082c1828acb7bbfbb0ecd44e3
 CELL_POWER_LIMIT_MW_even := 16.00
 CELL_POWER_LIMIT_MW_odd := 16.00
 else
@@ -360,8 +360,8 @@ signoff-slack: $(FLOW_DIR)/bafa_rld.gds
 	  --out $(SIGNOFF_DIR)/slack
 
 # RELEASED LAYOUTS
-# Each layout's filled DEF must rebuild byte for byte: the main layout's is release 3.1's and the
-# derivative's release 3.0's (run R22). make signoff checks both.
+# Each layout's filled DEF must rebuild byte for byte, both release 3.2's (run R25). make signoff
+# checks both.
 RELEASE_DEF_BUILT := $(FLOW_DIR)/fill.def
 RELEASE_DEF ?= $(RELEASE_DEF_BUILT)
 

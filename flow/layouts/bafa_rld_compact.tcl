@@ -1,6 +1,6 @@
 # COMPACT DERIVATIVE LAYOUT
 # Signed off as bafa_rld_compact at 1.0 GHz, in both bump phases. The same RTL and synthesized
-# netlist as release 2.1, in the outline that the tallest macro stack allows.
+# netlist as the main layout, in the outline that the tallest macro stack allows.
 set layout_name bafa_rld_compact
 
 # OUTLINE
@@ -35,12 +35,22 @@ set bump_phases {even odd}
 set scan_order_by_clock_gate 1
 
 # CLOCK TREE
-# Each SRAM's clock buffer hangs one level above its nearest register leaf buffer, so that the
-# macro's 50 ps library hold time at its inputs is met with fewer hold cells.
+# Each SRAM's clock buffer hangs above its nearest register leaf buffer, so that the macro's 50 ps
+# library hold time at its inputs is met with fewer hold cells: the chunk buffers one level above,
+# since their address inputs are the tightest setup paths, and the run index pages and the selection
+# FIFOs two, as in the main layout, since their inputs have over 160 ps of setup. The tree aims at
+# 55 ps of clock slew at SS, as the main layout's does. On revision 3's netlist these took the hold
+# cells from 3,433 to 2,629 and setup in the flow from +54 to +75 ps (run R25).
 set sram_clock_level 2
+set sram_clock_level_by_macro {{u_run_index.*} 3 {u_select_in.*} 3}
+set clock_slew_limit 55      ;# ps at SS
 
 # PLACEMENT
 set place_density 0.62
+
+# SPARE REACH
+# A cell that a setup repair takes out of its spare group's reach goes back, as in the main layout.
+set keep_spare_reach 1
 
 # GRADE
 # Built and signed off at the specification's 1.0 GHz alone.
