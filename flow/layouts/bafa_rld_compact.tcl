@@ -13,8 +13,9 @@ set target_utilization 56.0      ;# percent of the core, cells, taps and macros
 set utilization_tolerance 1.0    ;# percent
 
 # PINS
-# Placed afresh from the data flow by the regions in the floorplan script.
-set pin_plan ""
+# Release 3.0's pins, placed from the data flow by the regions in the floorplan script and shipped
+# in its pin table, which a later layout keeps so that it stays a drop-in for release 3.0.
+set pin_plan doc/bafa_rld_compact_pins.txt
 
 # GRID STRAPS
 # M5 to M7 step down from the top straps to the rails: layer, width, pitch and offset in um.
@@ -40,7 +41,8 @@ set scan_order_by_clock_gate 1
 # since their address inputs are the tightest setup paths, and the run index pages and the selection
 # FIFOs two, as in the main layout, since their inputs have over 160 ps of setup. The tree aims at
 # 55 ps of clock slew at SS, as the main layout's does. On revision 3's netlist these took the hold
-# cells from 3,433 to 2,629 and setup in the flow from +54 to +75 ps (run R25).
+# cells from 3,433 to 2,629 and setup in the flow from +54 to +75 ps, with the pins placed afresh
+# (run R25).
 set sram_clock_level 2
 set sram_clock_level_by_macro {{u_run_index.*} 3 {u_select_in.*} 3}
 set clock_slew_limit 55      ;# ps at SS
