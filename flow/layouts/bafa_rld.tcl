@@ -1,8 +1,8 @@
-# RELEASE 3.1 LAYOUT
+# MAIN LAYOUT
 # Signed off as bafa_rld at 1.0 GHz and bafa_rld_1g2 at 1.2 GHz, a drop-in replacement of releases
-# 1.2 to 2.1: release 2.1's outline, pins, bumps and straps, laid out again to spend fewer hold cells
-# and less standard-cell power (run R23). These settings rebuild release 3.1's layout exactly; a
-# change here moves a released layout. Release 2.1's layout is built from its own commit.
+# 1.2 to 3.1: release 2.1's outline, pins, bumps and straps, with the settings found to spend fewer
+# hold cells and less standard-cell power (run R23). On revision 3's netlist these settings build
+# release 3.2's layout exactly (run R25); a change here moves a released layout.
 set layout_name bafa_rld
 
 # OUTLINE
