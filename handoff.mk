@@ -18,11 +18,11 @@ HANDOFF_PERIOD_1g0 := 1000
 HANDOFF_PERIOD_1g2 := 833
 
 # LAYOUTS
-# The main layout, release 3.1, runs at both grades and keeps release 1.2's pins. The compact
-# derivative, release 3.0, runs at 1g0 alone and has pins of its own. The selftests damage the views
+# The main layout runs at both grades and keeps release 1.2's pins. The compact derivative runs at
+# 1g0 alone and has pins of its own. Both are release 3.2's. The selftests damage the views
 # of one grade, and the SDC selftest holds that grade's constraints to the other grade's period.
 ifeq ($(LAYOUT_NAME),bafa_rld)
-HANDOFF_RELEASE := 3.1
+HANDOFF_RELEASE := 3.2
 HANDOFF_GRADES := 1g0 1g2
 HANDOFF_GOAL_PREFIX :=
 HANDOFF_COMPARE_GOAL := handoff-lef-compare
@@ -30,7 +30,7 @@ HANDOFF_COMPARE := $(HANDOFF_DIR)/lef_compare.txt
 HANDOFF_DAMAGED_GRADE := 1g2
 HANDOFF_OTHER_GRADE := 1g0
 else
-HANDOFF_RELEASE := 3.0
+HANDOFF_RELEASE := 3.2
 HANDOFF_GRADES := 1g0
 HANDOFF_GOAL_PREFIX := compact-
 HANDOFF_COMPARE_GOAL := handoff-pin-table-check
@@ -193,7 +193,7 @@ endif
 
 # PIN TABLE
 ifeq ($(LAYOUT_NAME),bafa_rld)
-# Releases 2.0 to 3.1 replace release 1.2 in the chip as it stands, so the LEF must give the same size,
+# Releases 2.0 to 3.2 replace release 1.2 in the chip as it stands, so the LEF must give the same size,
 # signal pins (name, direction, layer, rectangle), pin order and supply pins as the pin table of
 # 1.2's LEF. Release 1.2's supply pins are its M8 and M9 straps, and both layers are held.
 HANDOFF_PIN_TABLE := tests/fixtures/bafa_rld_1.2_pins.txt
@@ -212,11 +212,12 @@ $(HANDOFF_PINS): $(HANDOFF_LEF) flow/handoff_pin_table.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) flow/handoff_pin_table.py write --lef $< --out $@
 else
-# The compact derivative places its pins afresh, so its pin table ships with the views. A copy of the
-# table is committed at release, and the table of every later build of the LEF must equal it. make
-# compact-handoff-pin-table writes the copy again, for a release that moves a pin.
+# The compact derivative placed its pins afresh in release 3.0, so its pin table ships with the views.
+# A copy of that table is committed, later layouts place their pins from it, and the table of every
+# later build of the LEF must equal it. make compact-handoff-pin-table writes the copy again, for a
+# release that moves a pin.
 HANDOFF_PIN_TABLE := doc/bafa_rld_compact_pins.txt
-HANDOFF_PIN_LABEL := release $(HANDOFF_RELEASE)
+HANDOFF_PIN_LABEL := release 3.0
 HANDOFF_PINS := $(HANDOFF_DIR)/$(HANDOFF_NAME)_pins.txt
 HANDOFF_PIN_ENTRY := pins=$(HANDOFF_PINS)
 
