@@ -476,3 +476,32 @@ Its hold cells, power, SRAM clock levels and margins were worked with numbers, a
      - minor
      - Both sources of the address paths are named, and every tree trial is judged also on the enables of the port-driven clock gates at 833 ps.
      - path classes at 833 ps with the clock gate enables on each trial of run R23
+
+Revision 3 faults
+=================
+
+Two faults of the RTL of every release up to 3.1 were shown after release 3.1, each by a failing case against the interface specification.
+Revision 3 mends both in the RTL, and both layouts are laid out again from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K-1
+     - The instruction register and MBIST_CTRL acted at the rising edge of ``tck`` that leaves Update-IR, Update-DR or Test-Logic-Reset, not at the falling edge in the state as IEEE 1149.1 prescribes.
+       A start written by Update-DR with ``tck`` stopped low after its falling edge never reached the engine, and a run went on through Test-Logic-Reset entered by ``tms`` until the next rising edge.
+     - moderate
+     - The instruction register and MBIST_CTRL take the falling edge of ``tck``.
+       Their crossing to ``clk`` is launched from that edge, and the release of ``trst_n`` is not timed to them, with the written reason in the constraints.
+     - ``test=tap_edges`` (a start and a Test-Logic-Reset, each with ``tck`` stopped after the falling edge, the ready ports watched on every ``clk`` edge)
+   * - K-2
+     - A run aborted in its idle check (``trst_n`` within a cycle of the start edge) released the ports without the datapath reset that every other abort gets, since that reset came only from the end of the check.
+       The empty column of the BIST procedure stayed current, so the next column's first range was taken as its closing range and its rows were lost, and a chunk beat ahead of the next configuration beat was decoded as a chunk of the old column.
+     - serious
+     - An abort in the idle check resets the datapath for the cycle after it, with the ready ports held low and ``m_val_tvalid`` low in that cycle.
+     - ``test=idle_abort`` (``trst_n`` a quarter cycle and one and a quarter cycles after the start edge, with and without a stray chunk beat, each followed by a column whose first range selects rows), ``make bist-select``

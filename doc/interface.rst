@@ -248,6 +248,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, except for the ed
 Outside Shift-IR and Shift-DR ``tdo`` is 0, because it has no high-impedance state.
 Capture-IR loads 0001.
 Test-Logic-Reset, entered from ``trst_n`` or from five ``tck`` cycles with ``tms`` high, selects IDCODE and clears MBIST_CTRL.
+As the standard prescribes, Update-IR, Update-DR and Test-Logic-Reset act at the falling edge of ``tck`` in that state, so an update or a reset takes effect even when ``tck`` stops low there.
+``trst_n`` acts at once.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -273,7 +275,7 @@ Test-Logic-Reset, entered from ``trst_n`` or from five ``tck`` cycles with ``tms
 
 Data registers shift from ``tdi`` towards bit 0, and bit 0 leaves first on ``tdo``.
 
-.. list-table:: IDCODE (32'h2BAF_A001)
+.. list-table:: IDCODE (32'h3BAF_A001)
    :header-rows: 1
 
    * - Bits
@@ -281,7 +283,7 @@ Data registers shift from ``tdi`` towards bit 0, and bit 0 leaves first on ``tdo
      - Value
    * - 31 to 28
      - version
-     - 0x2 (0x1 in release 1.1)
+     - 0x3 (0x2 in releases 1.2 to 3.1, 0x1 in release 1.1)
    * - 27 to 12
      - part number
      - 0xBAFA
@@ -339,6 +341,7 @@ An aborted run leaves all three clear.
 Each status bit passes a two-stage synchronizer on ``tck``, so it is seen up to three ``tck`` cycles after it changes on ``clk``.
 
 The engine takes the macros at the ``clk`` edge at which it sees the start, and releases them at the edge at which the run finishes, is refused or is aborted.
+It sees the start at the third ``clk`` edge after the falling edge of ``tck`` in the Update-DR that raises ``start``, or at the fourth where the two edges come close, and the ready ports fall at that edge.
 The status of a run follows this sequence on ``clk``.
 
 .. list-table:: MBIST_STATUS during a run
@@ -371,9 +374,12 @@ The status of a run follows this sequence on ``clk``.
    * - R + 2
      - ``running`` falls
      - ``running`` falls
-     - ``running`` falls
+     - ``running`` falls (at R + 3 after an abort in the idle check)
 
 The status tells the two apart: after ``refused`` the traffic goes on intact, after an abort (all clear) the datapath starts as after ``rst_n``.
+A run that passes its idle check holds the datapath in reset from there to R.
+An abort in the idle check comes before that, so the engine resets the datapath in the cycle after R.
+The ready ports stay low until R + 1 and ``m_val_tvalid`` is low in that cycle, so a value beat that was waiting for ``m_val_tready`` is dropped without a handshake, as at ``rst_n``.
 ``done`` and ``refused`` are set two ``clk`` cycles before ``running`` falls.
 Each of these crossings is bounded to one ``clk`` period, so ``done`` and ``refused`` settle at the synchronizers at least a period before the fall of ``running`` arrives.
 The fail bits are set a cycle before ``done`` and their crossing is bounded to half a period, so they settle at least half a period before ``done`` can arrive.

@@ -479,6 +479,7 @@ The margins at each grade are given in section Speed grade at 1.2 GHz.
 * From the start edge on, ``s_chunk_tready`` and ``sel_ready`` are held low, so no transfer arrives while the idle check is made.
   A refused start opens them again after the check, and an accepted one keeps them low and holds the datapath in reset until the run ends.
 * A fall of the start level while the engine runs aborts it, which is what Test-Logic-Reset does.
+  An abort in the idle check comes before the datapath reset of an accepted run, so the engine then resets the datapath for one cycle itself, with the ready ports still low.
 * After a run, finished or aborted, all buffers are free and the datapath starts as after ``rst_n``.
 
 Resets
@@ -513,7 +514,7 @@ Each clock domain has its own reset, and either can be asserted alone.
 ``rst_n`` enters ``reset_sync``, which asserts asynchronously and releases through two non-scan ``DFFASRHQNx1`` cells.
 Its output gates ``s_chunk_tready``, ``sel_ready`` and ``m_val_tvalid`` low right at the ports and resets the rest of the ``clk`` logic synchronously, because ASAP7 scan flops have no asynchronous reset.
 It is also ORed into every clock gate's enable, so gated registers see it and no skid entry keeps a stale beat.
-The units take one active-high synchronous reset, ``datapath_rst``, which is the synchronized reset or an active BIST run.
+The units take one active-high synchronous reset, ``datapath_rst``, which is the synchronized reset, an active BIST run, or the cycle after a run aborted in its idle check.
 
 ``trst_n`` resets the TAP asynchronously.
 
@@ -578,7 +579,7 @@ Each scan output is gated with ``scan_en`` and buffered at its port, so it stays
      - ``clk`` to ``tck``
      - ``sync_bit``, two stages, and stable once done is set
 
-The mask bits change at the same Update-DR as the start bit.
+The mask bits change at the same falling edge of ``tck`` in Update-DR as the start bit.
 The start bit needs at least two ``clk`` edges to reach the engine, so a bound of one ``clk`` period on the mask's path lets the copy see settled bits at either grade.
 
 Performance
@@ -726,6 +727,9 @@ For ``sel_ready`` that covers the flop's clock to output, the reset AND gate and
 Neither side has logic in that budget, because the predicate unit drives ranges from its compare stage and consumes ready in the same cycle.
 
 ``tdo`` is launched on the rising edge because a falling-edge launch would leave no time inside the 50% budget.
+The instruction register and MBIST_CTRL take the falling edge of ``tck``, as IEEE 1149.1 prescribes, and read only the controller state and the shift registers, so their paths have half a period.
+The release of ``trst_n`` is not timed to them.
+They change only in Update-IR and Update-DR, which the controller reaches no sooner than the fifth rising edge after the release, so they keep their reset values on either side of the falling edge next to it.
 
 A port register clocked later than the mean gains that time for setup and must give it back for hold, and one clocked earlier loses it from setup.
 The 30 ps limit follows from the tightest budget, the selection link's 320 ps inside after uncertainty: an offset of 30 ps takes under a tenth of it.
@@ -802,7 +806,7 @@ Speed grade at 1.2 GHz
 The accelerator's faster variant runs the block at 1.2 GHz, so the layout is closed for a ``clk`` period of 833 ps as well as 1,000 ps.
 It takes release 1.2's place in the chip.
 The frozen outline, every signal pin on its edge, layer and place, the pin order, the bump array and the M8 and M9 straps stay as they are, so the chip's floorplan, routing and bump map are unchanged.
-The function is revision 2's, with the IDCODE 32'h2BAF_A001, and the grade needed no RTL change.
+The grade needed no RTL change, and both grades run the same function (revision 3 from release 3.2 on, section Revision 3).
 The version field counts functional revisions, so a new layout of the same function is told apart by its release and its scan chain file, which ship with it.
 
 Only the ``clk`` period in ``func`` and ``mbist`` differs between the grades.
@@ -947,7 +951,7 @@ The walker's address path gains least from faster cells.
 Its SRAM address setup, its setup uncertainty and OCV, and its 112 to 158 um of wire to the macro columns do not shrink with the flavour, and only the adder and the muxes do.
 It is therefore judged first, on a trial layout, and in run R16 the flavours gained only 13 ps on it at placement and 4 ps behind the tree.
 
-RTL changes are made only where a report at 833 ps shows a path that flavours, sizing and placement cannot close, and they keep the cycle figures and revision 2's function.
+RTL changes are made only where a report at 833 ps shows a path that flavours, sizing and placement cannot close, and they keep the cycle figures and the function.
 Copying the read address into a register beside each macro column would add a stage to the walker's loop and break its three cycles a run.
 A change to the walker would instead move work from the third cycle into the second, or place the adder's last bits beside each column.
 Run R16 needed neither.
@@ -1216,7 +1220,8 @@ Distances are Manhattan, from a cell's centre to the centre of the group.
 
 The spare stage runs after detailed placement, so that the port buffers and the repair of slew and capacitance are already placed.
 It counts the cells in a grid of 3 um bins and picks group sites greedily, each time the free bin that brings the most cells not yet covered within reach, until every cell is covered.
-A bin is not free inside a macro or its halo, where the crossbar's cells take more than a quarter of it (the funnel shifter and expander need every track there), or where a group would fill it beyond 75%.
+A bin is not free inside a macro or its halo, where the crossbar's cells take more than a quarter of it (the funnel shifter and expander need every track there), or where a group would fill it beyond 80%.
+Cells that no free bin reaches, in a crowded channel or inside the crossbar, take a group in the bin outside the halos that reaches the most of them, the least filled of equals, and legalization finds the group room there; the stage's report marks such groups.
 The cover keeps 5 um of each reach, and a bin's width, for the cells that the clock tree and the repairs add later and for the legalization of the group.
 The count follows from the reach and the placement rather than from a set figure.
 In the release layout (run R12) the cover gives 61 groups, 1,037 instances or 2.9% of the standard cells, and the largest distances are 23.8 um and 18.2 um against 30 um and 20 um.
@@ -1241,8 +1246,8 @@ Synthesis keeps both ties and the bit's net, so that the capture logic reads the
 
 A metal-only revision moves a bit's net from the output pin of ``u_tie`` to that of ``u_spare_tie`` and routes the few microns between them.
 No cell is added or moved.
-The field read 0x1 in release 1.1 and reads 0x2 from revision 2 on.
-The four-state testbench reads the IDCODE after reset on the RTL and on the final netlist and fails unless it is 32'h2BAF_A001, and its self-test moves bit 28 to its open tie in a copy of the netlist and must read 32'h3BAF_A001.
+The field read 0x1 in release 1.1, 0x2 in revision 2 and reads 0x3 from revision 3 on.
+The four-state testbench reads the IDCODE after reset on the RTL and on the final netlist and fails unless it is 32'h3BAF_A001, and its self-test moves bit 28 to its open tie in a copy of the netlist and must read 32'h2BAF_A001.
 
 Timing repair in the layout still gave one load of bit 29 and one of bit 30 a tie cell of their own, because the layout database did not keep synthesis's mark on the bit nets.
 A revision therefore takes the loads of each bit from the synthesized netlist and moves every one that left the bit's net back onto it.
@@ -1293,7 +1298,7 @@ Compact derivative
 ==================
 
 The accelerator's next chip packs its 32 slices more tightly, so release 3.0 holds a second layout of the block, the compact derivative ``bafa_rld_compact``, beside release 2.1's.
-Both layouts are built from the same RTL and the same synthesized netlist, so the function, the IDCODE (32'h2BAF_A001) and the testbench are revision 2's.
+Both layouts are built from the same RTL and the same synthesized netlist, so they share the function, the IDCODE and the testbench.
 The derivative keeps the specification's 1.0 GHz constraints, the data flow of the floorplan (section Placement), the bump pitch and landing rule, and the rules for M8 and M9, the drop, SLVT cells, spare cells and scan.
 Only the outline shrinks, to what the tallest macro stack allows.
 
@@ -1737,7 +1742,7 @@ Build and sign-off
 
 One set of layout scripts builds both layouts, each with its own settings and build folder.
 ``make compact-TARGET`` runs any target on the derivative in ``build/compact`` (``make compact-fill``, ``make compact-check``).
-Release 2.1's settings were frozen until release 3.0, whose ``make release-layout-check`` held its filled DEF to the sha256 digest of release run R20; since release 3.1 the main layout's settings are release 3.1's (section Recovery of the main layout), and the check holds each layout's own filled DEF.
+Release 2.1's settings were frozen until release 3.0, whose ``make release-layout-check`` held its filled DEF to the sha256 digest of release run R20; since release 3.1 the main layout's settings are release 3.1's (section Recovery of the main layout), and the check holds each layout's own filled DEF, both release 3.2's (section Revision 3).
 
 ``make signoff`` signs off the two layouts side by side, each followed by its own checks, and then runs the release layout check.
 
@@ -2005,3 +2010,44 @@ Trials with the derivative's trial-4 lesson in mind (a tree margin at the measur
      - 1,569
 
 The register data class that remains is mostly the chunk input's port registers (``skid_data``, ``beat_data``), whose ports have a minimum input delay of 0 against the mean clock arrival, so each bit needs 20 to 30 ps of hold behind its input buffer; the SRAM class that remains is the chunk buffers' write data, where the macros' 50 ps and the flow's 20 ps margin outlast three levels of early clock.
+
+Revision 3
+==========
+
+Revision 3 mends two faults of revision 2's RTL and sets the IDCODE version field to 3 (32'h3BAF_A001).
+
+* The instruction register and MBIST_CTRL take the falling edge of ``tck``, so Update-IR, Update-DR and Test-Logic-Reset act in their state as IEEE 1149.1 prescribes, also with ``tck`` stopped low there (design review K-1, section Port budgets).
+* A BIST run aborted in its idle check resets the datapath for the cycle after the abort, with the ready ports held low, as every later abort does through the run's own reset (design review K-2, section Memory BIST).
+
+The first change turns sixteen TAP registers into falling-edge registers, which no spare group holds, so neither layout can take revision 3 on its metal layers.
+Both are laid out again from the sources, which keep no ECO script or patch, and release 3.2 holds the two new layouts.
+Synthesis is not incremental, so the netlist differs throughout from revision 2's (28,017 cells against 27,897 in the sign-off's count), and each layout is a new placement and tree.
+
+.. list-table:: Layouts of release 3.2 (run R25)
+   :header-rows: 1
+
+   * - Item
+     - Main layout
+     - Compact derivative
+   * - settings
+     - release 3.1's (section Recovery of the main layout)
+     - release 3.0's, with the run index pages and the selection FIFOs clocked at level 3, a 55 ps slew aim, ``keep_spare_reach`` and release 3.0's pins from its pin table
+   * - hold cells added by the flow
+     - 2,448 (3,500 allowed)
+     - 2,722 (2,803 allowed)
+   * - standard-cell power at the workload
+     - 15.77 mW at 1.0 GHz (16.00 allowed), 18.53 mW at 1.2 GHz (19.38 allowed)
+     - 15.78 mW (16.00 allowed)
+   * - worst setup slack at SS, ``func`` and ``mbist``
+     - +127.9 ps at 1,000 ps, +24.2 ps at 833 ps
+     - +67.5 ps at 1,000 ps
+   * - spare groups
+     - 62, every cell within 29.73 um and 14.63 um
+     - 57, every cell within 24.19 um and 15.34 um
+
+The derivative laid out with its released settings needed 3,433 hold cells, over the 2,803 of release 3.0 that its figures check allows.
+Its run index pages and selection FIFOs have over 160 ps of input setup, so they take level 3 as in the main layout, while its chunk buffers, whose address inputs are its tightest setup paths at 1,000 ps, stay at level 2.
+With the main layout's slew aim of 55 ps as well, the flow added 2,629 hold cells and kept +75 ps of setup against +54 ps.
+That layout had placed its pins afresh, up to 6 um from release 3.0's, so the derivative now places the pins of release 3.0's committed pin table, as the main layout places release 1.2's, and stays a drop-in for release 3.0: 2,722 hold cells and +67.5 ps of setup at the sign-off.
+The main layout keeps release 3.1's settings, whose targets it meets on the new netlist: its tree stage added 1,567 hold cells and the global route stage 877, against 1,338 and 228 in release 3.1, since that stage's setup repair on this placement was taken back and left more hold to mend.
+The hold correlation of the derivative misses its 1 ps bound on two scan input ports (1.25 ps at FF, 3.16 ps at SS), because the sign-off takes the ports' reference register corner by corner and the flow one register for both corners; the main layout's gap is 0.60 ps.
