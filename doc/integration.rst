@@ -9,19 +9,21 @@ Ports and their rules are given in the Bafa-RLD interface specification, and the
 The die is 235.170 x 156.600 um, frozen at RTL freeze.
 We deliver it for placement in R0 only.
 
-Release 3.1 is a layout of revision 2's function, signed off at two speed grades: 1.0 GHz, the
+Release 3.2 is a layout of revision 3's function, signed off at two speed grades: 1.0 GHz, the
 specification's, and 1.2 GHz.
-It is laid out anew from release 2.1's netlist, floorplan, pins and grid, with the scan chains
-ordered by clock gate, the SRAMs clocked earlier in the tree and a lighter clock tree, so that it
-needs a quarter of release 2.1's hold cells and draws less power.
-Like releases 2.0 and 2.1, it is a drop-in replacement of release 1.2: the die, every signal pin's edge, layer and rectangle,
+Revision 3 acts on the falling edge of ``tck`` in Update-IR, Update-DR and Test-Logic-Reset, and
+restarts the datapath after a BIST run aborted in its idle check (section Revision 3).
+The layout is built anew from revision 3's netlist with release 3.1's floorplan, pins, grid and
+settings: the scan chains ordered by clock gate, the SRAMs clocked earlier in the tree and a lighter
+clock tree.
+Like releases 2.0 to 3.1, it is a drop-in replacement of release 1.2: the die, every signal pin's edge, layer and rectangle,
 the pin order, the bump array and the M8 and M9 straps are those of release 1.2, so the chip's
 floorplan, routing and bump map stay as they are.
-The chip must take its new scan chain file and check its drop and its clock balance again (section Checks for the chip).
+The chip must take its new netlist, timing views and scan chain file and check its drop and its clock balance again (section Checks for the chip).
 Every position below counts from the die's lower-left corner in that orientation, and a mirrored or rotated copy would need the bump origin and the pin edges worked out again.
 
 Release 3.0 added the compact derivative, a second layout of the same block on a 218.700 x 145.800 um die for slots of five bump pitches.
-Section Compact derivative (release 3.0) gives what differs for it, and it stays as released in 3.0.
+Section Compact derivative gives what differs for it; release 3.2 lays it out anew from revision 3's netlist as well.
 
 Pins
 ====
@@ -222,14 +224,13 @@ When the block's ``tdo`` drives the ``tdi`` of another TAP in a chain, both act 
 The chain must then either check hold on that path or retime ``tdo`` on the falling edge of ``tck`` at chip level.
 ``tdo`` has no high-impedance state, so it cannot share a wire with another ``tdo``.
 
-The IDCODE reads 32'h2BAF_A001 in releases 1.2, 2.0 and 2.1 and 32'h1BAF_A001 in releases 1.0 and 1.1.
+The IDCODE reads 32'h3BAF_A001 in release 3.2, 32'h2BAF_A001 in releases 1.2 to 3.1 and 32'h1BAF_A001 in releases 1.0 and 1.1.
 Its version field (bits 31 to 28) is driven by four tie cells, so that a later revision can change it on the metal layers alone (section Metal-only changes).
 A chip that identifies the block's revision reads those four bits.
-The version field counts functional revisions, so releases 1.2, 2.0 and 2.1 read the same IDCODE.
-A tester tells the layouts of 1.2 and 2.x apart by the release that the chip was built with and by the scan
-chain file that ships with each (``bafa_rld_scan_chains.txt``): the chains of releases 2.0 and 2.1 are of other
-registers in another order, and chain 4 is 850 registers long against 852 in release 1.2.
-Releases 2.0 and 2.1 have the same chains, so the same patterns serve both.
+The version field counts functional revisions, so releases 1.2 to 3.1 read the same IDCODE.
+A tester tells layouts of one revision apart by the release that the chip was built with and by the scan
+chain file that ships with each (``bafa_rld_scan_chains.txt``): each new layout orders its chains anew, and chain 4
+is 850 registers long from release 2.0 on against 852 in release 1.2.
 
 A BIST start is taken only while the datapath is idle, and a column's closing range counts as held until the next configuration beat.
 After traffic, a test program therefore sends a configuration beat for an empty column, with no range, before it sets the start bit, or MBIST_STATUS reports the start refused.
@@ -312,11 +313,11 @@ The tester must expect:
      - 851 each
      - inverted
 
-The order of the registers in each chain is release 3.1's own and is delivered with the netlist
+The order of the registers in each chain is release 3.2's own and is delivered with the netlist
 (``bafa_rld_scan_chains.txt``): within each half band of the die the chain takes the flops of one
 clock gate after another, so the order differs from releases 2.0 and 2.1, while the lengths, ends
 and inversions above are theirs.
-Patterns made for releases 2.0 and 2.1 do not apply to release 3.1, and release 1.2's, whose chain 4
+Patterns made for releases 2.0 to 3.1 do not apply to release 3.2, and release 1.2's, whose chain 4
 had 852 registers and chains 2 and 6 had 850, do not apply either.
 The shift simulation on the final netlist of the release run (``make own-checks``, check
 ``scan-sim``) loads a pattern into every chain at 10 ns with ``scan_en`` at 1 and finds it at
@@ -346,24 +347,24 @@ The IDCODE version field is set by four ``revision_bit`` cells in the TAP, one a
      - Driving tie
      - Unused tie beside it
      - Value
-   * - 29
-     - ``u_tap.g_revision[1].u_revision.g_high.u_tie`` (``TIEHIx1``)
-     - ``u_tap.g_revision[1].u_revision.g_high.u_spare_tie`` (``TIELOx1``)
+   * - 28 and 29
+     - ``u_tap.g_revision[i].u_revision.g_high.u_tie`` (``TIEHIx1``)
+     - ``u_tap.g_revision[i].u_revision.g_high.u_spare_tie`` (``TIELOx1``)
      - 1
-   * - 28, 30 and 31
+   * - 30 and 31
      - ``u_tap.g_revision[i].u_revision.g_low.u_tie`` (``TIELOx1``)
      - ``u_tap.g_revision[i].u_revision.g_low.u_spare_tie`` (``TIEHIx1``)
      - 0
 
 A metal-only revision sets a bit by moving its net (``u_tap.revision[i]``) from the output of the driving tie to that of the unused tie beside it.
 No cell is added or moved, and the IDCODE then reads the new version after the next Capture-DR.
-In releases 2.0 and 2.1 every load of a version bit hangs on that bit's net, as synthesis left it: no repair
+In releases 2.0 to 3.2 every load of a version bit hangs on that bit's net, as synthesis left it: no repair
 gave a load a tie cell of its own, unlike release 1.1's layout.
 
 Revision 2
 ==========
 
-Releases 1.2, 2.0 and 2.1 are revision 2.
+Releases 1.2 to 3.1 are revision 2.
 It changed what MBIST_STATUS shows around the end of a run, so that a poll that waits for ``running`` to fall always reads the run's outcome, and it set the IDCODE to 32'h2BAF_A001.
 The interface specification gives the status sequence of a run.
 A test program and the tester read a run's result with this poll:
@@ -378,7 +379,21 @@ A test program written for release 1.1 that waits for ``done`` still works, sinc
 A program that aborts a run by lowering ``start`` must allow for the run ending first: a BIST run lasts a fixed number of ``clk`` cycles (from 651 to 2,571 for the masks that the testbench uses), so at 1.2 GHz a short run can finish within the TAP writes of the abort, and the poll then rightly reads a finished run.
 
 Release 1.2 made the change as a metal-only ECO on release 1.1's layout, with spare group 08 and chain 4 of 852 registers.
-Releases 2.0 and 2.1 were built from the changed RTL, so its registers are ordinary cells of the layout and no spare group is used.
+Releases 2.0 to 3.1 were built from the changed RTL, so its registers are ordinary cells of the layout and no spare group is used.
+
+Revision 3
+==========
+
+Release 3.2 is revision 3, in both layouts, with the IDCODE 32'h3BAF_A001.
+It changes two things that a test program or the chip can see:
+
+* Update-IR, Update-DR and Test-Logic-Reset act at the falling edge of ``tck`` in that state, as IEEE 1149.1 prescribes, so a tester that stops ``tck`` low there gets the update or the reset at once.
+  A start written by Update-DR lowers the ready ports three or four ``clk`` edges after that falling edge, half a ``tck`` period earlier than in revision 2.
+* A BIST run aborted in its idle check, by ``trst_n`` within a cycle of the start edge, resets the datapath, as every other abort does, so the next column's ranges and chunks start as after ``rst_n``.
+  The ready ports stay low for one cycle more, and a value beat waiting for ``m_val_tready`` in that cycle is dropped.
+
+The status poll, the BIST procedure and every register are as in revision 2.
+Test programs written for revision 2 run unchanged; one that relied on the update coming a ``tck`` edge after Update-DR sees it half a period sooner.
 
 Power and drop
 ==============
@@ -401,16 +416,18 @@ We ask the chip to budget against the 21 mV limit, not against the measured drop
 Checks for the chip
 ===================
 
-Release 3.1 keeps every pin, bump and top strap of release 1.2, so the chip's floorplan, routing
+Release 3.2 keeps every pin, bump and top strap of release 1.2, so the chip's floorplan, routing
 and bump map stand.
-A chip that takes release 3.1 in place of release 2.1 must take again:
+A chip that takes release 3.2 in place of an earlier release must take again:
 
+* the netlist, GDS, SPEF and timing views, since revision 3 changes the TAP and the BIST engine and
+  the layout is new (section Revision 3);
 * the scan chain file (``bafa_rld_scan_chains.txt``), since the order inside every chain is new
   (section Scan);
-* the ``clk`` insertion delay, 16 ps later at SS and 10 ps later at FF than release 2.1's (section
+* the ``clk`` insertion delay, 1 ps later at SS and 3 ps later at FF than release 3.1's (section
   Figures), at both grades, to balance its tree against it; and
 * the rail and bump currents of the grade that it runs (section Figures), which stay within a few
-  percent of release 2.1's, for its own drop above the landings.
+  percent of release 3.1's, for its own drop above the landings.
 
 A chip that takes the 1.2 GHz grade must also check its own drop with each rail carrying about
 155 mA at the workload instead of 130 mA, and the largest bump about 35 mA instead of 29 mA.
@@ -419,10 +436,10 @@ Figures
 =======
 
 Every measured figure that integration uses stands here, with the run that gave it, and the rest of these notes refer to this table.
-The figures of release 3.1 come from the development sign-off of its filled DEF in run R23, which
-release run R24 rebuilt byte for byte and signed off again, recorded in ``runs/``, with one layout
-timed at both grades.
-Release 2.1's figures are in run R20, release 2.0's in run R19, and release 1.2's in run R15.
+The figures of release 3.2 come from the development sign-off of its filled DEF and its own checks
+in run R25, recorded in ``runs/``, with one layout timed at both grades; the release run R26 rebuilt
+that DEF on a clean checkout and signed it off again.
+Release 3.1's figures are in run R23, release 2.1's in run R20, release 2.0's in run R19, and release 1.2's in run R15.
 
 .. list-table::
    :header-rows: 1
@@ -431,41 +448,41 @@ Release 2.1's figures are in run R20, release 2.0's in run R19, and release 1.2'
      - 1.0 GHz
      - 1.2 GHz
    * - ``clk`` insertion delay, the mean arrival at the registers
-     - 250 ps at SS, 187 ps at TT, 153 ps at FF (release 2.1: 234, 175 and 143 ps)
+     - 251 ps at SS, 189 ps at TT, 156 ps at FF (release 3.1: 250, 187 and 153 ps)
      - the same layout and tree
    * - ``tck`` insertion delay
-     - 96 ps at SS, 73 ps at TT, 60 ps at FF
+     - 99 ps at SS, 76 ps at TT, 64 ps at FF
      - the same
    * - ``clk`` port registers from the mean arrival
-     - 13.8 ps at most (SS)
+     - 12.2 ps at most (SS), -12.2 to +9.6 ps at SS and -9.6 to +7.1 ps at FF
      - the same
    * - worst setup slack at SS, ``func`` and ``mbist``
-     - +133.8 ps
-     - +46.4 ps
+     - +127.9 ps
+     - +24.2 ps
    * - worst setup slack at SS, ``shift``
-     - +383.5 ps, on the fail bits' 500 ps crossing bound
-     - +299.5 ps, on the fail bits' 416 ps crossing bound
+     - +381.8 ps, on the fail bits' 500 ps crossing bound
+     - +297.8 ps, on the fail bits' 416 ps crossing bound
    * - worst hold slack, FF and SS
-     - +7.6 ps and +21.3 ps
-     - +7.6 ps and +21.3 ps
+     - +9.8 ps and +22.8 ps
+     - +9.8 ps and +22.8 ps
    * - power at the workload, SRAM estimates included
-     - 91.2 mW, of which the ten macros 75.5 mW
-     - 108.8 mW, of which the ten macros 90.3 mW
+     - 91.3 mW, of which the ten macros 75.5 mW
+     - 108.9 mW, of which the ten macros 90.3 mW
    * - supply current at the workload, per rail
      - 130 mA
-     - 155 mA
+     - 156 mA
    * - largest bump current, VDD, at the workload and at 1.25 times
-     - 29.31 mA and 36.63 mA, row 1, column 1 (67.5, 67.5 um)
-     - 35.02 mA and 43.78 mA, the same bump
+     - 29.33 mA and 36.66 mA, row 1, column 1 (67.5, 67.5 um)
+     - 35.05 mA and 43.81 mA, the same bump
    * - largest bump current, VSS, at the workload and at 1.25 times
-     - 26.17 mA and 32.71 mA, row 1, column 0 (22.5, 67.5 um)
-     - 31.31 mA and 39.13 mA, the same bump
+     - 26.19 mA and 32.73 mA, row 1, column 0 (22.5, 67.5 um)
+     - 31.33 mA and 39.16 mA, the same bump
    * - static drop at the workload, VDD and VSS
-     - 1.95% (13.6 mV) and 1.68% (11.8 mV)
-     - 2.26% (15.8 mV) and 2.01% (14.1 mV)
+     - 1.52% (10.7 mV) and 1.68% (11.8 mV)
+     - 1.82% (12.7 mV) and 2.01% (14.1 mV)
    * - static drop at 1.25 times the workload, VDD and VSS
-     - 2.43% and 2.11%, against 3%
-     - 2.82% and 2.52%, against 3%
+     - 1.90% and 2.10%, against 3%
+     - 2.27% and 2.51%, against 3%
    * - bumps used
      - 15 (8 VDD, 7 VSS), as in release 1.2
      - the same
@@ -473,26 +490,26 @@ Release 2.1's figures are in run R20, release 2.0's in run R19, and release 1.2'
      - eight, of 850 and 851 registers (6,806 in all), ordered by clock gate
      - the same
    * - spare cells
-     - 63 groups, 1,071 instances (3.02% of the standard cells), none used
+     - 62 groups, 1,054 instances (2.95% of the standard cells), none used
      - the same
    * - largest distance from a cell to a full spare group
-     - 29.97 um (30 um allowed), 15.07 um in the weighted units (20 um allowed)
+     - 29.73 um (30 um allowed), 14.63 um in the weighted units (20 um allowed)
      - the same
    * - SLVT share of the standard cells
-     - 7.88% (2,796 of 35,471, 32% allowed)
+     - 4.58% (1,638 of 35,748, 32% allowed)
      - the same
 
 Each bump's current is the sum of the drop analysis's segment currents that leave its feed points.
-``make ir-maps RUN=R23`` writes every bump's current at the 1.2 GHz workload and at 1.25 times, with its share of the rail, to ``runs/r23_bump_current.txt`` and ``.csv``, and ``make bump-current RUN=R23_1g0 SIGNOFF_FULL=build/signoff/full`` those of the 1.0 GHz run (``runs/r23_1g0_bump_current.txt``).
+``make ir-maps RUN=R25`` writes every bump's current at the 1.2 GHz workload and at 1.25 times, with its share of the rail, to ``runs/r25_bump_current.txt`` and ``.csv``, and ``make bump-current RUN=R25_1g0 SIGNOFF_FULL=build/signoff/full`` those of the 1.0 GHz run (``runs/r25_1g0_bump_current.txt``).
 The bumps do not share the current evenly: those at x = 22.5, 67.5 and 202.5 um stand over or beside the SRAMs and carry the most.
 
 A chip that times the block flat with its own netlist can read the worst hold a few picoseconds worse than the block alone.
-The SRAM inputs have +29.4 ps of hold at FF at the least (``make sram-hold`` at 833 ps, run R23), above the 20 ps margin for their typical-only views.
+The SRAM inputs have +27.3 ps of hold at FF at the least (``make sram-hold`` at 833 ps, run R25), above the 20 ps margin for their typical-only views.
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view of release 3.1 from a clean checkout into ``build/handoff/``,
+``make handoff`` builds every view of release 3.2 from a clean checkout into ``build/handoff/``,
 with the order of the scan chains (``bafa_rld_scan_chains.txt``).
 The timing views come for each grade: ``1g0`` at 1,000 ps and ``1g2`` at 833 ps, with ``shift`` at
 10 ns in both.
@@ -530,17 +547,18 @@ M9 supply rectangles.
 
 The Liberty views' input checks already hold the block's 5% derates, but their clock-to-output arcs do not, so the chip applies its own 5% cell derate to the block as to its other cells.
 The views leave out the exceptions that name inner pins, which are the bounds on the ``clk`` and ``tck`` crossings, so they can only be tighter than the block.
-Against full timing of the routed block, the views' slack at sample ports of every interface, at each grade, mode and corner, lies from 0.5 ps below it to equal on release 2.1 (``build/handoff/timing_check.txt``, run R20); release run R24 checks release 3.1's views the same way.
+Against full timing of the routed block, the views' slack at sample ports of every interface, at each grade, mode and corner, lies from 0.5 ps below it to equal on release 2.1 (``build/handoff/timing_check.txt``, run R20); release run R26 checks release 3.2's views the same way.
 The stand-alone SDC can't give an output the credit for the clock path that its register shares with the reference register, so output slacks read 6 to 29 ps lower with it than with the constraints in ``constraints/``.
 
 The SRAMs' simulation models stay in ``tb/models/``, since the kit has none for ``fakeram7_64x256`` and ``fakeram7_128x64``.
 
-Compact derivative (release 3.0)
-================================
+Compact derivative
+==================
 
-Release 3.0 adds a second layout of the same block, ``bafa_rld_compact``, for chips that pack the slices in slots of five bump pitches.
-Its RTL, function, IDCODE, constraints and testbench are release 2.1's, and its cell name stays ``bafa_rld``; the hand-off views are named ``bafa_rld_compact.*`` so that both layouts can sit in one library.
-The derivative is not a drop-in replacement of release 2.1: its die, pins and bump count differ.
+Release 3.0 added a second layout of the same block, ``bafa_rld_compact``, for chips that pack the slices in slots of five bump pitches.
+Its RTL, function, IDCODE, constraints and testbench are the main layout's, and its cell name stays ``bafa_rld``; the hand-off views are named ``bafa_rld_compact.*`` so that both layouts can sit in one library.
+Release 3.2 lays it out again with revision 3, keeping release 3.0's die, pins, bumps and straps, so it is a drop-in replacement of release 3.0.
+The derivative is not a drop-in replacement of the main layout: its die, pins and bump count differ.
 Everything in the sections above holds for it except what this section gives.
 
 Footprint and slot
@@ -570,7 +588,7 @@ The block is signed off in both phases.
 Pins
 ----
 
-The pins keep release 2.1's edges, layers and interfaces, placed afresh between the chunk buffer columns and beside the selection FIFO.
+The pins keep release 2.1's edges, layers and interfaces, placed in release 3.0 between the chunk buffer columns and beside the selection FIFO, and kept since.
 ``bafa_rld_compact_pins.txt`` in the hand-off views (a copy is ``doc/bafa_rld_compact_pins.txt``) gives every pin's rectangle in the LEF's order.
 
 .. list-table::
@@ -613,7 +631,7 @@ The derivative is signed off at 1.0 GHz only.
 Figures
 -------
 
-From the derivative's sign-off in each phase and its own checks (run R22).
+From the derivative's sign-off in each phase and its own checks (run R25).
 
 .. list-table::
    :header-rows: 1
@@ -621,47 +639,47 @@ From the derivative's sign-off in each phase and its own checks (run R22).
    * - Figure
      - Compact derivative, 1.0 GHz
    * - ``clk`` insertion delay, the mean arrival at the registers
-     - 233.1 ps at SS, 143.8 ps at FF (release 2.1: 234 and 143 ps)
+     - 235.6 ps at SS, 141.6 ps at FF (release 3.0: 233.1 and 143.8 ps)
    * - ``clk`` port registers from the mean arrival
-     - -9.7 to +16.7 ps at SS, -7.7 to +10.3 ps at FF
+     - -12.4 to +26.0 ps at SS, -8.8 to +15.3 ps at FF
    * - worst setup slack at SS, ``func`` and ``mbist``
-     - +57.4 ps, at a chunk buffer SRAM's address input
+     - +67.5 ps, at a chunk buffer SRAM's address input
    * - worst setup slack at SS, ``shift``
-     - +379.3 ps, on the fail bits' 500 ps crossing bound
+     - +388.4 ps, on the fail bits' 500 ps crossing bound
    * - worst hold slack, FF and SS
-     - +6.4 ps and +23.5 ps
+     - +7.6 ps and +20.3 ps
    * - power at the workload, SRAM estimates included
-     - 91.4 mW, of which the ten macros 75.4 mW
+     - 91.3 mW, of which the ten macros 75.5 mW
    * - supply current at the workload, per rail
-     - 131 mA in either phase
+     - 130 mA in either phase
    * - even phase, largest bump current, VDD, at the workload and at 1.25 times
-     - 29.66 mA and 37.08 mA, row 1, column 1 (67.5, 67.5 um)
+     - 29.69 mA and 37.11 mA, row 1, column 1 (67.5, 67.5 um)
    * - even phase, largest bump current, VSS, at the workload and at 1.25 times
-     - 26.34 mA and 32.93 mA, row 1, column 0 (22.5, 67.5 um)
+     - 26.36 mA and 32.96 mA, row 1, column 0 (22.5, 67.5 um)
    * - odd phase, largest bump current, VDD, at the workload and at 1.25 times
-     - 26.76 mA and 33.45 mA, row 2, column 1 (67.5, 112.5 um)
+     - 26.74 mA and 33.42 mA, row 2, column 1 (67.5, 112.5 um)
    * - odd phase, largest bump current, VSS, at the workload and at 1.25 times
-     - 22.38 mA and 27.98 mA, row 1, column 1 (67.5, 67.5 um)
+     - 22.40 mA and 28.00 mA, row 1, column 1 (67.5, 67.5 um)
    * - static drop at the workload, VDD and VSS, even phase
-     - 1.90% (13.3 mV) and 1.73% (12.1 mV)
+     - 1.75% (12.3 mV) and 1.72% (12.1 mV)
    * - static drop at the workload, VDD and VSS, odd phase
-     - 1.94% (13.6 mV) and 1.48% (10.4 mV)
+     - 1.78% (12.5 mV) and 1.48% (10.4 mV)
    * - static drop at 1.25 times the workload, worst rail
-     - 2.38% (even, VDD) and 2.42% (odd, VDD), against 3%
+     - 2.19% (even, VDD) and 2.23% (odd, VDD), against 3%
    * - bumps used
      - 15: 8 VDD and 7 VSS in the even phase, 7 VDD and 8 VSS in the odd phase
    * - scan chains
      - eight, of 850 and 851 registers (6,806 in all), ordered by clock gate within each band
    * - spare cells
-     - 55 groups, 935 instances (2.61% of the standard cells), none used
+     - 57 groups, 969 instances (2.71% of the standard cells), none used
    * - largest distance from a cell to a full spare group
-     - 24.33 um (30 um allowed), 14.53 um in the weighted units (20 um allowed)
+     - 24.19 um (30 um allowed), 15.34 um in the weighted units (20 um allowed)
    * - SLVT share of the standard cells
-     - 0.70% (250 of 35,883, 32% allowed)
+     - 0.72% (258 of 35,816, 32% allowed)
 
-The derivative's timing views lie from 0.8 ps below full timing of the routed block to 0.1 ps above it at the sample ports of every interface, in every mode at SS and FF (``build/compact/handoff/timing_check.txt``, run R22); the one slack above, ``scan_out[0]``'s setup in the shift view at SS, has 4.7 ns to spare.
+The derivative's timing views are checked against full timing of the routed block at the sample ports of every interface, in every mode at SS and FF (``build/compact/handoff/timing_check.txt``, release run R26).
 
-``runs/r22_even_bump_current.txt`` and ``runs/r22_odd_bump_current.txt`` give every bump's current in each phase, and ``runs/r22_even_ir_vdd.png`` and its siblings the drop maps.
+``runs/r25_even_bump_current.txt`` and ``runs/r25_odd_bump_current.txt`` give every bump's current in each phase, and ``runs/r25_even_ir_vdd.png`` and its siblings the drop maps.
 In the even phase the bumps at x = 22.5 and 67.5 um carry the most, beside the west strip's SRAMs.
 The SRAM inputs' hold, timing and power rest on the same typical-only views as release 2.1's (section Estimates from the SRAM models).
 
@@ -676,6 +694,8 @@ A chip that places the derivative must:
 * route its neighbours to the derivative's pins, which are not at release 2.1's places, and take its timing views, LEF and GDS, not release 2.1's;
 * read the scan chains from ``bafa_rld_compact_scan_chains.txt``, since the derivative's chains follow its own placement and clock gates;
 * take the estimates of section Estimates from the SRAM models as for release 2.1.
+
+A chip built with release 3.0's derivative keeps its placement, pins, bumps and routing to the block with release 3.2's, and takes again its netlist, GDS, SPEF, timing views and scan chain file, its ``clk`` insertion delay (2.5 ps later at SS and 2.2 ps earlier at FF than release 3.0's) and its bump currents.
 
 Estimates from the SRAM models
 ==============================
