@@ -276,6 +276,16 @@ Area is that of cells, taps and macros, with the utilization of the core where i
      - 0
      - 0
      - 18,297 (51.4%)
+   * - R25 revision 3 on both layouts
+     - ``99c3c23``
+     - both layouts laid out again from revision 3's netlist (the derivative in three trials), then the
+       full sign-off at both grades and in both phases with ``--record`` and the own checks of both
+     - +24.2 at 833 ps (sign-off); derivative +67.5
+     - 0
+     - +9.8; derivative +7.6
+     - 0
+     - 0
+     - 18,306 (51.5%)
 
 Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
 R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``, R06 ``r06_hold_baseline.rst``,
@@ -295,4 +305,8 @@ R10 ``r10_release.rst`` with ``r10_worst_paths.txt`` and ``r10_bump_current.txt`
 siblings) and the derivative's unit map ``r22_compact_units.png``, R23 ``r23_recovery_trials.rst``
 with the unit map ``r23_layout_units.png``, the drop maps ``r23_ir_vdd.png`` and ``r23_ir_vss.png``
 and the bump currents ``r23_bump_current.txt`` and ``r23_1g0_bump_current.txt``, R24
-``r24_release.rst`` with ``r24_worst_paths.txt``.
+``r24_release.rst`` with ``r24_worst_paths.txt``, R25 ``r25_revision3.rst`` with the unit maps
+``r25_layout_units.png`` and ``r25_compact_units.png``, the drop maps ``r25_ir_vdd.png``,
+``r25_ir_vss.png``, ``r25_even_ir_vdd.png`` and siblings, and the bump currents
+``r25_bump_current.txt``, ``r25_1g0_bump_current.txt``, ``r25_even_bump_current.txt`` and
+``r25_odd_bump_current.txt``.
