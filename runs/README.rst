@@ -286,6 +286,17 @@ Area is that of cells, taps and macros, with the utilization of the core where i
      - 0
      - 0
      - 18,306 (51.5%)
+   * - R26 release 3.2
+     - ``99c3c23``
+     - release run on a clean checkout: both layouts to GDS, full sign-off at both grades and in both
+       phases (PASS at all four, lock and record applied, no pending item), own checks (the
+       derivative's hold correlation fails), self-tests and hand-off views
+     - +24.2 at 833 ps (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 18,306 (51.5%)
 
 Records: R01 ``r01_trial_synthesis.rst``, R02 ``r02_placement.rst``, R03 ``r03_clock_tree_and_routing.rst``,
 R04 ``r04_first_signoff.rst``, R05 ``r05_signoff_pass.rst``, R06 ``r06_hold_baseline.rst``,
@@ -309,4 +320,4 @@ and the bump currents ``r23_bump_current.txt`` and ``r23_1g0_bump_current.txt``,
 ``r25_layout_units.png`` and ``r25_compact_units.png``, the drop maps ``r25_ir_vdd.png``,
 ``r25_ir_vss.png``, ``r25_even_ir_vdd.png`` and siblings, and the bump currents
 ``r25_bump_current.txt``, ``r25_1g0_bump_current.txt``, ``r25_even_bump_current.txt`` and
-``r25_odd_bump_current.txt``.
+``r25_odd_bump_current.txt``, R26 ``r26_release.rst``.
