@@ -379,7 +379,8 @@ The status of a run follows this sequence on ``clk``.
 The status tells the two apart: after ``refused`` the traffic goes on intact, after an abort (all clear) the datapath starts as after ``rst_n``.
 A run that passes its idle check holds the datapath in reset from there to R.
 An abort in the idle check comes before that, so the engine resets the datapath in the cycle after R.
-The ready ports stay low until R + 1 and ``m_val_tvalid`` is low in that cycle, so a value beat that was waiting for ``m_val_tready`` is dropped without a handshake, as at ``rst_n``.
+The ready ports rise at R + 2, and ``m_val_tvalid`` is low from R on, so a value beat that was waiting for ``m_val_tready`` is dropped without a handshake, as at ``rst_n``.
+The units' ready outputs are registers that the one-cycle datapath reset clears at R + 1, so they rise an edge after it, as they rise at the first edge after the release of ``rst_n``; a transfer held valid from the abort on is taken at R + 3, and none is lost.
 ``done`` and ``refused`` are set two ``clk`` cycles before ``running`` falls.
 Each of these crossings is bounded to one ``clk`` period, so ``done`` and ``refused`` settle at the synchronizers at least a period before the fall of ``running`` arrives.
 The fail bits are set a cycle before ``done`` and their crossing is bounded to half a period, so they settle at least half a period before ``done`` can arrive.

@@ -122,7 +122,7 @@ Value stream
 
 Selected values leave in row order, with the beat rules given in the interface specification, section Value stream.
 Beats are never held back to wait for a later range.
-A chunk's end is known only once a range at or beyond the chunk's end row has arrived, so the chunk's last beat is a separate empty beat that follows its value beats.
+A chunk's end is known only once the ranges have passed the chunk's end row (interface specification, section Value stream), so the chunk's last beat is a separate empty beat that follows its value beats.
 
 Units and pipeline
 ==================
@@ -2045,9 +2045,8 @@ Synthesis is not incremental, so the netlist differs throughout from revision 2'
      - 62, every cell within 29.73 um and 14.63 um
      - 57, every cell within 24.19 um and 15.34 um
 
-The derivative laid out with its released settings needed 3,433 hold cells, over the 2,803 of release 3.0 that its figures check allows.
-Its run index pages and selection FIFOs have over 160 ps of input setup, so they take level 3 as in the main layout, while its chunk buffers, whose address inputs are its tightest setup paths at 1,000 ps, stay at level 2.
-With the main layout's slew aim of 55 ps as well, the flow added 2,629 hold cells and kept +75 ps of setup against +54 ps.
-That layout had placed its pins afresh, up to 6 um from release 3.0's, so the derivative now places the pins of release 3.0's committed pin table, as the main layout places release 1.2's, and stays a drop-in for release 3.0: 2,722 hold cells and +67.5 ps of setup at the sign-off.
-The main layout keeps release 3.1's settings, whose targets it meets on the new netlist: its tree stage added 1,567 hold cells and the global route stage 877, against 1,338 and 228 in release 3.1, since that stage's setup repair on this placement was taken back and left more hold to mend.
+The derivative's run index pages and selection FIFOs have over 160 ps of input setup, so their SRAM clock buffers hang at level 3, as in the main layout, and the macros' 50 ps library hold time at their inputs is met with fewer hold cells; its chunk buffers, whose address inputs are its tightest setup paths at 1,000 ps, stay at level 2.
+Its tree aims at the main layout's 55 ps of clock slew at SS, and a cell that a setup repair takes out of its spare group's reach goes back (``keep_spare_reach``).
+It places the pins of release 3.0's committed pin table, as the main layout places release 1.2's, and so stays a drop-in for release 3.0.
+The main layout keeps release 3.1's settings, whose targets it meets on the new netlist.
 The hold correlation of the derivative misses its 1 ps bound on two scan input ports (1.25 ps at FF, 3.16 ps at SS), because the sign-off takes the ports' reference register corner by corner and the flow one register for both corners; the main layout's gap is 0.60 ps.
