@@ -583,7 +583,8 @@ Copies placed 225 um apart, five pitches, alternate the rail of the bump at thei
 Each M9 strap is 1.8 um wide, VDD at 4.5 + 6\ *k* um and VSS at 7.5 + 6\ *k* um from the corner, so every landing covers M9 straps of both rails, and one layout serves both phases.
 The chip joins each bump to the straps of its own rail only, in the phase of that copy, along the whole landing.
 The LEF abstract gives both rails' straps as supply pins, and its check (``lef_check.txt``) holds the feed points of both phases to their rail's straps.
-The block is signed off in both phases.
+The sign-off command passes the derivative in both phases, but the derivative is not signed off while one of the project's own checks misses: the flow reads hold on the ports ``scan_in[1]`` and ``scan_in[2]`` 1.25 ps (FF) and 3.16 ps (SS) better than the sign-off, against a 1 ps bound (``signoff/pending``, row ``compact-hold-correlation``).
+The sign-off's own hold on both paths is +9.07 ps at FF and +28.93 ps at SS.
 
 Pins
 ----
@@ -626,7 +627,7 @@ The pins keep release 2.1's edges, layers and interfaces, placed in release 3.0 
      - y from 133.92 to 139.03
 
 The driving cell and load at the pins, the port budgets and the clocks are those of release 2.1 at 1.0 GHz.
-The derivative is signed off at 1.0 GHz only.
+The derivative is built and timed at 1.0 GHz only.
 
 Figures
 -------
