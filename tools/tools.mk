@@ -35,6 +35,14 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 # better, than the sign-off on release 2.0's layout.
 extract_run = FLOW_DIR=$(1) STAGE=$(2) $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/extract.tcl \
   > $(1)/$(2)_extract.log 2>&1 || (tail -20 $(1)/$(2)_extract.log; exit 1)
+# OpenROAD takes the ports' reference register of a routed stage at each corner in a session of its
+# own, on the stage's DEF and SPEF, as the sign-off does, and the layout tool's sessions on that
+# extraction read them (flow/references.tcl).
+references_run = for corner in slow fast; do \
+  FLOW_DIR=$(1) STAGE=$(2) REFERENCE_CORNER=$$corner REFERENCES=$(1)/$(2)_references_$$corner.txt \
+    $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/references.tcl > $(1)/$(2)_references_$$corner.log 2>&1 \
+    || { tail -20 $(1)/$(2)_references_$$corner.log; exit 1; }; \
+  done; cat $(1)/$(2)_references_slow.txt $(1)/$(2)_references_fast.txt > $(1)/$(2)_references.txt
 timing_run = FLOW_DIR=$(FLOW_DIR) STAGE=$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/$(1)_timing.log flow/timing.tcl > /dev/null \
   || (tail -20 $(FLOW_DIR)/$(1)_timing.log; exit 1)
