@@ -270,7 +270,7 @@ $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/spares.odb flow/cts.tcl $(ROUTED_SETTINGS) $(SD
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb flow/route.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
 
-$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_DIR)/route_references.txt flow/eco.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_digest)
 
 $(FLOW_DIR)/fill.sum: $(FLOW_DIR)/eco.odb flow/fill.tcl $(ROUTED_SETTINGS) $(SDC_FILES) FORCE
@@ -284,8 +284,14 @@ ROUTED_TIMING := $(FLOW_DIR)/route_timing.rpt $(FLOW_DIR)/eco_timing.rpt $(FLOW_
 $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/platform.tcl
 	$(call extract_run,$(FLOW_DIR),$*)
 
-$(FLOW_DIR)/%_timing.rpt: $(FLOW_DIR)/%.spef flow/timing.tcl $(ROUTED_SETTINGS) $(SDC_FILES)
+$(FLOW_DIR)/%_timing.rpt: $(FLOW_DIR)/%.spef $(FLOW_DIR)/%_references.txt flow/timing.tcl $(ROUTED_SETTINGS) $(SDC_FILES)
 	$(call timing_run,$*)
+
+# The registers that each routed stage's port budgets count from at each corner, taken one corner a
+# session as the sign-off takes them (flow/load_corners.tcl, section Port references by corner).
+.PRECIOUS: $(FLOW_DIR)/%_references.txt
+$(FLOW_DIR)/%_references.txt: $(FLOW_DIR)/%.spef flow/references.tcl flow/platform.tcl flow/settings.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)
+	$(call references_run,$(FLOW_DIR),$*)
 
 # TRIAL GLOBAL ROUTE
 # The legalized placement routed globally on ideal clocks, for judging a floorplan before the tree.
@@ -704,9 +710,9 @@ figures-selftest: $(FIGURES_INPUTS) spares-selftest
 ECO_CHECK_DIR := $(OWN_DIR)/eco
 ECO_RUN = FLOW_DIR=$(ECO_CHECK_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-eco-noop: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef
+eco-noop: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef $(FLOW_DIR)/eco_references.txt
 	@mkdir -p $(ECO_CHECK_DIR)
-	cp $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef $(ECO_CHECK_DIR)/
+	cp $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef $(FLOW_DIR)/eco_references.txt $(ECO_CHECK_DIR)/
 	$(ECO_RUN) ECO_INPUT=eco ECO_OUTPUT=eco_again $(LAYOUT) -threads $(THREADS) -no_splash -exit flow/eco.tcl \
 	  > $(ECO_CHECK_DIR)/eco_again.log 2>&1
 	cat $(ECO_CHECK_DIR)/eco_again_changes.rpt
@@ -718,6 +724,7 @@ eco-noop-selftest: $(FLOW_DIR)/eco.odb
 	cp $(FLOW_DIR)/eco.odb $(ECO_CHECK_DIR)/eco.odb
 	$(ECO_RUN) $(LAYOUT) -threads $(THREADS) -no_splash -exit flow/eco_damage.tcl > $(ECO_CHECK_DIR)/eco_damage.log 2>&1
 	$(call extract_run,$(ECO_CHECK_DIR),eco_damaged)
+	$(call references_run,$(ECO_CHECK_DIR),eco_damaged)
 	$(ECO_RUN) ECO_INPUT=eco_damaged ECO_OUTPUT=eco_repaired $(LAYOUT) -threads $(THREADS) -no_splash -exit flow/eco.tcl \
 	  > $(ECO_CHECK_DIR)/eco_repaired.log 2>&1
 	cat $(ECO_CHECK_DIR)/eco_repaired_changes.rpt

@@ -2,6 +2,8 @@ set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
 set previous_stage $eco_input
 set clock_tree_built 1
+# The round reads the extraction of its input, and so the port reference registers taken on it.
+set reference_from_extraction 1
 source flow/load_corners.tcl
 
 set_routing_layers -signal $signal_layers -clock M4-M7

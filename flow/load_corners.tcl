@@ -8,12 +8,63 @@ set fast_libs {}
 foreach lib $slow_libs {
   lappend fast_libs [only_file [string map {_SS_ _FF_} $lib]]
 }
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner slow $lib
+
+# The registers of STAGE_references.txt, one line a corner and clock, as a dict of corner and clock.
+# A missing file, an unparsed line or a corner without a register for each clock stops the session.
+proc read_port_references {file} {
+  if {![file exists $file]} {
+    error "no port reference registers $file"
+  }
+  set references {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(slow|fast) (\S+) (\S+)$} $line -> corner clock pin]} {
+      error "$file: unparsed line: $line"
+    }
+    dict set references $corner $clock $pin
+  }
+  close $handle
+  foreach corner {slow fast} {
+    if {![dict exists $references $corner] ||
+        [lsort [dict keys [dict get $references $corner]]] ne {clk tck}} {
+      error "$file: corner $corner lacks a register for clk or tck"
+    }
+  }
+  return $references
 }
-foreach lib [concat $fast_libs $macro_libs] {
-  read_liberty -corner fast $lib
+
+# PORT REFERENCES BY CORNER
+# Behind a built tree the port budgets count from the register nearest the mean clock arrival, which
+# the sign-off takes at each corner in a session of its own. With both corners in one mode, the
+# constraints take one register for both, and registers whose mean arrival lies within 0.05 ps of
+# each other can differ by over 1 ps in the early arrival that hold counts from (run R27). Where a
+# layout sets port_reference_by_corner, a session on an extracted routed stage (one that sets
+# reference_from_extraction) therefore times each corner in a mode of its own, whose constraints
+# count from the register that OpenROAD took at that corner on the stage's DEF and SPEF, as the
+# sign-off does (flow/references.tcl, written to STAGE_references.txt). Other sessions, and every
+# session of a layout without the setting, load both corners in one mode.
+set port_references {}
+if {[info exists port_reference_by_corner] && $port_reference_by_corner &&
+    [info exists reference_from_extraction] && $reference_from_extraction} {
+  set port_references [read_port_references $flow_dir/${previous_stage}_references.txt]
+}
+if {[dict size $port_references]} {
+  # Both corners' libraries are read alike, and each corner's scene names its own once the
+  # parasitics are read (read_stage_spef).
+  foreach lib [concat $slow_libs $macro_libs $fast_libs] {
+    read_liberty $lib
+  }
+} else {
+  define_corners slow fast
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
+  }
 }
 read_db $flow_dir/$previous_stage.odb
 source_hook opt_options
@@ -25,7 +76,13 @@ source_hook opt_options
 # again once the tree stands.
 proc read_flow_constraints {} {
   use_flow_grade
-  read_sdc constraints/func.sdc
+  if {[info exists ::reference_pins]} {
+    trace add execution source leave take_reference_pins
+    read_sdc constraints/func.sdc
+    trace remove execution source leave take_reference_pins
+  } else {
+    read_sdc constraints/func.sdc
+  }
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_pins -of_objects [get_nets bist_active] -filter "direction == output"]
 
@@ -48,7 +105,19 @@ if {!$clock_tree_built} {
 # at FF, so the flow read hold on port paths that much better than the sign-off. The parasitics
 # are given again after the constraints, because the timer keeps the reduced load of every net
 # that the constraints have timed.
+# With a mode for each corner, the parasitics are read once, by name, before the scenes and their
+# constraints.
 proc constrain_on {args} {
+  if {[dict size $::port_references]} {
+    uplevel #0 $args
+    foreach corner {slow fast} {
+      set_mode $corner
+      set ::reference_pins [dict get $::port_references $corner]
+      read_flow_constraints
+    }
+    unset ::reference_pins
+    return
+  }
   uplevel #0 $args
   read_flow_constraints
   uplevel #0 $args
@@ -57,8 +126,41 @@ proc constrain_on {args} {
 # Each corner reads the extraction by name. With one read for both, OpenROAD's timer read hold at
 # FF 1.4 ps worse than the sign-off on the skip unit's worst path.
 proc read_stage_spef {file} {
+  if {[dict size $::port_references]} {
+    if {[info exists ::corner_scenes]} {
+      error "the extraction of a session with a mode for each corner is read once"
+    }
+    read_spef -name extraction $file
+    set_mode slow
+    define_scene slow -mode slow -liberty [concat $::slow_libs $::macro_libs] -spef extraction
+    set_mode fast
+    define_scene fast -mode fast -liberty [concat $::fast_libs $::macro_libs] -spef extraction
+    set ::corner_scenes 1
+    return
+  }
   read_spef -corner slow $file
   read_spef -corner fast $file
+}
+
+# The constraints source the sign-off's helper, whose at_mean_arrival takes the register nearest the
+# mean arrival across every loaded corner. In a corner's own mode it is replaced, once the helper
+# has been read, by the corner's register from the references; as the helper does, it first has
+# every clock propagate through the tree.
+proc take_reference_pins {command code result op} {
+  if {[lindex $command 0] ne "source" || [file tail [lindex $command end]] ne "sdc.tcl"} {
+    return
+  }
+  proc ::at_mean_arrival {clock} {
+    foreach other [all_clocks] {
+      if {![$other is_virtual] && ![$other is_propagated]} {
+        set_propagated_clock $other
+      }
+    }
+    if {![dict exists $::reference_pins $clock]} {
+      error "no port reference register for clock $clock"
+    }
+    return [list -clock $clock -reference_pin [get_pins [dict get $::reference_pins $clock]]]
+  }
 }
 
 set db [ord::get_db]

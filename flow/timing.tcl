@@ -1,5 +1,6 @@
 set previous_stage $::env(STAGE)
 set clock_tree_built 1
+set reference_from_extraction 1
 source flow/load_corners.tcl
 
 # EXTRACTED TIMING

@@ -54,6 +54,13 @@ set place_density 0.62
 # A cell that a setup repair takes out of its spare group's reach goes back, as in the main layout.
 set keep_spare_reach 1
 
+# PORT REFERENCES
+# The ECO round and the reports of the extracted stages time each corner in a mode of its own, whose
+# port budgets count from the register that the sign-off takes at that corner (flow/load_corners.tcl,
+# section Port references by corner). With one register for both corners the flow read hold on the
+# ports scan_in[1] and scan_in[2] 1.25 ps (FF) and 3.16 ps (SS) better than the sign-off (run R25).
+set port_reference_by_corner 1
+
 # GRADE
 # Built and signed off at the specification's 1.0 GHz alone.
 set flow_clk_period_ps 1000
