@@ -385,7 +385,7 @@ Each finding is shown by a failing case against the plan or the released files, 
        The routed stages are extracted from their DEF with the kit's rules and cut resistances, and the SPEF equals the sign-off's.
        The ECO round starts from that extraction, and its two fixed pads were removed because no report of the corrected flow needs them.
        On the new layout the round repaired hold at FF to its 7 ps margin, and the sign-off's worst hold at FF is +7.35 ps.
-       With both corners loaded, the flow still counts the port budgets from a register chosen across both corners, so port paths read up to 0.95 ps better at FF than in the sign-off.
+       With both corners in one mode, the main layout's flow still counts the port budgets from a register chosen across both corners, so port paths read up to 0.95 ps better at FF than in the sign-off; the derivative's ECO round and reports time each corner in a mode of its own from the sign-off's register for that corner (plan, section Revision 3).
      - ``make hold-correlation`` (the ten worst endpoints and the ten worst port endpoints at FF and SS, each within 1 ps of the sign-off), ``eco-noop``, runs R20 (trial and release)
 
 Compact derivative review

@@ -22,6 +22,8 @@ floorplan, routing and bump map stay as they are.
 The chip must take its new netlist, timing views and scan chain file and check its drop and its clock balance again (section Checks for the chip).
 Every position below counts from the die's lower-left corner in that orientation, and a mirrored or rotated copy would need the bump origin and the pin edges worked out again.
 
+Release 3.3 changes neither layout: both filled DEFs are release 3.2's, byte for byte, so a chip that has taken release 3.2's views takes nothing again; only the derivative's flow reads its port paths' timing differently (section Compact derivative, Figures).
+
 Release 3.0 added the compact derivative, a second layout of the same block on a 218.700 x 145.800 um die for slots of five bump pitches.
 Section Compact derivative gives what differs for it; release 3.2 lays it out anew from revision 3's netlist as well.
 
@@ -583,8 +585,7 @@ Copies placed 225 um apart, five pitches, alternate the rail of the bump at thei
 Each M9 strap is 1.8 um wide, VDD at 4.5 + 6\ *k* um and VSS at 7.5 + 6\ *k* um from the corner, so every landing covers M9 straps of both rails, and one layout serves both phases.
 The chip joins each bump to the straps of its own rail only, in the phase of that copy, along the whole landing.
 The LEF abstract gives both rails' straps as supply pins, and its check (``lef_check.txt``) holds the feed points of both phases to their rail's straps.
-The sign-off command passes the derivative in both phases, but the derivative is not signed off while one of the project's own checks misses: the flow reads hold on the ports ``scan_in[1]`` and ``scan_in[2]`` 1.25 ps (FF) and 3.16 ps (SS) better than the sign-off, against a 1 ps bound (``signoff/pending``, row ``compact-hold-correlation``).
-The sign-off's own hold on both paths is +9.07 ps at FF and +28.93 ps at SS.
+The block is signed off in both phases.
 
 Pins
 ----
@@ -627,7 +628,7 @@ The pins keep release 2.1's edges, layers and interfaces, placed in release 3.0 
      - y from 133.92 to 139.03
 
 The driving cell and load at the pins, the port budgets and the clocks are those of release 2.1 at 1.0 GHz.
-The derivative is built and timed at 1.0 GHz only.
+The derivative is signed off at 1.0 GHz only.
 
 Figures
 -------
@@ -649,6 +650,8 @@ From the derivative's sign-off in each phase and its own checks (run R25).
      - +388.4 ps, on the fail bits' 500 ps crossing bound
    * - worst hold slack, FF and SS
      - +7.6 ps and +20.3 ps
+   * - the flow's hold against the sign-off's, worst endpoints and port endpoints at FF and SS
+     - within 0.11 ps (run R27)
    * - power at the workload, SRAM estimates included
      - 91.3 mW, of which the ten macros 75.5 mW
    * - supply current at the workload, per rail

@@ -1725,7 +1725,7 @@ The ECO round keeps its 7 ps as headroom, as in release 2.1.
 On release 2.1's layout (run R20) the same measure gives 15.1 ps behind the tree and 6.1 ps after global routing.
 The 10.8 ps quoted in section Hold repair counts every endpoint, not only those under 60 ps.
 Release 2.1 keeps its released margins all the same, because its layout must not change.
-``make compact-hold-correlation`` holds the derivative's flow within 1 ps of its even-phase sign-off on the worst endpoints, as for release 2.1; release 3.2's layout misses it on two scan input ports (section Revision 3).
+``make compact-hold-correlation`` holds the derivative's flow within 1 ps of its even-phase sign-off on the worst endpoints, as for release 2.1, with each corner's port budgets counted from the sign-off's register for that corner (section Revision 3).
 
 Cell flavours of the derivative
 -------------------------------
@@ -1747,7 +1747,7 @@ Release 2.1's settings were frozen until release 3.0, whose ``make release-layou
 ``make signoff`` signs off the two layouts side by side, each followed by its own checks, and then runs the release layout check.
 
 * Release 2.1 is signed off at 1.0 GHz and at 1.2 GHz (``signoff/bafa_rld.toml``, ``signoff/bafa_rld_1g2.toml``).
-* The derivative goes through the sign-off in the even and then the odd phase, as runs ``bafa_rld_compact-even`` and ``bafa_rld_compact-odd`` of one configuration that takes the phase as a variable (``signoff run signoff/bafa_rld_compact.toml -D phase=odd``).
+* The derivative is signed off in the even and then the odd phase, as runs ``bafa_rld_compact-even`` and ``bafa_rld_compact-odd`` of one configuration that takes the phase as a variable (``signoff run signoff/bafa_rld_compact.toml -D phase=odd``).
 
 The derivative's limits fix its die by the goals ``die_area_um2`` and ``die_aspect`` (design review H-3).
 Its layout check (``make compact-check``) holds the band of 56 +- 1%, and its self-test must fail a floorplan cut by 30 rows.
@@ -2049,8 +2049,9 @@ The derivative's run index pages and selection FIFOs have over 160 ps of input s
 Its tree aims at the main layout's 55 ps of clock slew at SS, and a cell that a setup repair takes out of its spare group's reach goes back (``keep_spare_reach``).
 It places the pins of release 3.0's committed pin table, as the main layout places release 1.2's, and so stays a drop-in for release 3.0.
 The main layout keeps release 3.1's settings, whose targets it meets on the new netlist.
-The hold correlation of the derivative misses its 1 ps bound on two scan input ports: the flow reads their hold 1.25 ps better at FF and 3.16 ps better at SS than the sign-off, while the main layout's gap is 0.60 ps.
-The port budgets count from the clock arrival at one register, the one nearest the mean arrival at the registers.
-The sign-off times each corner alone and takes that register at each corner (``u_chunk_buffer.g_desc[0].stored[69]`` at FF, ``u_walker.pos[4]`` at SS); the flow times both corners in one session and takes one register for both.
-Taken one corner a session, the layout tool still reads 0.44 ps (FF) and 1.24 ps (SS) more than the sign-off: it takes ``u_unpacker.window[314]`` and ``u_unpacker.window[351]``, whose arrivals midway between early and late lie within 0.05 ps of the sign-off's registers', while their early arrivals, from which hold counts, stand 0.42 ps and 1.19 ps later (run R27).
-So the flow reads port hold as the sign-off does only if it takes, at each corner, the very register that the sign-off takes, and the derivative is not signed off until its hold correlation passes (``signoff/pending``).
+The port budgets count from the clock arrival at one register, the one nearest the mean arrival at the registers, which the sign-off takes at each corner in a session of its own (``u_chunk_buffer.g_desc[0].stored[69]`` at FF and ``u_walker.pos[4]`` at SS on the derivative).
+Registers whose arrivals midway between early and late lie within 0.05 ps of each other differ by up to 1.2 ps in the early arrival that hold counts from: timed one corner a session, the layout tool takes ``u_unpacker.window[314]`` and ``u_unpacker.window[351]``, whose early arrivals stand 0.42 ps and 1.19 ps later than the sign-off's registers' (run R27).
+So the flow reads port hold as the sign-off does only from the very register that the sign-off takes at each corner.
+The derivative sets ``port_reference_by_corner``: for each routed stage OpenROAD takes that register at each corner, on the stage's DEF and SPEF in a session a corner, and the ECO round and the reports on the extraction time each corner in a mode of its own that counts from it (``flow/load_corners.tcl``, section Port references by corner).
+Its hold correlation is then within 0.11 ps of the sign-off, where one register for both corners read two scan input ports 1.25 ps (FF) and 3.16 ps (SS) better; the ECO round makes the same repairs, so the derivative's filled DEF stays release 3.2's.
+The main layout keeps one mode for both corners, as release 3.1's settings have it, and its hold correlation is within 0.60 ps.

@@ -320,4 +320,5 @@ and the bump currents ``r23_bump_current.txt`` and ``r23_1g0_bump_current.txt``,
 ``r25_layout_units.png`` and ``r25_compact_units.png``, the drop maps ``r25_ir_vdd.png``,
 ``r25_ir_vss.png``, ``r25_even_ir_vdd.png`` and siblings, and the bump currents
 ``r25_bump_current.txt``, ``r25_1g0_bump_current.txt``, ``r25_even_bump_current.txt`` and
-``r25_odd_bump_current.txt``, R26 ``r26_release.rst``.
+``r25_odd_bump_current.txt``, R26 ``r26_release.rst``, R27 ``r27_port_references.rst`` with its probe
+``r27_reference_probe.tcl``.
