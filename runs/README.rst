@@ -321,4 +321,4 @@ and the bump currents ``r23_bump_current.txt`` and ``r23_1g0_bump_current.txt``,
 ``r25_ir_vss.png``, ``r25_even_ir_vdd.png`` and siblings, and the bump currents
 ``r25_bump_current.txt``, ``r25_1g0_bump_current.txt``, ``r25_even_bump_current.txt`` and
 ``r25_odd_bump_current.txt``, R26 ``r26_release.rst``, R27 ``r27_port_references.rst`` with its probe
-``r27_reference_probe.tcl``.
+``r27_reference_probe.tcl``, R28 ``r28_release.rst``.
