@@ -19,7 +19,8 @@ Behind the tree the constraints count the port budgets from the register nearest
 arrival (the sign-off's ``at_mean_arrival``).
 The sign-off's effective SDC of the derivative names ``u_chunk_buffer.g_desc[0].stored[69]`` at FF
 and ``u_walker.pos[4]`` at SS.
-The flow's sessions load both corners in one mode, and the helper then takes one register for both.
+The flow's sessions load both corners in one mode, and the sign-off's SDC procedure then takes one
+register for both.
 
 Probe
 =====
