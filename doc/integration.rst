@@ -489,7 +489,7 @@ Release 3.1's figures are in run R23, release 2.1's in run R20, release 2.0's in
      - 15 (8 VDD, 7 VSS), as in release 1.2
      - the same
    * - scan chains
-     - eight, of 850 and 851 registers (6,806 in all), ordered by clock gate
+     - eight, of 850 and 851 registers (6,807 in all: one chain of 850, seven of 851), ordered by clock gate
      - the same
    * - spare cells
      - 62 groups, 1,054 instances (2.95% of the standard cells), none used
@@ -673,7 +673,7 @@ From the derivative's sign-off in each phase and its own checks (run R25).
    * - bumps used
      - 15: 8 VDD and 7 VSS in the even phase, 7 VDD and 8 VSS in the odd phase
    * - scan chains
-     - eight, of 850 and 851 registers (6,806 in all), ordered by clock gate within each band
+     - eight, of 850 and 851 registers (6,807 in all: one chain of 850, seven of 851), ordered by clock gate within each band
    * - spare cells
      - 57 groups, 969 instances (2.71% of the standard cells), none used
    * - largest distance from a cell to a full spare group
